@@ -30,7 +30,11 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=idle", "+test=two_user", "+test=random +seed=1", "+test=random +seed=2",
+                 "+test=versioning", "+test=resets +case=during +seed=3", "+test=resets +case=before +seed=4",
+                 "+test=bist +seed=5",
+                 "+test=bist_fault +sram_stuck_bit=77 +sram_stuck_value=0 +sram_stuck_path=g_bank[5]",
+                 "+test=axi"]
   },
   "spec": "doc/interface.rst",
   "model": "model/svm_ref.py",

@@ -333,7 +333,7 @@ their reset asserts, so no transfer is taken or given at the reset edge.
 
 After ``rst_n`` rises, ``in_ready`` and ``rd_req_ready`` rise within 6 cycles,
 and the first transfer after that is handled normally. After ``ctrl_rst_n``
-rises, the AXI ready outputs rise within 4 ``ctrl_clk`` cycles.
+rises, the AXI ready outputs rise within 5 ``ctrl_clk`` cycles.
 
 Registers
 ---------

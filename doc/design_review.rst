@@ -1,0 +1,262 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before design work began,
+by working concrete cases through it and recomputing its budgets. Every
+finding below was fixed in the plan, and the design specification carries the
+fix. A second reading found three further cases, listed last.
+
+Each row names the bench run or layout run that covers it. The bench and the
+layout are being built now, so every entry gives the planned case, and no row
+is closed by a result yet.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - ``rst_n`` falls mid-cycle while ``in_valid`` and the registered
+       ``in_ready`` are high. The estimator counts the row as sent at the
+       next edge, which also resets the ingest register, so the row is lost.
+       ``rd_req_ready`` loses a request the same way, and the AXI ready
+       outputs under ``ctrl_rst_n``.
+     - Serious
+     - Every ready output, and every valid output, is its register ANDed with
+       the synchroniser's asynchronous output, so it falls at the assertion.
+     - ``test=reset`` (reset in the cycle before and in the cycle of a
+       handshake, on each port).
+     - Planned
+   * - S2
+     - The last row of a quad issues in cycle i and its commit flips the
+       pointer at i+2. The next slot's row issues at i+1 with the old pointer
+       and overwrites the copy being committed. A read at the boundary also
+       took its copy a cycle before the exponent store did, so data and
+       exponent came from different copies.
+     - Serious
+     - One issue stage reads the pointer for reads and writes, sets the mask
+       bit at issue and carries copy and valid to the exponent store. A strobe
+       marks the youngest row accepted at or before it and commits when that
+       row issues.
+     - ``test=versioning`` (strobe one cycle after a quad's last row with the
+       next slot's row right behind it, and a read of that quad in every cycle
+       around the commit), and the Murphi model of the versioning protocol.
+     - Planned
+   * - S3
+     - With a queue of 2 at the peak rate, row k+1 arrives as row k reaches
+       its 8-cycle wait. The queue reads full and a second slot is forced at
+       once, and a strobe that pushes the queue out does the same. That
+       window returns 6 reads while the average stays at 7 in 8.
+     - Serious
+     - A slot is forced only on the 8-cycle age and never within 8 cycles of
+       the last one. A full queue stops ingest, a commit forces nothing, and
+       the queue has 4 entries. The figure is the minimum over every 8-cycle
+       window.
+     - ``test=workload`` with strobes (``FIGURE min_reads_per_8_cycles``),
+       ``test=random`` with rows in bursts.
+     - Planned
+   * - S4
+     - BIST is started under traffic. Reads during the 2,560-cycle test return
+       March data as valid, queued rows are lost with their mask bits set,
+       and afterwards every word is zero while valid bits and exponents still
+       claim committed data.
+     - Serious
+     - A start lowers both ready outputs and waits for the queue, the markers
+       and the read pipeline to drain. The end of the test, or a reset that
+       stops it, clears every valid bit and mask and sets ``CLEARED``.
+     - ``test=bist`` (start under full traffic), ``test=reset`` (reset in
+       mid-BIST).
+     - Planned
+   * - S5
+     - From a random start a unit's enable flops come up 0, its clock gate
+       stays closed through reset, and its valid bits and pointers keep
+       random values. A read of a quad that never committed then returns the
+       banks' random content. In a four-state run an unknown enable gives an
+       unknown clock.
+     - Serious
+     - Every gate's enable is ORed with its domain's reset, and the minimum
+       reset length counts the gate levels.
+     - Every bench run on the synthesised and final netlists from random
+       starts, and the four-state reset run in Icarus.
+     - Planned
+   * - S6
+     - Slot s misses antenna 15 of a quad and slot s+1 misses antenna 7. With
+       the masks kept across strobes, the mask is full at the second strobe,
+       and the commit serves antenna 7 from slot s and the rest from s+1.
+     - Serious
+     - Every strobe clears every mask. An incomplete quad keeps its old data
+       and sets its bit in ``SLOT_STATUS``.
+     - ``test=versioning`` (two slots, each missing a different row of one
+       quad).
+     - Planned
+   * - S7
+     - A channel serves two banks, so only the butterfly stage between them
+       can stay inside it. A second stage among channels puts 1,024 nets over
+       the middle macros, where M6 is the only east-west layer (about 835
+       usable tracks), or 512 vertical nets into one channel.
+     - Serious
+     - Only the in-channel stage runs before the carry register, the two
+       crossing stages run in the east region, at most 512 data nets cross any
+       macro, and the M6 straps over the macro rows are sparse.
+     - First placement congestion map.
+     - Planned
+   * - S8
+     - Full load is about 60 mW, 40 mW of it in the macros, about 2.4 W/mm2
+       over a macro row. Scaled from one measured ASAP7 case, one feed point
+       per checkerboard bump drops about 4% against the 2.4% limit, and M7
+       between reserved tracks takes only minimum-width wires.
+     - Serious
+     - Each bump lands on a 20 um pad whose M9 straps of its rail are all feed
+       points. M8 straps of at least 1.6 um lie over M6 with stacked cuts, M9
+       straps are at least 1.6 um, M5 is fine over the macros, and the drop is
+       budgeted per layer.
+     - First placed database static drop, with the bump feed points.
+     - Planned
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - M1
+     - The macros' supply pins are horizontal M4 stripes, so only M5 can reach
+       them. M6 straps over the macros only take crossing tracks.
+     - Minor
+     - Fine M5 straps over every macro, sparse M6 straps over the macro rows.
+     - First placed database static drop.
+     - Planned
+   * - M2
+     - The kit's macro model ORs a write into the old data, and a stuck-bit
+       test needs a model that the bench can steer.
+     - Minor
+     - The project's own macro model overwrites, gives unknown data after a
+       cycle without ``ce_in`` and takes a stuck bit from a plusarg.
+     - ``test=bist``, ``test=bist_fault``.
+     - Planned
+   * - M3
+     - A one-cycle pulse on ``clk`` is missed by ``ctrl_clk`` when it falls
+       between aligned edges, and a one-cycle pulse on ``ctrl_clk`` is seen
+       twice by ``clk``.
+     - Minor
+     - Crossing events are levels or act only at the aligned ``clk`` edge.
+       Sticky bits are set on the ``clk`` side.
+     - ``test=axi`` (register writes and status reads in both phases),
+       ``test=reset``.
+     - Planned
+   * - M4
+     - With ``scan_en`` held at 1 in the flow, OpenSTA passes no edge through
+       the clock gates, and shift hold between differently gated branches is
+       never repaired.
+     - Minor
+     - The flow's SDC leaves ``scan_en`` free. Sign-off's mode ``shift``
+       holds it at 1.
+     - Timing sign-off of mode ``shift``, and the shift simulation through
+       every chain.
+     - Planned
+   * - M5
+     - A row and a strobe in the same cycle had no stated order.
+     - Minor
+     - The row belongs to the slot that the strobe closes.
+     - ``test=versioning``.
+     - Planned
+   * - M6
+     - The normaliser was sized for 64 complex values a row, where a row has
+       32 (64 components).
+     - Minor
+     - Sized for 32 complex values, 64 components.
+     - ``test=random`` (full-scale and zero rows, bit-exact against the
+       model).
+     - Planned
+   * - M7
+     - A 12 um channel is 69 to 75% full at the write-data pins after hold
+       buffering.
+     - Minor
+     - Channels are 15 um, about 58% full there.
+     - First placement congestion map.
+     - Planned
+   * - M8
+     - A two-user workload of full-rate column reads enables all eight banks,
+       so its power cannot follow the user count.
+     - Minor
+     - The two-user workload is masked row reads, and the capture, carry and
+       output registers are gated per lane.
+     - ``test=two_user`` and its power figure.
+     - Planned
+   * - M9
+     - The ``clk`` and ``ctrl_clk`` trees have no common path, so their
+       latencies can differ by a whole insertion delay.
+     - Minor
+     - The ``ctrl_clk`` root is delayed to within 30 ps of the mean ``clk``
+       latency.
+     - Timing sign-off of mode ``func``, hold between the clocks.
+     - Planned
+   * - M10
+     - Hold was to be checked at the fast corner only.
+     - Minor
+     - Setup and hold are checked at every corner in every mode.
+     - Timing sign-off of modes ``func`` and ``shift``.
+     - Planned
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - ``rst_n`` falls just before a ``ctrl_clk`` edge while the AXI slave
+       completes a core-register read. The synchroniser output clears at once
+       and the slave uses it for the error response, so one AXI flop samples
+       it and another misses it. ``RVALID`` never rises and the master hangs.
+       In reverse, ``ctrl_rst_n`` clears the address and data flops an edge
+       before the request level, and the core takes a write to address 0.
+     - Serious
+     - The asynchronous synchroniser output (``released``) only gates ready
+       and valid outputs. Two more flops on the domain's own clock give the
+       synchronous reset (``reset``), which is also the only reset sent to the
+       other domain.
+     - ``test=reset`` (reset in each phase of the 2:1 clock relation during
+       AXI accesses).
+     - Planned
+   * - R2
+     - A commit lags its strobe by up to tens of cycles, and the inversion
+       engine cannot tell when it has taken effect, so it reads a matrix that
+       mixes two slots.
+     - Serious
+     - ``rd_rsp_commit`` on the read port, high on the first response ordered
+       after new commits, and a strobe-to-commit bound of 40 cycles at the
+       peak row rate.
+     - ``test=versioning``, ``test=workload``.
+     - Planned
+   * - R3
+     - Hold between ``clk`` and ``ctrl_clk`` is signed off with no allowance
+       for skew between the two clock ports at the chip level.
+     - Serious
+     - The integration notes set a maximum port skew of 30 ps, and the
+       functional SDC adds it to the setup and hold uncertainty of paths
+       between the two clocks in both directions.
+     - Timing sign-off of mode ``func``.
+     - Planned

@@ -1,0 +1,195 @@
+// Row exponents of both copies, with the eight-lane selection for a read.
+module svm_exponent_store (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        test_enable,
+
+  input  logic        write_issue,       // issue-stage row write
+  input  logic        write_copy,
+  input  logic [3:0]  write_antenna,
+  input  logic [2:0]  write_quad,
+  input  logic [3:0]  write_exponent,
+
+  input  logic        read_issue,        // issue-stage read
+  input  logic        read_copy,
+  input  logic        read_column,
+  input  logic [3:0]  read_index,
+  input  logic [2:0]  read_quad,
+  input  logic [7:0]  read_lane_enable,
+
+  output logic [31:0] read_exponent      // two cycles after issue, lane l at [4l +: 4], enabled lanes only
+);
+
+  // CLOCK GATES
+  logic write_pending;
+  logic read_pending;
+  logic write_load;
+  logic read_load;
+  logic unit_clk;
+  logic write_issue_clk;
+  logic read_issue_clk;
+  logic store_clk;
+
+  assign write_load = write_issue | write_pending;
+  assign read_load  = read_issue | read_pending;
+
+  svm_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (write_load | read_load),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  svm_clock_gate u_write_issue_gate (
+    .clk         (unit_clk),
+    .enable      (write_load),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (write_issue_clk)
+  );
+
+  svm_clock_gate u_read_issue_gate (
+    .clk         (unit_clk),
+    .enable      (read_load),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (read_issue_clk)
+  );
+
+  svm_clock_gate u_store_gate (
+    .clk         (unit_clk),
+    .enable      (write_pending),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (store_clk)
+  );
+
+  // ISSUE REGISTERS
+  // The address has the bank layout {copy, antenna[3], quad, antenna[2:0]}, so
+  // the exponent is written at the same edge as the row's words.
+  logic [7:0] write_address;
+  logic [3:0] write_value;
+  logic [4:0] read_group;
+  logic       read_row;
+  logic [2:0] read_antenna;
+  logic [7:0] read_lanes;
+
+  always_ff @(posedge write_issue_clk) begin
+    if (reset) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= write_issue;
+    end
+  end
+
+  always_ff @(posedge write_issue_clk) begin
+    write_address <= {write_copy, write_antenna[3], write_quad, write_antenna[2:0]};
+    write_value   <= write_exponent;
+  end
+
+  always_ff @(posedge read_issue_clk) begin
+    if (reset) begin
+      read_pending <= 1'b0;
+      read_lanes   <= '0;
+    end else begin
+      read_pending <= read_issue;
+      read_lanes   <= read_issue ? read_lane_enable : 8'h00;
+    end
+  end
+
+  always_ff @(posedge read_issue_clk) begin
+    read_group   <= {read_copy, read_index[3], read_quad};
+    read_row     <= ~read_column;
+    read_antenna <= read_index[2:0];
+  end
+
+  // EXPONENT FLOPS
+  // A gate per quad and copy (16 exponents) feeds a gate per exponent, so a
+  // row write clocks one group's gates and its own four flops.
+  logic [3:0] exponent [256];
+  logic [3:0] write_group;
+  logic [3:0] write_entry;
+
+  assign write_group = {write_address[7], write_address[5:3]};
+  assign write_entry = {write_address[6], write_address[2:0]};
+
+  for (genvar g = 0; g < 16; g++) begin : g_group
+    logic group_load;
+    logic group_clk;
+
+    assign group_load = write_pending & (write_group == 4'(g));
+
+    svm_clock_gate u_group_gate (
+      .clk         (store_clk),
+      .enable      (group_load),
+      .reset       (reset),
+      .test_enable (test_enable),
+      .gated_clk   (group_clk)
+    );
+
+    for (genvar i = 0; i < 16; i++) begin : g_entry
+      localparam int ADDRESS = 128 * (g / 8) + 64 * (i / 8) + 8 * (g % 8) + (i % 8);
+
+      logic       entry_load;
+      logic       entry_clk;
+      logic [3:0] value_q;
+
+      assign entry_load = group_load & (write_entry == 4'(i));
+
+      svm_clock_gate u_entry_gate (
+        .clk         (group_clk),
+        .enable      (entry_load),
+        .reset       (reset),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        value_q <= write_value;
+      end
+
+      assign exponent[ADDRESS] = value_q;
+    end
+  end
+
+  // LANE SELECTION
+  logic [3:0] group_exponent [8];
+  logic [3:0] row_exponent;
+
+  for (genvar i = 0; i < 8; i++) begin : g_select
+    assign group_exponent[i] = exponent[{read_group, 3'(i)}];
+  end
+
+  assign row_exponent = group_exponent[read_antenna];
+
+  // READ REGISTER
+  // Each lane is clocked only when its lane is enabled, and a masked lane is
+  // zeroed at the output register.
+  for (genvar l = 0; l < 8; l++) begin : g_lane
+    logic       lane_load;
+    logic       lane_clk;
+    logic [3:0] lane_q;
+
+    assign lane_load = read_lanes[l];
+
+    svm_clock_gate u_lane_gate (
+      .clk         (unit_clk),
+      .enable      (lane_load),
+      .reset       (reset),
+      .test_enable (test_enable),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      if (reset) begin
+        lane_q <= '0;
+      end else begin
+        lane_q <= read_row ? row_exponent : group_exponent[l];
+      end
+    end
+
+    assign read_exponent[4*l +: 4] = lane_q;
+  end
+
+endmodule

@@ -1,0 +1,157 @@
+// Four-entry queue of normalised rows waiting for a bank cycle, with their strobe markers.
+module svm_write_queue #(
+  parameter int MARKER_BITS = 6    // strobes that can follow one queued row
+) (
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 test_enable,
+
+  input  logic                 push,            // a row leaves the normaliser
+  input  logic                 push_marker,     // with the marker of a strobe behind it
+  input  logic [3:0]           push_antenna,
+  input  logic [2:0]           push_quad,
+  input  logic [3:0]           push_exponent,
+  input  logic [1023:0]        push_data,       // already in bank order
+  input  logic                 marker_only,     // a marker with no row leaves the normaliser
+
+  input  logic                 pop,             // the head row takes its bank cycle
+  output logic                 head_valid,
+  output logic [3:0]           head_antenna,
+  output logic [2:0]           head_quad,
+  output logic [3:0]           head_exponent,
+  output logic [1023:0]        head_data,
+  output logic                 head_overdue,    // the head has waited long enough to force a slot
+
+  output logic                 commit,          // strobes take effect at this issue
+  output logic [MARKER_BITS:0] commit_increment,
+  output logic                 empty
+);
+
+  localparam int DEPTH = 4;
+
+  // CONTROL STATE
+  logic [DEPTH-1:0]       occupied;
+  logic [1:0]             read_pointer;
+  logic [1:0]             write_pointer;
+  logic [MARKER_BITS-1:0] markers [DEPTH];
+  logic [2:0]             age [DEPTH];
+
+  logic [1:0] tail_pointer;
+  logic       single;
+  logic       attach;
+  logic       standalone;
+
+  assign tail_pointer = write_pointer - 2'd1;
+  assign empty        = ~|occupied;
+  assign single       = (occupied == 4'b0001) | (occupied == 4'b0010) | (occupied == 4'b0100) | (occupied == 4'b1000);
+
+  // A marker with no row joins the youngest row still queued. With no such
+  // row it commits at once, together with a head row that leaves in this cycle.
+  assign attach     = marker_only & ~empty & ~(pop & single);
+  assign standalone = marker_only & ~attach;
+
+  assign head_valid   = occupied[read_pointer];
+  assign head_overdue = age[read_pointer] >= 3'd6;
+
+  logic [MARKER_BITS-1:0] head_markers;
+
+  assign head_markers     = pop ? markers[read_pointer] : '0;
+  assign commit           = (|head_markers) | standalone;
+  assign commit_increment = (MARKER_BITS+1)'(head_markers) + (MARKER_BITS+1)'(standalone);
+
+  // CLOCK GATES
+  logic unit_load;
+  logic unit_clk;
+
+  assign unit_load = push | marker_only | ~empty;
+
+  svm_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_load),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  // POINTERS AND MARKERS
+  always_ff @(posedge unit_clk) begin
+    if (reset) begin
+      occupied      <= '0;
+      read_pointer  <= '0;
+      write_pointer <= '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        markers[e] <= '0;
+        age[e]     <= '0;
+      end
+    end else begin
+      for (int e = 0; e < DEPTH; e++) begin
+        if (age[e] != 3'd7) begin
+          age[e] <= age[e] + 3'd1;
+        end
+      end
+
+      if (pop) begin
+        occupied[read_pointer] <= 1'b0;
+        read_pointer           <= read_pointer + 2'd1;
+      end
+
+      if (push) begin
+        occupied[write_pointer] <= 1'b1;
+        markers[write_pointer]  <= MARKER_BITS'(push_marker);
+        age[write_pointer]      <= '0;
+        write_pointer           <= write_pointer + 2'd1;
+      end
+
+      // A row is queued for at most about 34 cycles (four forced slots), so the
+      // count of strobes behind it never reaches its saturation value.
+      if (attach && markers[tail_pointer] != '1) begin
+        markers[tail_pointer] <= markers[tail_pointer] + 1'b1;
+      end
+    end
+  end
+
+  // ENTRIES
+  logic [3:0]    entry_antenna  [DEPTH];
+  logic [2:0]    entry_quad     [DEPTH];
+  logic [3:0]    entry_exponent [DEPTH];
+  logic [1023:0] entry_data     [DEPTH];
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = push & (write_pointer == 2'(e));
+
+    svm_clock_gate u_entry_gate (
+      .clk         (unit_clk),
+      .enable      (entry_load),
+      .reset       (reset),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [3:0]    antenna_q;
+    logic [2:0]    quad_q;
+    logic [3:0]    exponent_q;
+    logic [1023:0] data_q;
+
+    always_ff @(posedge entry_clk) begin
+      antenna_q  <= push_antenna;
+      quad_q     <= push_quad;
+      exponent_q <= push_exponent;
+      data_q     <= push_data;
+    end
+
+    assign entry_antenna[e]  = antenna_q;
+    assign entry_quad[e]     = quad_q;
+    assign entry_exponent[e] = exponent_q;
+    assign entry_data[e]     = data_q;
+  end
+
+  // HEAD
+  assign head_antenna  = entry_antenna[read_pointer];
+  assign head_quad     = entry_quad[read_pointer];
+  assign head_exponent = entry_exponent[read_pointer];
+  assign head_data     = entry_data[read_pointer];
+
+endmodule
