@@ -17,6 +17,7 @@ module svm_ingest #(
 
   input  logic          bist_busy,
   input  logic          bist_active,     // the March test owns the banks
+  input  logic          bist_done,       // every mask has been cleared
   input  logic          row_issued,      // a queued row took its bank cycle
 
   output logic          item_valid,
@@ -38,10 +39,22 @@ module svm_ingest #(
   assign accept   = in_valid & in_ready;
 
   // STROBE
-  // A strobe during the March test has no mask to commit and is not counted.
+  // A strobe with no row accepted since the previous one, or since the masks
+  // were last cleared, would commit nothing. It is dropped, so it is neither
+  // counted nor reported, and no marker ever meets a marked row. A strobe
+  // during the March test is dropped as well.
+  logic row_since_strobe;
   logic strobe;
 
-  assign strobe = slot_strobe & ~bist_active;
+  assign strobe = slot_strobe & ~bist_active & (accept | row_since_strobe);
+
+  always_ff @(posedge clk) begin
+    if (reset || bist_done || strobe) begin
+      row_since_strobe <= 1'b0;
+    end else if (accept) begin
+      row_since_strobe <= 1'b1;
+    end
+  end
 
   // ROW CREDIT
   // Rows are counted from acceptance to their bank write, so the queue can
@@ -77,7 +90,6 @@ module svm_ingest #(
   end
 
   // ITEM AND MARKER
-  logic backlog;
   logic ready_next;
 
   if (NORM_LANES >= 32) begin : g_full_rate
@@ -94,7 +106,6 @@ module svm_ingest #(
       end
     end
 
-    assign backlog    = 1'b0;
     assign ready_next = ~bist_busy & (rows_next < 3'(QUEUE_DEPTH));
 
     always_ff @(posedge clk) begin
@@ -105,50 +116,32 @@ module svm_ingest #(
 
   end else begin : g_half_rate
     // The normaliser is busy in the second cycle of a row. Rows are kept three
-    // cycles apart, so only a marker waits here, and a strobe that arrives
-    // while a marker waits is kept in the backlog bit as its own marker.
+    // cycles apart, so only a marker waits here, for one cycle, and a strobe in
+    // that cycle has no new row to close.
     logic hold;
     logic accepted_last;
-    logic backlog_q;
-    logic backlog_next;
 
     assign hold = item_valid & ~item_ready;
-
-    always_comb begin
-      backlog_next = backlog_q;
-      if (hold) begin
-        backlog_next = backlog_q | (strobe & item_marker);
-      end else if (backlog_q) begin
-        backlog_next = strobe;
-      end
-    end
 
     always_ff @(posedge clk) begin
       if (reset) begin
         item_valid    <= 1'b0;
         item_row      <= 1'b0;
         item_marker   <= 1'b0;
-        backlog_q     <= 1'b0;
         accepted_last <= 1'b0;
       end else begin
         if (hold) begin
           item_marker <= item_marker | strobe;
-        end else if (backlog_q) begin
-          item_valid  <= 1'b1;
-          item_row    <= 1'b0;
-          item_marker <= 1'b1;
         end else begin
           item_valid  <= accept | strobe;
           item_row    <= accept;
           item_marker <= strobe;
         end
-        backlog_q     <= backlog_next;
         accepted_last <= accept;
       end
     end
 
-    assign backlog    = backlog_q;
-    assign ready_next = ~bist_busy & (rows_next < 3'(QUEUE_DEPTH)) & ~accept & ~accepted_last & ~backlog_next;
+    assign ready_next = ~bist_busy & (rows_next < 3'(QUEUE_DEPTH)) & ~accept & ~accepted_last;
 
   end
 
@@ -161,6 +154,6 @@ module svm_ingest #(
     end
   end
 
-  assign empty = ~item_valid & ~backlog & (rows == 3'd0);
+  assign empty = ~item_valid & (rows == 3'd0);
 
 endmodule

@@ -75,6 +75,7 @@ module svm_slice #(
   // INGEST
   logic          bist_busy;
   logic          bist_running;
+  logic          bist_done;
   logic          write_issue;
   logic          ingest_valid;
   logic          ingest_row;
@@ -101,6 +102,7 @@ module svm_slice #(
     .slot_strobe  (slot_strobe),
     .bist_busy    (bist_busy),
     .bist_active  (bist_running),
+    .bist_done    (bist_done),
     .row_issued   (write_issue),
     .item_valid   (ingest_valid),
     .item_row     (ingest_row),
@@ -167,12 +169,9 @@ module svm_slice #(
   logic [1023:0] head_data;
   logic          head_overdue;
   logic          commit;
-  logic [6:0]    commit_increment;
   logic          queue_empty;
 
-  svm_write_queue #(
-    .MARKER_BITS (6)
-  ) u_write_queue (
+  svm_write_queue u_write_queue (
     .clk              (clk),
     .reset            (reset),
     .test_enable      (scan_en),
@@ -191,7 +190,6 @@ module svm_slice #(
     .head_data        (head_data),
     .head_overdue     (head_overdue),
     .commit           (commit),
-    .commit_increment (commit_increment),
     .empty            (queue_empty)
   );
 
@@ -231,7 +229,6 @@ module svm_slice #(
   logic       read_valid;
   logic       read_commit;
   logic       write_copy;
-  logic       bist_done;
   logic [7:0] incomplete_clear;
   logic [7:0] quad_valid;
   logic [7:0] quad_current;
@@ -252,7 +249,6 @@ module svm_slice #(
     .write_antenna    (head_antenna),
     .write_copy       (write_copy),
     .commit           (commit),
-    .commit_increment (commit_increment),
     .bist_done        (bist_done),
     .incomplete_clear (incomplete_clear),
     .quad_valid       (quad_valid),

@@ -15,8 +15,7 @@ module svm_version (
   input  logic [3:0]  write_antenna,
   output logic        write_copy,
 
-  input  logic        commit,             // strobe markers reach the issue stage
-  input  logic [6:0]  commit_increment,   // number of strobes committed at once
+  input  logic        commit,             // a strobe marker reaches the issue stage
 
   input  logic        bist_done,
   input  logic [7:0]  incomplete_clear,
@@ -30,8 +29,6 @@ module svm_version (
   // STATE
   logic [15:0] mask [8];
   logic        unreported;
-  logic        count_pending;
-  logic [6:0]  count_increment;
 
   // ISSUE LOOKUP
   // The issue stage reads the pointer and valid bit before this cycle's commit,
@@ -64,7 +61,7 @@ module svm_version (
   logic state_clk;
 
   assign mask_load  = write_issue | commit | bist_done;
-  assign state_load = commit | count_pending | bist_done | (unreported & read_issue) | (|incomplete_clear);
+  assign state_load = commit | bist_done | (unreported & read_issue) | (|incomplete_clear);
 
   svm_clock_gate u_unit_gate (
     .clk         (clk),
@@ -110,8 +107,6 @@ module svm_version (
       quad_valid      <= '0;
       slot_incomplete <= '0;
       commit_count    <= '0;
-      count_pending   <= 1'b0;
-      count_increment <= '0;
       unreported      <= 1'b0;
     end else begin
       if (bist_done) begin
@@ -124,12 +119,8 @@ module svm_version (
 
       slot_incomplete <= (slot_incomplete & ~incomplete_clear) | (commit ? partial : 8'h00);
 
-      // The count is added a cycle after the commit, to keep the adder off the
-      // issue path. The register is read only through the control port.
-      count_pending   <= commit;
-      count_increment <= commit_increment;
-      if (count_pending) begin
-        commit_count <= commit_count + 16'(count_increment);
+      if (commit) begin
+        commit_count <= commit_count + 16'd1;
       end
 
       unreported <= commit | (unreported & ~read_issue);

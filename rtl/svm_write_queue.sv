@@ -1,40 +1,37 @@
 // Four-entry queue of normalised rows waiting for a bank cycle, with their strobe markers.
-module svm_write_queue #(
-  parameter int MARKER_BITS = 6    // strobes that can follow one queued row
-) (
-  input  logic                 clk,
-  input  logic                 reset,
-  input  logic                 test_enable,
+module svm_write_queue (
+  input  logic          clk,
+  input  logic          reset,
+  input  logic          test_enable,
 
-  input  logic                 push,            // a row leaves the normaliser
-  input  logic                 push_marker,     // with the marker of a strobe behind it
-  input  logic [3:0]           push_antenna,
-  input  logic [2:0]           push_quad,
-  input  logic [3:0]           push_exponent,
-  input  logic [1023:0]        push_data,       // already in bank order
-  input  logic                 marker_only,     // a marker with no row leaves the normaliser
+  input  logic          push,            // a row leaves the normaliser
+  input  logic          push_marker,     // with the marker of a strobe behind it
+  input  logic [3:0]    push_antenna,
+  input  logic [2:0]    push_quad,
+  input  logic [3:0]    push_exponent,
+  input  logic [1023:0] push_data,       // already in bank order
+  input  logic          marker_only,     // a marker with no row leaves the normaliser
 
-  input  logic                 pop,             // the head row takes its bank cycle
-  output logic                 head_valid,
-  output logic [3:0]           head_antenna,
-  output logic [2:0]           head_quad,
-  output logic [3:0]           head_exponent,
-  output logic [1023:0]        head_data,
-  output logic                 head_overdue,    // the head has waited long enough to force a slot
+  input  logic          pop,             // the head row takes its bank cycle
+  output logic          head_valid,
+  output logic [3:0]    head_antenna,
+  output logic [2:0]    head_quad,
+  output logic [3:0]    head_exponent,
+  output logic [1023:0] head_data,
+  output logic          head_overdue,    // the head has waited long enough to force a slot
 
-  output logic                 commit,          // strobes take effect at this issue
-  output logic [MARKER_BITS:0] commit_increment,
-  output logic                 empty
+  output logic          commit,          // a strobe takes effect at this issue
+  output logic          empty
 );
 
   localparam int DEPTH = 4;
 
   // CONTROL STATE
-  logic [DEPTH-1:0]       occupied;
-  logic [1:0]             read_pointer;
-  logic [1:0]             write_pointer;
-  logic [MARKER_BITS-1:0] markers [DEPTH];
-  logic [2:0]             age [DEPTH];
+  logic [DEPTH-1:0] occupied;
+  logic [DEPTH-1:0] marked;
+  logic [1:0]       read_pointer;
+  logic [1:0]       write_pointer;
+  logic [2:0]       age [DEPTH];
 
   logic [1:0] tail_pointer;
   logic       single;
@@ -53,11 +50,7 @@ module svm_write_queue #(
   assign head_valid   = occupied[read_pointer];
   assign head_overdue = age[read_pointer] >= 3'd6;
 
-  logic [MARKER_BITS-1:0] head_markers;
-
-  assign head_markers     = pop ? markers[read_pointer] : '0;
-  assign commit           = (|head_markers) | standalone;
-  assign commit_increment = (MARKER_BITS+1)'(head_markers) + (MARKER_BITS+1)'(standalone);
+  assign commit = (pop & marked[read_pointer]) | standalone;
 
   // CLOCK GATES
   logic unit_load;
@@ -77,11 +70,11 @@ module svm_write_queue #(
   always_ff @(posedge unit_clk) begin
     if (reset) begin
       occupied      <= '0;
+      marked        <= '0;
       read_pointer  <= '0;
       write_pointer <= '0;
       for (int e = 0; e < DEPTH; e++) begin
-        markers[e] <= '0;
-        age[e]     <= '0;
+        age[e] <= '0;
       end
     end else begin
       for (int e = 0; e < DEPTH; e++) begin
@@ -97,16 +90,25 @@ module svm_write_queue #(
 
       if (push) begin
         occupied[write_pointer] <= 1'b1;
-        markers[write_pointer]  <= MARKER_BITS'(push_marker);
+        marked[write_pointer]   <= push_marker;
         age[write_pointer]      <= '0;
         write_pointer           <= write_pointer + 2'd1;
       end
 
-      // A row is queued for at most about 34 cycles (four forced slots), so the
-      // count of strobes behind it never reaches its saturation value.
-      if (attach && markers[tail_pointer] != '1) begin
-        markers[tail_pointer] <= markers[tail_pointer] + 1'b1;
+      if (attach) begin
+        marked[tail_pointer] <= 1'b1;
       end
+    end
+  end
+
+  // Only a strobe with a new row ahead of it reaches the queue, so the
+  // youngest row never carries a marker already and one commit is enough.
+  always_ff @(posedge clk) begin
+    if (!reset && attach) begin
+      assert (!marked[tail_pointer]);
+    end
+    if (!reset && standalone && pop) begin
+      assert (!marked[read_pointer]);
     end
   end
 

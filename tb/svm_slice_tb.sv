@@ -354,6 +354,7 @@ module svm_slice_tb;
   int total_strobes = 0;
   int total_responses = 0;
   int total_flags = 0;
+  bit row_since_strobe = 1'b0;
 
   function automatic int commit_count();
     return commit_cycles.size();
@@ -388,6 +389,7 @@ module svm_slice_tb;
     for (int user = 0; user < 8; user++) pending_word[quad][antenna][user] = words[128*user +: 128];
     pending_exponent[quad][antenna] = exponent;
     pending_mask[quad][antenna] = 1'b1;
+    row_since_strobe = 1'b1;
     total_rows++;
     row_cycles.push_back(cycle);
     if (row_cycles.size() > 64) void'(row_cycles.pop_front());
@@ -412,6 +414,9 @@ module svm_slice_tb;
   function automatic void take_strobe();
     int bound;
     bit changes = 1'b0;
+    // A strobe with no row accepted since the previous one, the reset or the BIST is dropped.
+    if (!row_since_strobe) return;
+    row_since_strobe = 1'b0;
     bound = commit_bound();
     for (int quad = 0; quad < 8; quad++) if (pending_mask[quad] == 16'hFFFF) changes = 1'b1;
     if (changes) state_count++;
@@ -646,6 +651,7 @@ module svm_slice_tb;
     commit_cycles.delete();
     commit_bounds.delete();
     row_cycles.delete();
+    row_since_strobe = 1'b0;
     slot_incomplete = '0;
     last_strobe_cycle = -1000;
     last_ready_low_cycle = -100;
@@ -658,6 +664,7 @@ module svm_slice_tb;
   endfunction
 
   function automatic void finish_bist_model();
+    row_since_strobe = 1'b0;
     free_flag = close_epoch();
     clear_views();
     bist_guard = 1'b0;

@@ -1,0 +1,197 @@
+Protocol models of the versioning and arbitration
+=================================================
+
+The versioning unit decides which copy of a quad a read sees and which copy a
+row write fills, and the arbiter decides when a queued row may take a bank
+cycle from the reads. We checked both with two small Murphi models before the
+RTL was written. Both run with rumur (the Debian package ``rumur``), whose C
+output is compiled with ``cc -O2 -mcx16`` and run on two threads. ``make -C
+model model`` runs them outside CI and writes its logs under ``build/model/``.
+``make -C model model-faults`` runs the deliberate faults described below and
+fails if one of them is not caught.
+
+Models
+------
+
+``model/version_messages.m`` treats rows, strobe markers and reads as
+messages. The estimator sends rows and strobes into one ordered channel, the
+inversion engine sends read requests, and the issue stage, in any order that
+the arbiter could choose, turns them into bank writes and bank reads in a
+second ordered channel to the store. Words are held as the number of the slot
+that wrote them. A message that the receiving state does not expect is an
+error: a row of another slot at the issue stage, a marker out of order, or a
+strobe that finds its item already marked.
+
+``model/version_pipeline.m`` is one rule per ``clk`` cycle, with the
+registers of the plan that order rows, strobes, reads and commits: the ingest
+register with its strobe flag, the two normaliser stages, the four-entry
+queue with markers and wait counters, the registered ``in_ready`` and
+``rd_req_ready``, the request register, the issue stage as the one place that
+reads the pointer and valid bit, the bank operation at the following macro
+edge, and the exponent store written at that same edge. It has no stall or
+bypass beyond those of the plan.
+
+Both models check the same properties:
+
+- ownership: a bank write lands in the current copy of a valid quad only if it
+  belongs to the slot committed there;
+- data: a read of a valid quad returns, for every antenna, exactly the last
+  complete slot committed before its issue, with data and exponents from one
+  copy;
+- order: every row reaches the issue stage in the slot it was accepted in, and
+  markers close slots in order;
+- deadlock: no state without a successor, and (message model) every strobe
+  can still commit from every reachable state.
+
+The pipeline model also checks that the queue never overflows, that
+``in_ready`` stays high while rows arrive at most once every 8 cycles, that
+two forced write slots are never less than 8 cycles apart (so at least 7 of
+every 8 requests are accepted when one is offered every cycle), and a bound on
+the time from a strobe to its commit and from a row's acceptance to its
+issue. The bound is checked on one row or strobe, chosen by the model checker
+in every possible cycle, which keeps one counter in the state instead of one
+per item.
+
+Sizes and results
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 10 10 10
+
+   * - Run
+     - Size
+     - States
+     - Time
+     - Result
+   * - ``version_messages``
+     - 2 quads of 2 antennas, 2 copies, 3 strobes, 3 items in the write path,
+       2 bank operations and 1 read in flight
+     - 13.4 M
+     - 109 to 137 s
+     - pass
+   * - ``version_pipeline``
+     - 2 quads of 2 antennas, 2 strobes, queue of 4, waits of 8, rows at
+       least 8 cycles apart, bound 12 cycles
+     - 2.5 M
+     - 73 to 76 s
+     - pass
+   * - ``version_pipeline_burst``
+     - 1 quad of 1 antenna, 2 strobes, queue of 4, waits of 8, rows in any
+       cycle, bound 33 cycles
+     - 3.5 M
+     - 53 to 59 s
+     - pass
+
+``make model`` takes 4 to 5 minutes with the compiles, depending on the load
+of the machine. Every 8-cycle figure is modelled
+at full size. The burst run has one antenna in one quad to stay within five
+minutes, so it has no incomplete quads. The other two runs cover those.
+
+The models leave out memory BIST and its drain, the resets, the AXI
+registers, ``rd_rsp_commit`` (it is computed at issue from a commit count and
+adds no ordering), the 16-lane normaliser, the read pipeline after the macro
+edge (a fixed delay), and user masks, lanes, tiles and data values. Those are
+covered by the Python reference model and the testbench.
+
+Bounds
+------
+
+While rows arrive at most once every 8 cycles, whatever the read traffic, a
+row is issued at most 12 cycles after it is accepted and a strobe commits at
+most 12 cycles after it is sampled. A bound of 11 fails. With rows in bursts,
+which the in_ready credit limits to four rows inside the write path, the bound
+is 33 cycles, and 32 fails. A strobe with nothing in flight commits exactly 4
+cycles after it is sampled. The interface specification's figure of 40 cycles
+therefore holds, with margin.
+
+The worst case at the peak rate is a row accepted in cycle 0 with a request in
+every cycle. It reaches the queue at the end of cycle 3, ``rd_req_ready`` is
+low in cycle 11, its eighth cycle in the queue, and the row issues in cycle
+12. In a burst, rows accepted in cycles 0 to 3 are forced out at cycles 12,
+20, 28 and 36, so a strobe with the fourth row commits 33 cycles after it.
+
+Decisions
+---------
+
+The plan and the interface specification leave the following open. The
+models fix them as below, and the RTL follows them.
+
+- Two forced slots may be exactly 8 cycles apart. With a spacing of 9 the
+  write service rate falls below the peak row rate, so the latency grows by one
+  cycle with every row and the queue eventually fills.
+- A queue entry's wait counts the cycles since it was written into the queue.
+  ``rd_req_ready`` is low in the head row's eighth cycle in the queue, unless a
+  forced cycle lies in the seven cycles before, and the row issues in the next
+  cycle. Only a row at the head forces a slot.
+- A read in the request register always issues. The head row issues in a cycle
+  with no read. A lone marker at the head issues in any cycle, beside a read,
+  and that read is ordered before its commit.
+- The commit happens at the marker row's issue, after the row's own mask bit is
+  set. The new pointer, valid bits and cleared masks are seen by the issue in
+  the next cycle.
+- A strobe with a row in the same cycle marks that row. Otherwise it travels
+  through the normaliser as a lone marker and, at the queue, marks the tail
+  entry as it stands after the cycle's issue, or takes an entry of its own if
+  the queue is then empty.
+- A strobe with no row accepted since the previous strobe or reset is dropped.
+  It would commit nothing, and dropping it means a lone marker never needs a
+  queue entry that the credit did not reserve. Such a strobe is not counted in
+  ``COMMIT_COUNT`` and is not reported by ``rd_rsp_commit``.
+- ``in_ready`` is high in the next cycle only if the queue entries, the rows in
+  the ingest register and normaliser, and one more row fit in the four entries.
+- Bank write and exponent write happen at the same edge with the copy taken at
+  issue, and a read selects its exponents with the copy carried from issue.
+
+Counterexamples
+---------------
+
+Each model was broken on purpose, and each plan rule that we had to make
+precise was also tried the other way. Every such run fails in a few steps, and
+each trace became a bench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Fault
+     - Shortest failing case
+     - Bench case
+   * - Incomplete quad keeps its mask (review finding 6)
+     - Slot 0 writes antenna 1 of quad 1, slot 1 writes antenna 0. The second
+       strobe finds the mask full and commits rows of two slots.
+     - Two slots, each missing a different row of one quad. The quad never
+       becomes valid and the incomplete bit is set twice.
+   * - Strobe marks the oldest row in flight
+     - Row, strobe, row, strobe. The second strobe finds its item marked.
+     - Rows and strobes close together, checked by the slot of every row.
+   * - Commit one cycle after the marker row issues (review finding 2)
+     - The marker row issues in cycle 11 and the next slot's row in cycle 12
+       with the old pointer. The late commit takes it into the committed copy.
+     - The next slot's row right behind the marker row, with reads of that
+       antenna in every cycle around the commit.
+   * - Exponent lane takes the pointer at the macro edge
+     - A read accepted in the cycle before a lone-marker commit returns old
+       data with new exponents.
+     - A strobe with nothing in flight and reads of the quad in every cycle
+       from 4 cycles before to 10 cycles after, with different exponents in
+       the two slots.
+   * - Lone marker set on the tail before the issue
+     - The youngest row issues in the cycle that its lone marker reaches the
+       queue. The marker is lost and the next slot's row is issued in the old
+       slot.
+     - Strobe 7 cycles after the slot's last row while reads hold it in the
+       queue, reads stopping in cycle 9, and both offsets swept over 1 to 12.
+   * - Full queue forces a slot (review finding 3)
+     - Four rows back to back force slots in cycles 6 and 7.
+     - Burst of rows with a strobe and a request every cycle. At least 7
+       requests in every 8-cycle window.
+   * - Forced slots 9 cycles apart
+     - Rows in cycles 0 and 8 are forced in cycles 11 and 20. The second waits
+       13 cycles.
+     - Peak rate with a request every cycle for 2,000 cycles. Commit within 12
+       cycles of every strobe.
+   * - Bound of 11 (peak) and 32 (burst)
+     - The worst cases given under Bounds.
+     - The same two workloads, measured by the first response that reports
+       the commit.
