@@ -195,7 +195,7 @@ replaces the earlier one.
 ``in_ready`` is low while the core is in reset, while memory BIST runs or
 drains, and when the queue and the normaliser have no room for another row.
 With rows offered at most once every 8 cycles and a read request offered in
-every cycle, ``in_ready`` stays high and every row is written within 40 cycles
+every cycle, ``in_ready`` stays high and every row is written within 13 cycles
 of its acceptance.
 
 Slots and commits
@@ -214,10 +214,12 @@ accepted after ``s``. It takes effect as one commit, at which:
 - a quad with an empty mask is unchanged;
 - every mask is cleared.
 
-Strobes commit in the order they arrive. A strobe that follows another with no
-row accepted between them commits nothing new. The commit of a strobe follows
-it by at most 40 cycles while rows arrive at most once every 8 cycles, whatever
-the read traffic. ``COMMIT_COUNT`` counts commits.
+Strobes commit in the order they arrive. A strobe with no row accepted since
+the previous strobe, the core reset or the end of the last memory BIST is
+dropped: it commits nothing, is not counted and is not reported by
+``rd_rsp_commit``. Whatever the read traffic, the commit of a strobe follows it
+by at most 12 cycles while rows arrive at most once every 8 cycles, and by at
+most 33 cycles with rows in bursts. ``COMMIT_COUNT`` counts commits.
 
 Reading
 -------
@@ -251,11 +253,12 @@ returns zero data and zero exponents in every lane.
 ``rd_rsp_commit`` is high on a response whose request was ordered after one or
 more commits that no earlier response has reported. A reader that starts a
 new slot at ``rd_rsp_commit`` never mixes data of two slots. Two strobes less
-than 40 cycles apart can be reported by a single response.
+than 12 cycles apart (33 with rows in bursts) can be reported by a single
+response.
 
 ``rd_req_ready`` is low while the core is in reset, while memory BIST runs or
 drains, and for one cycle when a queued row has waited 8 cycles for a bank
-cycle. It never falls for this last reason twice in 8 cycles, so with rows
+cycle. Two such cycles are at least 8 cycles apart, so with rows
 arriving at most once every 8 cycles at least 7 requests are accepted in every
 window of 8 consecutive cycles.
 
@@ -289,7 +292,8 @@ Ordering where requests meet
        strobes commit, accepted reads return their responses, and then the
        test takes the macros.
    * - Strobe during BIST
-     - Commits nothing (every mask is empty) and is otherwise ignored.
+     - While the macros are drained it commits as usual. While the March test
+       runs it is ignored.
    * - AXI access to a core register while ``rst_n`` is asserted
      - Completes with SLVERR and no effect.
    * - AXI access completing as ``rst_n`` asserts

@@ -198,11 +198,15 @@ in the first cycle without a read, or in a forced slot (see Arbitration).
    * - ``m+2``
      - Shift by ``E``, round and saturate, ``NORM_LANES`` complex values a
        cycle (``m+2`` and ``m+3`` at 16 lanes)
+     - Normaliser output register
+     - West
+   * - ``m+3``
+     - Write rotation by ``a[2:0]``
      - Queue entry
      - West
-   * - Issue ``w >= m+3``
-     - Issue stage. Copy ``!current[q]``, mask bit set, write rotation by
-       ``a[2:0]``, wire to the four channels
+   * - Issue ``w >= m+4``
+     - Issue stage. Copy ``!current[q]``, mask bit set, wire to the four
+       channels
      - Per-bank address, enable and write-data registers
      - West to channels
    * - ``w+1``
@@ -237,11 +241,14 @@ The throughput follows from this rule:
 The requirement of 7 reads in 8 cycles is met with no margin, so the bench
 measures it as the minimum over every window of 8 cycles, not as an average.
 
-The bound on the time from acceptance to the bank write is derived the same
-way. A row spends at most 3 cycles in the normaliser at 16 lanes, has at most
-3 rows ahead of it in the queue, and each queued row leaves within 8 cycles of
-the one before. With the macro edge, that gives 1 + 3 + 4 x 8 + 1 = 37 cycles,
-within the 40 cycles of the interface specification.
+The bound on the time from acceptance to the bank write follows from the
+same rule. At the peak rate a row is alone in the queue. It enters the queue at
+the end of cycle ``m+3``, ``rd_req_ready`` is low in its 8th cycle there
+(``m+11``), it issues in ``m+12`` and reaches the macro at the end of ``m+13``.
+The pipeline model confirms 12 cycles from acceptance to issue as the exact
+worst case over all read traffic. With rows in bursts, four rows share the
+queue and the fourth issues after four forced slots 8 cycles apart, 33 cycles
+after its acceptance.
 
 Versioning
 ----------
@@ -255,8 +262,10 @@ a response takes data and exponents from one copy. A row write goes to copy
 
 The slot strobe is a pulse without handshake. It is ordered behind every row
 accepted in its own cycle or earlier, by a marker on the youngest such row in
-the normaliser or the queue. With no row in flight the strobe enters the queue
-as a marker of its own. When the marked row issues, the commit takes effect:
+the normaliser or the queue. A strobe without a row in its cycle travels
+through the normaliser as a lone marker. At the queue it marks the tail as the
+queue stands after that cycle's issue, and with the queue then empty it
+commits at once. When the marked row issues, the commit takes effect:
 
 - Every quad with a full mask flips its pointer and becomes valid.
 - Every quad with a partial mask keeps its old data and pointer, its partial
@@ -269,11 +278,15 @@ quad.
 
 The inversion engine learns that a commit has taken effect from
 ``rd_rsp_commit``. A flag is set at each commit and cleared by the next read
-that issues, which carries it to its response. The strobe-to-commit bound is
-40 cycles while rows arrive at most once every 8 cycles. The derivation is the
-write bound above with the strobe register in place of the macro edge
-(1 + 3 + 4 x 8 + 1 = 37 cycles). A marker with no row ahead of it commits
-within 4 cycles.
+that issues, which carries it to its response. The strobe commits when its
+marked row issues, so the strobe-to-commit bound is the row bound above: 12
+cycles while rows arrive at most once every 8 cycles and 33 with rows in
+bursts. A marker with no row ahead of it commits within 4 cycles.
+
+A strobe with no row accepted since the previous strobe, the reset or the end
+of a BIST is dropped. It would commit nothing, and dropping it means that each
+queue entry needs one marker bit and a lone marker never meets a marked
+tail.
 
 Memory BIST and the version state meet at the start and end of a test. A start
 holds both ready outputs low, and the test waits until the queue, every marker

@@ -1,6 +1,6 @@
 // Block floating point normaliser from 18-bit to 16-bit I/Q under one exponent per row.
 module svm_normalizer #(
-  parameter int NORM_LANES = 32
+  parameter int NORM_LANES = 16
 ) (
   input  logic          clk,
   input  logic          reset,

@@ -1,6 +1,6 @@
 // Steering-vector memory slice: eight SRAM banks with ingest, versioning, read port, BIST and control registers.
 module svm_slice #(
-  parameter int NORM_LANES = 32
+  parameter int NORM_LANES = 16
 ) (
   input  logic          clk,
   input  logic          ctrl_clk,
