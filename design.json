@@ -34,6 +34,7 @@
                  "+test=versioning", "+test=resets +case=during +seed=3", "+test=resets +case=before +seed=4",
                  "+test=bist +seed=5",
                  "+test=bist_fault +sram_stuck_bit=77 +sram_stuck_value=0 +sram_stuck_path=g_bank[5]",
+                 "+test=bist_fault +sram_stuck_bit=100 +sram_stuck_value=1",
                  "+test=axi"]
   },
   "spec": "doc/interface.rst",

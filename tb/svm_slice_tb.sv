@@ -4,8 +4,11 @@ module svm_slice_tb;
   localparam int LATENCY = 6;
   localparam int MARCH_CYCLES = 2560;
   localparam int BIST_TIMEOUT_CYCLES = 4000;
-  // The interface specification gives no bound from the START write to the ready outputs
-  // falling, so the bench allows this many cycles after the write response.
+  // A START write whose later address or data handshake is in cycle n holds in_ready and
+  // rd_req_ready low from cycle n+7, and not before.
+  localparam int START_READY_CYCLES = 7;
+  // The interlock check and the strobe model switch to the test this many cycles after the
+  // write response, well after the ready outputs have fallen.
   localparam int BIST_GUARD_CYCLES = 12;
   localparam int IDLE_COMMIT_CYCLES = 4;
   localparam int PEAK_COMMIT_CYCLES = 40;
@@ -633,6 +636,12 @@ module svm_slice_tb;
   bit bist_guard = 1'b0;
   int bist_guard_start = 0;
   int bist_reference = 0;
+  bit start_watch = 1'b0;
+  bit start_quiet = 1'b0;
+  int start_address_cycle = -1;
+  int start_data_cycle = -1;
+  int start_write_cycle = -1;
+  int start_ready_cycle = -1;
   bit measure_active = 1'b0;
   int measure_cycles = 0;
   logic [7:0] measure_window = '0;
@@ -657,6 +666,8 @@ module svm_slice_tb;
     last_ready_low_cycle = -100;
     bist_guard = 1'b0;
     bist_requested = 1'b0;
+    start_watch = 1'b0;
+    start_ready_cycle = -1;
     bist_status_expected = STATUS_CLEARED;
     core_up = 1'b0;
     core_edges_after_release = 0;
@@ -716,6 +727,20 @@ module svm_slice_tb;
       finish_bist_model();
     end
 
+    // ready outputs after a START write
+    if (start_ready_cycle >= 0 && cycle > start_ready_cycle) begin
+      if (cycle < start_ready_cycle + START_READY_CYCLES) begin
+        if (start_quiet && !(in_ready && rd_req_ready))
+          fail($sformatf("in_ready %0b rd_req_ready %0b %0d cycles after the START write, expected both high until %0d cycles after it",
+                         in_ready, rd_req_ready, cycle - start_ready_cycle, START_READY_CYCLES - 1));
+      end else begin
+        if (in_ready || rd_req_ready)
+          fail($sformatf("in_ready %0b rd_req_ready %0b %0d cycles after the START write, expected both low",
+                         in_ready, rd_req_ready, cycle - start_ready_cycle));
+        start_ready_cycle = -1;
+      end
+    end
+
     check_response_port();
     if (monitor_in_taken) take_row();
     if (slot_strobe && !(bist_guard && cycle >= bist_guard_start)) take_strobe();
@@ -758,10 +783,22 @@ module svm_slice_tb;
     end
   endfunction
 
+  // The clock process toggles ctrl_clk before this block runs, so ctrl_clk is high here only
+  // at an aligned edge, the only edge at which an AXI handshake counts.
+  function automatic void watch_start_write();
+    if (axi_awvalid && axi_awready) start_address_cycle = cycle;
+    if (axi_wvalid && axi_wready) start_data_cycle = cycle;
+    if (start_address_cycle < 0 || start_data_cycle < 0) return;
+    start_write_cycle = (start_address_cycle > start_data_cycle) ? start_address_cycle : start_data_cycle;
+    start_ready_cycle = start_write_cycle;
+    start_watch = 1'b0;
+  endfunction
+
   always @(posedge clk) begin
     cycle = cycle + 1;
     monitor_in_taken = in_valid && in_ready;
     monitor_request_taken = rd_req_valid && rd_req_ready;
+    if (start_watch && ctrl_clk && rst_n) watch_start_write();
     if (checks_enabled) core_monitor();
     if (cycle >= watchdog_cycles && !finishing) begin
       fail("watchdog: the run did not end in time");
@@ -783,7 +820,6 @@ module svm_slice_tb;
   int axi_write_addresses = 0;
   int axi_write_data = 0;
   int axi_reads = 0;
-  int axi_w_cycle = 0;
   int axi_aw_edge = 0;
   int axi_w_edge = 0;
   int axi_ar_edge = 0;
@@ -812,7 +848,6 @@ module svm_slice_tb;
     end
     if (axi_w_taken) begin
       axi_write_data++;
-      axi_w_cycle = cycle;
       axi_w_edge = ctrl_edge;
     end
     if (axi_ar_taken) begin
@@ -1390,11 +1425,17 @@ module svm_slice_tb;
     repeat (4) ctrl_step();
   endtask
 
-  // Starts BIST and arms the interlock check. Returns 0 when the write was refused.
-  task automatic start_bist(output bit started);
+  // Starts BIST and arms the interlock check. Returns 0 when the write was refused. With quiet
+  // set no row is in flight, so both ready outputs must stay high until the test lowers them.
+  task automatic start_bist(input bit quiet, output bit started);
     logic [1:0] response;
     bit completed;
     bist_requested = 1'b1;
+    start_quiet = quiet;
+    start_address_cycle = -1;
+    start_data_cycle = -1;
+    start_write_cycle = -1;
+    start_watch = 1'b1;
     axi_write(BIST_CONTROL_ADDRESS, 32'h1, 4'hF, random_below(3), response, completed);
     started = completed && response == OKAY;
     if (!started) begin
@@ -1402,7 +1443,7 @@ module svm_slice_tb;
       bist_requested = 1'b0;
       return;
     end
-    bist_reference = axi_w_cycle - 1;
+    bist_reference = start_write_cycle;
     bist_guard_start = cycle + BIST_GUARD_CYCLES;
     bist_guard = 1'b1;
     bist_status_expected = STATUS_BUSY;
@@ -1708,22 +1749,38 @@ module svm_slice_tb;
     pulse_strobe_main();
     wait_cycles(40);
 
-    // a quad never committed returns zeros, also with its rows written
+    // FULL QUAD BEFORE ITS STROBE
+    // Quad 7 has never committed and gets every row but no strobe. It must stay invalid and read
+    // zero through the first read after a commit and through a SLOT_STATUS write, which both
+    // update the quad state without a commit.
+    request_mode = REQUESTS_OFF;
+    wait_cycles(LATENCY + 4);
+    row_offer(random_below(16), 6, random_row(DATA_RANDOM), 1'b0, STROBE_MAIN);
+    wait_commit_count();
     focus_quad = 7;
     write_quad(7, 16'hFFFF);
+    wait_cycles(40);
+    request_mode = REQUESTS_EVERY;
     wait_cycles(60);
+    expect_register(QUAD_STATE_ADDRESS, {16'h0, quad_current, quad_valid}, "QUAD_STATE with quad 7 full before its strobe");
+    expect_write(SLOT_STATUS_ADDRESS, 32'hFF, 4'hF, OKAY);
+    slot_incomplete = '0;
+    wait_cycles(20);
     request_mode = REQUESTS_OFF;
     wait_cycles(8);
     wait_commit_count();
     check_core_registers();
 
-    // sweep of the final state, quad 7 still uncommitted
+    // sweep with quad 7 still uncommitted
     sweep_position = 0;
     request_mode = REQUESTS_SWEEP;
     while (sweep_position < 128) @(negedge clk);
     wait_cycles(LATENCY + 4);
     request_mode = REQUESTS_OFF;
     wait_cycles(4);
+
+    // its strobe then commits quad 7
+    final_sweep();
   endtask
 
   // RESETS
@@ -1957,7 +2014,7 @@ module svm_slice_tb;
     write_quad(peak_next_quad, 16'h7FFF);
     row_offer(15, peak_next_quad, random_row(DATA_RANDOM), 1'b0, STROBE_MAIN);
     peak_next_quad = (peak_next_quad + 1) % 8;
-    start_bist(started);
+    start_bist(1'b0, started);
     wait_cycles(BIST_GUARD_CYCLES);
     while (!rows_paused) @(negedge clk);
     rows_pause_after_slot = 1'b0;
@@ -2001,7 +2058,7 @@ module svm_slice_tb;
     // a core reset in mid-test
     pause_rows_at_strobe();
     rows_expect_ready = 1'b0;
-    start_bist(started);
+    start_bist(1'b0, started);
     wait_cycles(BIST_GUARD_CYCLES);
     while (!rows_paused) @(negedge clk);
     rows_pause_after_slot = 1'b0;
@@ -2048,20 +2105,23 @@ module svm_slice_tb;
     request_mode = REQUESTS_RANDOM;
     request_rate = 50;
     wait_cycles(40);
-    start_bist(started);
+    start_bist(1'b1, started);
     finish_bist(STATUS_DONE | STATUS_FAIL | STATUS_CLEARED | {16'h0, expected_banks, 8'h0}, done_cycle);
 
-    // a new start clears the result, and a reset stops it
-    start_bist(started);
-    wait_cycles(200);
-    expect_register(BIST_STATUS_ADDRESS, STATUS_BUSY, "BIST_STATUS in the second test");
-    @(posedge ctrl_clk);
-    #(period_ns * 0.75);
-    rst_n = 1'b0;
-    #(period_ns * CORE_RESET_CYCLES);
-    rst_n = 1'b1;
-    while (!core_up) @(negedge clk);
-    wait_cycles(4);
+    // A new start clears the result, and a reset stops it. The resets release the core in either
+    // clk cycle of a ctrl_clk period, so the next start meets the aligned edge in both phases.
+    for (int trial = 0; trial < 3; trial++) begin
+      start_bist(1'b1, started);
+      wait_cycles(200);
+      expect_register(BIST_STATUS_ADDRESS, STATUS_BUSY, "BIST_STATUS in a restarted test");
+      @(posedge ctrl_clk);
+      #(period_ns * (0.75 + 0.5 * trial));
+      rst_n = 1'b0;
+      #(period_ns * CORE_RESET_CYCLES);
+      rst_n = 1'b1;
+      while (!core_up) @(negedge clk);
+      wait_cycles(4 + random_below(3));
+    end
     request_mode = REQUESTS_OFF;
     wait_cycles(10);
     check_core_registers();
@@ -2231,7 +2291,7 @@ module svm_slice_tb;
         test_bist();
       end
       "bist_fault": begin
-        watchdog_cycles = 4000;
+        watchdog_cycles = 4500;
         test_bist_fault();
       end
       "axi": begin
