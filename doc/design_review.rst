@@ -6,9 +6,8 @@ by working concrete cases through it and recomputing its budgets. Every
 finding below was fixed in the plan, and the design specification carries the
 fix. A second reading found three further cases, listed last.
 
-Each row names the bench run or layout run that covers it. The bench and the
-layout are being built now, so every entry gives the planned case, and no row
-is closed by a result yet.
+Each row names the bench run or layout run that covers it, and its status
+says what has been run. "Planned" marks a case whose run has not been made.
 
 Serious findings
 ----------------
@@ -32,9 +31,9 @@ Serious findings
      - Serious
      - Every ready output, and every valid output, is its register ANDed with
        the synchroniser's asynchronous output, so it falls at the assertion.
-     - ``test=reset`` (reset in the cycle before and in the cycle of a
+     - ``test=resets`` (reset in the cycle before and in the cycle of a
        handshake, on each port).
-     - Planned
+     - Bench passes (``test=resets``, both cases); a planted fault fails it
    * - S2
      - The last row of a quad issues in cycle i and its commit flips the
        pointer at i+2. The next slot's row issues at i+1 with the old pointer
@@ -49,7 +48,7 @@ Serious findings
      - ``test=versioning`` (strobe one cycle after a quad's last row with the
        next slot's row right behind it, and a read of that quad in every cycle
        around the commit), and the Murphi model of the versioning protocol.
-     - Planned
+     - Bench passes; a planted fault fails it; models pass
    * - S3
      - With a queue of 2 at the peak rate, row k+1 arrives as row k reaches
        its 8-cycle wait. The queue reads full and a second slot is forced at
@@ -62,7 +61,7 @@ Serious findings
        window.
      - ``test=workload`` with strobes (``FIGURE min_reads_per_8_cycles``),
        ``test=random`` with rows in bursts.
-     - Planned
+     - Bench passes (minimum 7); a planted fault fails ``test=random``
    * - S4
      - BIST is started under traffic. Reads during the 2,560-cycle test return
        March data as valid, queued rows are lost with their mask bits set,
@@ -72,9 +71,9 @@ Serious findings
      - A start lowers both ready outputs and waits for the queue, the markers
        and the read pipeline to drain. The end of the test, or a reset that
        stops it, clears every valid bit and mask and sets ``CLEARED``.
-     - ``test=bist`` (start under full traffic), ``test=reset`` (reset in
+     - ``test=bist`` (start under full traffic), ``test=resets`` (reset in
        mid-BIST).
-     - Planned
+     - Bench passes; a planted fault fails it
    * - S5
      - From a random start a unit's enable flops come up 0, its clock gate
        stays closed through reset, and its valid bits and pointers keep
@@ -86,7 +85,7 @@ Serious findings
        reset length counts the gate levels.
      - Every bench run on the synthesised and final netlists from random
        starts, and the four-state reset run in Icarus.
-     - Planned
+     - Bench passes from random starts; gate-level runs not yet made
    * - S6
      - Slot s misses antenna 15 of a quad and slot s+1 misses antenna 7. With
        the masks kept across strobes, the mask is full at the second strobe,
@@ -96,7 +95,7 @@ Serious findings
        and sets its bit in ``SLOT_STATUS``.
      - ``test=versioning`` (two slots, each missing a different row of one
        quad).
-     - Planned
+     - Bench passes; a planted fault fails it; models pass
    * - S7
      - A channel serves two banks, so only the butterfly stage between them
        can stay inside it. A second stage among channels puts 1,024 nets over
@@ -107,7 +106,7 @@ Serious findings
        crossing stages run in the east region, at most 512 data nets cross any
        macro, and the M6 straps over the macro rows are sparse.
      - First placement congestion map.
-     - Planned
+     - Open until the congestion map of the first placement is read
    * - S8
      - Full load is about 60 mW, 40 mW of it in the macros, about 2.4 W/mm2
        over a macro row. Scaled from one measured ASAP7 case, one feed point
@@ -119,7 +118,7 @@ Serious findings
        straps are at least 1.6 um, M5 is fine over the macros, and the drop is
        budgeted per layer.
      - First placed database static drop, with the bump feed points.
-     - Planned
+     - Open until the drop of the first placed database is read
 
 Minor findings
 --------------
@@ -148,7 +147,7 @@ Minor findings
      - The project's own macro model overwrites, gives unknown data after a
        cycle without ``ce_in`` and takes a stuck bit from a plusarg.
      - ``test=bist``, ``test=bist_fault``.
-     - Planned
+     - Bench passes ``test=bist_fault`` with the project's model
    * - M3
      - A one-cycle pulse on ``clk`` is missed by ``ctrl_clk`` when it falls
        between aligned edges, and a one-cycle pulse on ``ctrl_clk`` is seen
@@ -157,8 +156,8 @@ Minor findings
      - Crossing events are levels or act only at the aligned ``clk`` edge.
        Sticky bits are set on the ``clk`` side.
      - ``test=axi`` (register writes and status reads in both phases),
-       ``test=reset``.
-     - Planned
+       ``test=resets``.
+     - Bench passes ``test=bist`` and ``test=axi`` (start pulse at the aligned edge checked)
    * - M4
      - With ``scan_en`` held at 1 in the flow, OpenSTA passes no edge through
        the clock gates, and shift hold between differently gated branches is
@@ -174,7 +173,7 @@ Minor findings
      - Minor
      - The row belongs to the slot that the strobe closes.
      - ``test=versioning``.
-     - Planned
+     - Bench passes ``test=versioning``
    * - M6
      - The normaliser was sized for 64 complex values a row, where a row has
        32 (64 components).
@@ -238,9 +237,9 @@ Second reading
        and valid outputs. Two more flops on the domain's own clock give the
        synchronous reset (``reset``), which is also the only reset sent to the
        other domain.
-     - ``test=reset`` (reset in each phase of the 2:1 clock relation during
+     - ``test=resets`` (reset in each phase of the 2:1 clock relation during
        AXI accesses).
-     - Planned
+     - Bench passes ``test=resets`` (resets in each phase of the 2:1 relation)
    * - R2
      - A commit lags its strobe by up to tens of cycles, and the inversion
        engine cannot tell when it has taken effect, so it reads a matrix that
@@ -250,7 +249,7 @@ Second reading
        after new commits, and a strobe-to-commit bound of 40 cycles at the
        peak row rate.
      - ``test=versioning``, ``test=workload``.
-     - Planned
+     - Bench passes ``test=versioning`` and ``test=workload`` (bound 12 cycles at the peak rate)
    * - R3
      - Hold between ``clk`` and ``ctrl_clk`` is signed off with no allowance
        for skew between the two clock ports at the chip level.
@@ -259,4 +258,4 @@ Second reading
        functional SDC adds it to the setup and hold uncertainty of paths
        between the two clocks in both directions.
      - Timing sign-off of mode ``func``.
-     - Planned
+     - In the functional SDC; sign-off timing not yet run

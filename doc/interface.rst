@@ -401,7 +401,11 @@ in the table or not a multiple of 4, when a write has a strobe other than
 A write of 1 to ``START`` while ``BUSY`` is 0 starts the test: ``BUSY`` is set
 and ``DONE``, ``FAIL``, ``CLEARED`` and ``BANK_FAIL`` are cleared. A start
 while ``BUSY`` is 1 is ignored. The slice first lowers ``in_ready`` and
-``rd_req_ready`` and drains rows, strobes and reads. It then runs March C-
+``rd_req_ready`` and drains rows, strobes and reads. When the later of the
+START write's address and data handshakes is in cycle ``n`` (always a ``clk``
+cycle that ends on an aligned edge), both ready outputs are low from cycle
+``n+7`` until the test ends, and the start does not lower them before cycle
+``n+7``. The slice then runs March C-
 (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0, with all-zero and
 all-one words) on all eight macros at once, which takes 2,560 cycles. At the
 end every quad's valid bit, mask and pointer is cleared, ``BUSY`` falls,

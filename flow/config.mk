@@ -1,0 +1,75 @@
+export SVM_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+# DESIGN
+export DESIGN_NAME = svm_slice
+export DESIGN_NICKNAME = svm_slice
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(addprefix $(SVM_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(SVM_ROOT)/design.json'))['files']))"))
+export SDC_FILE = $(SVM_ROOT)/constraints/svm_slice_flow.sdc
+export SVM_FLOW_SDC = $(SDC_FILE)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+NORM_LANES ?= 16
+export VERILOG_TOP_PARAMS = NORM_LANES $(NORM_LANES)
+
+# LIBRARIES AND CORNERS
+# LVT comes first, so flops, clock buffers, ties and taps are LVT. RVT is
+# needed for the clock gate that the RTL instantiates.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Synthesis maps at the slow corner, and repair sees both corners.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(SVM_ROOT)/flow/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# The stock adder map (FAx1, HAxp5) and synth's own ABC pass gave slow logic
+# on this kit at 20,000 cells and more, so ABC maps everything from gates.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# FLOORPLAN
+# The outline is sized at the first synthesis: cells and macros fill 46% of
+# the core, which is 1.3 times taller than wide, inside a 2 um margin.
+export CORE_UTILIZATION = 46
+export CORE_ASPECT_RATIO = 1.3
+export CORE_MARGIN = 2
+
+export MACRO_PLACEMENT_TCL = $(SVM_ROOT)/flow/floorplan.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_FLOORPLAN_TCL = $(SVM_ROOT)/flow/scan_swap.tcl
+export IO_CONSTRAINTS = $(SVM_ROOT)/flow/pins.tcl
+export TAPCELL_TCL = $(SVM_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(SVM_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(SVM_ROOT)/flow/post_pdn.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export PRE_RESIZE_TCL = $(SVM_ROOT)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL = $(SVM_ROOT)/flow/place_vt.tcl
+export POST_DETAIL_PLACE_TCL = $(SVM_ROOT)/flow/detail_place.tcl
+
+# CLOCK TREE AND REPAIR
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SVM_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# REPORTS
+export PRE_FINAL_REPORT_TCL = $(SVM_ROOT)/flow/final_report.tcl

@@ -1,0 +1,45 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_CONFIG := $(CURDIR)/flow/config.mk
+FLOW_VARIANT ?= base
+FLOW_CPUS ?= 0-7
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/svm_slice/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/svm_slice/$(FLOW_VARIANT)
+PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: synth floorplan place flow-ci check-placed check-floorplan early
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+# CI: THROUGH GLOBAL PLACEMENT
+flow-ci: place
+	$(MAKE) --no-print-directory check-placed check-floorplan
+	@echo "placed database: $(PLACED_ODB)"
+
+# Checks of the placed database: constraints, macros and supplies.
+check-placed:
+	SVM_ODB=$(PLACED_ODB) SVM_SDC=constraints/svm_slice_flow.sdc \
+	SVM_LIBS="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
+		openroad -exit -no_splash -threads 8 flow/check_placed.tcl
+
+check-floorplan:
+	SVM_ODB=$(PLACED_ODB) SVM_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb SVM_CONFIG=$(FLOW_CONFIG) \
+		openroad -exit -no_splash -threads 8 scripts/check_floorplan.tcl
+
+early: $(PLACED_ODB)
+	signoff run signoff/svm_slice.toml --early $(PLACED_ODB)

@@ -1,0 +1,30 @@
+# SLVT SHARE
+# Synthesis maps a third of the cells to SLVT, against a limit of 25% for the
+# leakage budget. Paths with positive slack are slowed back to LVT and RVT
+# until the share is below 24%.
+proc slvt_share { } {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [$master getType] == "CORE_WELLTAP" } {
+      continue
+    }
+    incr cells
+    if { [string match *_ASAP7_75t_SL [$master getName]] } {
+      incr slvt
+    }
+  }
+  return [expr { 100.0 * $slvt / $cells }]
+}
+
+set share [slvt_share]
+puts [format "SLVT share after repair: %.1f%%" $share]
+if { $share > 24.0 } {
+  repair_timing -recover_power 100
+  set share [slvt_share]
+  puts [format "SLVT share after power recovery: %.1f%%" $share]
+}
+if { $share > 25.0 } {
+  utl::error FLW 931 [format "SLVT share %.1f%% is over the 25%% limit" $share]
+}

@@ -1,0 +1,140 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# CLOCK ROOTS
+# Each scan flop is traced back through buffers, inverters and clock gates
+# to its clock port.
+proc clock_port { net } {
+  global clock_of_net
+  set start [$net getName]
+  while { ![info exists clock_of_net($start)] } {
+    if { [llength [$net getBTerms]] > 0 } {
+      set clock_of_net($start) [[lindex [$net getBTerms] 0] getName]
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "" } {
+      set clock_of_net($start) ""
+      break
+    }
+    set inst [$driver getInst]
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        if { [string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] != "CLK" } {
+          continue
+        }
+        lappend input $iterm
+      }
+    }
+    if { [llength $input] != 1 } {
+      set clock_of_net($start) ""
+      break
+    }
+    set net [[lindex $input 0] getNet]
+    if { [info exists clock_of_net([$net getName])] } {
+      set clock_of_net($start) $clock_of_net([$net getName])
+    }
+  }
+  return $clock_of_net($start)
+}
+
+set flops(clk) {}
+set flops(ctrl_clk) {}
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set clock [clock_port [[$inst findITerm CLK] getNet]]
+  if { ![info exists flops($clock)] } {
+    utl::error FLW 921 "scan flop [$inst getName] is clocked from '$clock'"
+  }
+  lassign [$inst getLocation] x y
+  lappend flops($clock) [list $inst $x $y]
+}
+
+# ORDER
+# Flops are taken in bands 10 um tall, west to east and back again, so that
+# every chain covers one compact area of the core.
+proc serpentine { entries band } {
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry inst x y
+    set row [expr { $y / $band }]
+    set along [expr { $row % 2 == 0 ? $x : -$x }]
+    lappend keyed [list $row $along $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lindex $entry 2
+  }]
+}
+
+set band [expr { 10 * $dbu }]
+set chains [list [serpentine $flops(ctrl_clk) $band]]
+set ordered [serpentine $flops(clk) $band]
+set count [llength $ordered]
+for { set chain 1 } { $chain < 16 } { incr chain } {
+  set first [expr { ($chain - 1) * $count / 15 }]
+  set last [expr { $chain * $count / 15 - 1 }]
+  lappend chains [lrange $ordered $first $last]
+}
+
+# PORT BUFFERS
+# The flow buffers ports before global placement, while scan_in drives
+# nothing and scan_out is tied low in the RTL. Each scan port therefore gets
+# its buffer here, next to its pin, and the detailed placer legalises it.
+# The buffer that the flow put on in_ready serves as the model.
+foreach iterm [[[$block findBTerm in_ready] getNet] getITerms] {
+  if { [$iterm isOutputSignal] } {
+    set buffer_master [[$iterm getInst] getMaster]
+  }
+}
+
+proc port_buffer { bterm name master } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [$box xMin] [$core yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc remove_ties { net } {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [string match TIE* [[$inst getMaster] getName]] } {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+# STITCH
+for { set chain 0 } { $chain < 16 } { incr chain } {
+  set input_port [$block findBTerm "scan_in\[$chain\]"]
+  set input_buffer [port_buffer $input_port "scan_in_buffer_$chain" $buffer_master]
+  [$input_buffer findITerm A] connect [$input_port getNet]
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$input_buffer findITerm Y] connect $previous
+
+  foreach inst [lindex $chains $chain] {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  set output_port [$block findBTerm "scan_out\[$chain\]"]
+  set output [$output_port getNet]
+  remove_ties $output
+  set output_buffer [port_buffer $output_port "scan_out_buffer_$chain" $buffer_master]
+  [$output_buffer findITerm A] connect $previous
+  [$output_buffer findITerm Y] connect $output
+  puts "scan chain $chain: [llength [lindex $chains $chain]] flops"
+}

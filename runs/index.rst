@@ -1,0 +1,28 @@
+Runs
+====
+
+One row for each flow run that decided something, with its record beside this
+file. Slack is in ps at the slow corner (SS, 5% OCV, 28 ps setup uncertainty)
+unless the record says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Core area (um2)
+   * - place-32 (place_32.rst)
+     - ``4dd6a49``
+     - Detailed placement
+     - -119.3 (every violator starts at ``scan_en``; +41.0 without it)
+     - -279.6
+     - -7.4
+     - not read
+     - not routed
+     - 43,356
