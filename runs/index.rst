@@ -26,3 +26,12 @@ unless the record says otherwise.
      - not read
      - not routed
      - 43,356
+   * - place-16 (place_16.rst)
+     - ``66bc724``
+     - Detailed placement
+     - -7.6
+     - -0.32
+     - -7.3
+     - not read
+     - not routed
+     - 42,394

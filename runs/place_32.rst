@@ -96,5 +96,12 @@ write-data bits, is the tightest internal path and the first candidate for
 duplication if routing costs more than 41 ps. ``NORM_LANES`` moves to 16, the
 setting whose count comes nearest 50,000 (run ``place-16``).
 
+The placement picture shows the two pin channels of each macro row empty:
+the address, write-data and capture registers of each bank sit west and east
+of the macro rows and between them, not beside the macro pins as the plan
+intends. The macro read path still has 595 ps of slack, but the channel
+wiring and the M6 crossing count depend on this, so the channel keep-outs are
+the next floorplan change to make.
+
 Not run: clock trees, routing, the static drop and the congestion map over the
 macro rows.

@@ -8,11 +8,13 @@ engine as 1,024-bit row or column vectors with a fixed six-cycle latency. It is
 built in ASAP7 for 1.0625 GHz at SS with OpenROAD-flow-scripts and the
 project's own Tcl.
 
-LAYOUT_PICTURE
+![Placed svm_slice: two rows of four macros in facing pairs, write side west, read side east](doc/placed.png)
+
+Placed database of run `place-16` (commit `66bc724`).
 
 ## Status
 
-Figures below come from commit `8f0e134` and later runs named in the table.
+Figures below come from commit `66bc724` and the runs named in the table.
 The design is **not signed off**: no database has been routed yet, and
 `make signoff` has not been run.
 
@@ -25,12 +27,16 @@ Closed:
 - SDC for the modes `func` and `shift`, ORFS configuration and hook scripts
   through placement (synthesis with hierarchy and clock gates, scan flop swap
   and stitch, floorplan with facing macro pairs, pins by edge, reserved M7
-  tracks, power grid up to M9).
+  tracks, power grid up to M9, SLVT held to 25%).
+- Placed timing at SS within the trial bound: -7.6 ps against -47 ps
+  (run `place-16`).
 
 Open:
-- Placed timing misses the trial bound of -47 ps at SS (run `place-32`:
-  -119 ps after detailed placement, with ideal clocks); the worst paths are in
-  `runs/place_32.rst`.
+- The pin channels between facing macros hold no cells yet, so the bank
+  registers sit away from the macro pins (`runs/place_16.rst`).
+- `signoff run --early` fails its `sdc` check on port drivers, loads and the
+  scan and shift-mode budgets, which the sign-off configuration does not give
+  yet; listed in `signoff/pending`.
 - The static drop of the first placed database with the bump feed points, and
   the congestion map over the macro rows, have not been read yet.
 - Clock trees, routing, GDS and every sign-off check after placement.
@@ -51,8 +57,9 @@ Open:
 | Strobe to commit at the peak row rate | stated bound 12 cycles | 12 (exhaustive) | Murphi pipeline model |
 | Mutants caught, all / control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff --only mutants` |
 | Synthesised cells without buffers and ties | about 50,000 | 57,190 (`NORM_LANES` 16), 60,538 (32) | synthesis, runs `place-16` and `place-32` |
-| Placed WNS at SS, 0.941 ns | no worse than -47 ps (trial) | -119 ps | `place-32` |
-| Core utilisation of cells and macros at first synthesis | 46% | 49% after global placement | `place-32` |
+| Placed WNS at SS, 0.941 ns | no worse than -47 ps (trial) | -7.6 ps | `place-16` |
+| SLVT share of cells | at most 25% | 23.2% | `place-16` |
+| Core utilisation of cells and macros at first synthesis | 46% | 49% after placement (42,394 um2 core) | `place-16` |
 | Setup and hold after routing, IR drop, DRC, LVS, power ratios | see the specification | not run | |
 
 ## Layout
