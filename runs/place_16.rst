@@ -61,3 +61,9 @@ Still open
 - The congestion map over the macro rows and the static drop with the bump
   feed points have not been read.
 - Hold is repaired only after the clock tree, which this run does not build.
+- Slew after power recovery (see above) must be repaired before the next stage.
+
+A later placement with the same scripts showed 6,620 slew violations (up to
+about 1,010 ps against 320 ps) on the exponent-store write broadcast after
+power recovery; the committed recovery step does not run repair_design again,
+so this run is taken to have them too. The slew was not read in this run.
