@@ -6,6 +6,7 @@ FLOW_CPUS ?= 0-7
 FLOW_THREADS ?= 8
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/svm_slice/$(FLOW_VARIANT)
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/svm_slice/$(FLOW_VARIANT)
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/svm_slice/$(FLOW_VARIANT)
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
@@ -18,39 +19,68 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 
 .PHONY: synth floorplan place cts route final eco stage-report flow-ci check-placed check-floorplan check-final check-sources check-m7 early
 
+# SAVED STAGES
+# Stages are judged current by the content of their inputs (scripts/flow_stamps.py),
+# so that a fresh checkout keeps the results that its sources still give.
+STAMPS = python3 scripts/flow_stamps.py --results $(FLOW_RESULTS) --logs $(FLOW_LOGS) \
+	--settings '$(FLOW_DONT_USE) $(NORM_LANES)'
+
 synth:
+	$(STAMPS) refresh
 	$(ORFS) synth
+	$(STAMPS) record synth
 
 floorplan:
+	$(STAMPS) refresh
 	$(ORFS) floorplan
+	$(STAMPS) record synth floorplan
 
 place:
+	$(STAMPS) refresh
 	$(ORFS) place
+	$(STAMPS) record synth floorplan place
 
 cts:
+	$(STAMPS) refresh
 	$(ORFS) cts
-
-route:
-	$(ORFS) route
+	$(STAMPS) record synth floorplan place cts
 
 # Through the clock tree and routing, the ECO stage on the routed database,
 # then fill, the final database and the GDS. A failed ECO leaves the routed
 # database as it was, and make final then fails once the GDS is written.
 final:
+	$(STAMPS) refresh
 	$(ORFS) 5_2_route
-	status=0; $(MAKE) --no-print-directory eco || { status=1; echo "final: the ECO stage failed"; }; \
-		$(ORFS) finish && exit $$status
+	$(STAMPS) record synth floorplan place cts grt route
+	status=0; $(MAKE) --no-print-directory eco && $(STAMPS) record eco || { status=1; echo "final: the ECO stage failed"; }; \
+		$(ORFS) finish && $(STAMPS) record finish && exit $$status
 
 # ECO ON THE ROUTED DATABASE
-# Extraction, repair with incremental routing, and extraction again, each in
-# a session of its own. The result replaces the routed database.
+# Extraction, clock tree edits, timing repair, detailed routing and
+# extraction again, each in a session of its own. A route that stops on a pin
+# without an access point is run again with that pin's net cleared, and a
+# second failure routes every net again. The result replaces the routed
+# database.
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl
+ECO_PINS_FOUND = $(FLOW_RESULTS)/5_2_eco_pins_found.txt
 
 eco: $(FLOW_RESULTS)/5_2_route_eco.odb
 
-$(FLOW_RESULTS)/5_2_route_eco.odb: $(FLOW_RESULTS)/5_2_route_pre_eco.odb flow/eco_extract.tcl flow/eco_repair.tcl
+$(FLOW_RESULTS)/5_2_route_eco.odb: $(FLOW_RESULTS)/5_2_route_pre_eco.odb flow/eco_extract.tcl flow/eco_common.tcl \
+		flow/eco_clocks.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_pins.txt
+	rm -f $@ $(ECO_PINS_FOUND)
 	ECO_ODB=5_2_route_pre_eco.odb ECO_SPEF=5_2_route_pre_eco.spef $(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clocks.tcl RUN_LOG_NAME_STEM=5_2_eco_clocks
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_repair
+	for attempt in 1 2; do \
+		ECO_PIN_FILES="$(CURDIR)/flow/eco_pins.txt $(ECO_PINS_FOUND)" ECO_ROUTE_ALL=$$((attempt - 1)) \
+			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route_$$attempt && break; \
+		pin=$$(sed -n 's/.*ERROR DRT-1231. Pin \(.*\) does not have access point.*/\1/p' \
+			$(FLOW_LOGS)/5_2_eco_route_$$attempt.log); \
+		[ -n "$$pin" ] || { echo "eco: route attempt $$attempt failed"; exit 1; }; \
+		echo "$$pin" >> $(ECO_PINS_FOUND); \
+		echo "eco: route attempt $$attempt stopped on $$pin without an access point"; \
+	done
 	test -f $@
 	ECO_ODB=5_2_route_eco.odb ECO_SPEF=5_2_route_eco.spef $(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_check
 	cp $@ $(FLOW_RESULTS)/5_2_route.odb

@@ -1,0 +1,135 @@
+#!/usr/bin/env python3
+
+import argparse
+import hashlib
+import json
+import os
+import shutil
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+
+def rtl_files():
+    design = json.loads((ROOT / "design.json").read_text())
+    return ["design.json"] + list(design["files"])
+
+
+# STAGES
+# A fresh checkout gives every source a new date, so the flow's make rules
+# would rebuild from synthesis. Each stage is judged by a hash of the files
+# that it reads instead, chained to the stage before. Results are globs under
+# the variant's results folder, or logs/ for the logs that make rules name.
+STAGES = [
+    ("synth", rtl_files() + ["flow/config.mk", "flow/synth.tcl", "constraints/svm_slice_flow.sdc"],
+     ["1_*"]),
+    ("floorplan", ["flow/floorplan.tcl", "flow/scan_swap.tcl", "flow/pins.tcl", "flow/tapcell.tcl",
+                   "flow/pdn.tcl", "flow/post_pdn.tcl"],
+     ["2_*"]),
+    ("place", ["flow/scan_stitch.tcl", "flow/place_vt.tcl", "flow/detail_place.tcl"],
+     ["3_*"]),
+    ("cts", ["flow/pre_cts.tcl", "flow/post_cts.tcl", "flow/gate_enables.tcl"],
+     ["4_*"]),
+    ("grt", [],
+     ["5_1_*", "route.guide"]),
+    ("route", ["flow/eco.tcl"],
+     ["5_2_route_pre_eco.odb"]),
+    ("eco", ["flow/eco_extract.tcl", "flow/eco_common.tcl", "flow/eco_clocks.tcl", "flow/eco_repair.tcl",
+             "flow/eco_route.tcl", "flow/eco_pins.txt"],
+     ["5_2_route_pre_eco.spef", "5_2_route_eco*", "5_2_route.odb"]),
+    ("finish", ["flow/final_report.tcl"],
+     ["5_3_*", "5_route.*", "6_*", "logs/6_*"]),
+]
+
+
+def stage_hashes(settings):
+    previous = hashlib.sha256(settings.encode()).hexdigest()
+    hashes = []
+    for name, inputs, _ in STAGES:
+        digest = hashlib.sha256(previous.encode())
+        for relative in inputs:
+            path = ROOT / relative
+            digest.update(relative.encode())
+            digest.update(path.read_bytes() if path.exists() else b"(missing)")
+        previous = digest.hexdigest()
+        hashes.append(previous)
+    return hashes
+
+
+def stage_files(results, logs, patterns):
+    files = []
+    for pattern in patterns:
+        if pattern.startswith("logs/"):
+            files += logs.glob(pattern[len("logs/"):])
+        else:
+            files += results.glob(pattern)
+    return sorted(set(files), key=lambda path: path.stat().st_mtime_ns)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("command", choices=["refresh", "record"])
+    parser.add_argument("--results", required=True, type=Path)
+    parser.add_argument("--logs", required=True, type=Path)
+    parser.add_argument("--settings", default="", help="flow settings given on the command line")
+    parser.add_argument("stages", nargs="*", help="stages to record")
+    args = parser.parse_args()
+
+    names = [name for name, _, _ in STAGES]
+    hashes = dict(zip(names, stage_hashes(args.settings)))
+    stamps = args.results / "stamps"
+
+    if args.command == "record":
+        for name in args.stages:
+            if name not in hashes:
+                sys.exit(f"flow_stamps: no stage {name}")
+            stamps.mkdir(parents=True, exist_ok=True)
+            (stamps / name).write_text(hashes[name] + "\n")
+            print(f"flow_stamps: recorded {name}")
+        return
+
+    # REFRESH
+    # Results of current stages get dates a microsecond apart in stage order,
+    # all just before now, so that make sees each newer than its sources.
+    current = []
+    for name, _, patterns in STAGES:
+        stamp = stamps / name
+        files = stage_files(args.results, args.logs, patterns)
+        if stamp.exists() and stamp.read_text().strip() == hashes[name] and files:
+            current.append((name, files))
+            continue
+        break
+    stale = names[len(current):]
+
+    dated = [path for _, files in current for path in files]
+    start = time.time_ns() - 1000 * (len(dated) + 1)
+    for index, path in enumerate(dated):
+        moment = start + 1000 * index
+        os.utime(path, ns=(moment, moment))
+
+    for name, _, patterns in STAGES[len(current):]:
+        (stamps / name).unlink(missing_ok=True)
+        for path in stage_files(args.results, args.logs, patterns):
+            if name == "eco" and path.name == "5_2_route.odb":
+                continue
+            path.unlink()
+
+    # The ECO replaces the routed database. Without a current ECO the routed
+    # database goes back to the router's own, dated after the route stage.
+    pre_eco = args.results / "5_2_route_pre_eco.odb"
+    routed = args.results / "5_2_route.odb"
+    if "eco" in stale and "route" not in stale and pre_eco.exists():
+        shutil.copyfile(pre_eco, routed)
+        moment = time.time_ns()
+        os.utime(routed, ns=(moment, moment))
+    elif "route" in stale and routed.exists():
+        routed.unlink()
+
+    print(f"flow_stamps: current {' '.join(name for name, _ in current) or 'none'}; "
+          f"to build {' '.join(stale) or 'none'}")
+
+
+if __name__ == "__main__":
+    main()
