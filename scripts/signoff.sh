@@ -22,11 +22,25 @@ step() {
   fi
 }
 
-# LAYOUT AND HAND-OFF VIEWS
+# LAYOUT
 step final make final
-step views make views
 
-# OWN CHECKS
+# SIGN-OFF
+# The sign-off command reads only the final database and netlists, so it runs
+# beside the hand-off views and the project's checks, and its log follows.
+mkdir -p build/signoff
+signoff run signoff/svm_slice.toml -j "${JOBS:-8}" ${SIGNOFF_ARGS:-} > build/signoff/run.log 2>&1 &
+signoff_pid=$!
+
+signoff_result() {
+  local status=0
+  wait "$signoff_pid" || status=$?
+  cat build/signoff/run.log
+  return "$status"
+}
+
+# HAND-OFF VIEWS AND OWN CHECKS
+step views make views
 step check-final make check-final
 step check-sources make check-sources
 step check-m7 make check-m7
@@ -34,8 +48,7 @@ step check-xprop make check-xprop
 step check-scan make check-scan
 step power-report make power-report
 
-# SIGN-OFF
-step signoff signoff run signoff/svm_slice.toml -j "${JOBS:-8}" ${SIGNOFF_ARGS:-}
+step signoff signoff_result
 
 echo "failed steps: ${failed_steps[*]:-none}"
 echo "signoff: $passed passed, $failed failed"
