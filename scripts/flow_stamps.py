@@ -21,26 +21,29 @@ def rtl_files():
 # A fresh checkout gives every source a new date, so the flow's make rules
 # would rebuild from synthesis. Each stage is judged by a hash of the files
 # that it reads instead, chained to the stage before. Results are globs under
-# the variant's results folder, or logs/ for the logs that make rules name.
+# the variant's results folder, or logs/ for the logs that make rules name,
+# in the order in which the flow writes them.
 STAGES = [
     ("synth", rtl_files() + ["flow/config.mk", "flow/synth.tcl", "constraints/svm_slice_flow.sdc"],
-     ["1_*"]),
+     ["clock_period.txt", "1_1_*", "1_2_*", "1_synth.*"]),
     ("floorplan", ["flow/floorplan.tcl", "flow/scan_swap.tcl", "flow/pins.tcl", "flow/tapcell.tcl",
                    "flow/pdn.tcl", "flow/post_pdn.tcl"],
-     ["2_*"]),
+     ["2_1_*", "2_2_*", "2_3_*", "2_4_*", "2_floorplan.*"]),
     ("place", ["flow/scan_stitch.tcl", "flow/place_vt.tcl", "flow/detail_place.tcl"],
-     ["3_*"]),
+     ["3_1_*", "3_2_*", "3_3_*", "3_4_*", "3_5_*", "3_place.*"]),
     ("cts", ["flow/pre_cts.tcl", "flow/post_cts.tcl", "flow/gate_enables.tcl"],
-     ["4_*"]),
+     ["4_1_*", "4_cts.*"]),
     ("grt", [],
      ["5_1_*", "route.guide"]),
     ("route", ["flow/eco.tcl"],
      ["5_2_route_pre_eco.odb"]),
     ("eco", ["flow/eco_extract.tcl", "flow/eco_common.tcl", "flow/eco_clocks.tcl", "flow/eco_repair.tcl",
              "flow/eco_route.tcl", "flow/eco_pins.txt"],
-     ["5_2_route_pre_eco.spef", "5_2_route_eco*", "5_2_route.odb"]),
+     ["5_2_route_pre_eco.spef", "5_2_route_eco_clocks.odb", "5_2_route_eco_placed.odb", "5_2_route_eco.*",
+      "5_2_eco_*", "5_2_route.odb"]),
     ("finish", ["flow/final_report.tcl"],
-     ["5_3_*", "5_route.*", "6_*", "logs/6_*"]),
+     ["5_3_*", "5_route.*", "6_1_fill.*", "6_final.sdc", "logs/6_*", "6_final.odb", "6_final.def",
+      "6_final.v", "6_final.spef", "6_1_merged.gds", "6_final.gds"]),
 ]
 
 
@@ -58,14 +61,18 @@ def stage_hashes(settings):
     return hashes
 
 
+# Files come in the order of their patterns, and by date within a pattern.
 def stage_files(results, logs, patterns):
     files = []
     for pattern in patterns:
         if pattern.startswith("logs/"):
-            files += logs.glob(pattern[len("logs/"):])
+            found = logs.glob(pattern[len("logs/"):])
         else:
-            files += results.glob(pattern)
-    return sorted(set(files), key=lambda path: path.stat().st_mtime_ns)
+            found = results.glob(pattern)
+        for path in sorted(found, key=lambda path: path.stat().st_mtime_ns):
+            if path not in files:
+                files.append(path)
+    return files
 
 
 def main():
