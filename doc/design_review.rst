@@ -108,7 +108,7 @@ Serious findings
        crossing stages run in the east region, at most 512 data nets cross any
        macro, and the M6 straps over the macro rows are sparse.
      - First placement congestion map.
-     - Open until the congestion map of the first placement is read
+     - No overflow after global routing in run base (M3 43.5%, M5 32.8%)
    * - S8
      - Full load is about 60 mW, 40 mW of it in the macros, about 2.4 W/mm2
        over a macro row. Scaled from one measured ASAP7 case, one feed point
@@ -120,7 +120,7 @@ Serious findings
        straps are at least 1.6 um, M5 is fine over the macros, and the drop is
        budgeted per layer.
      - First placed database static drop, with the bump feed points.
-     - Open until the drop of the first placed database is read
+     - Placed drop 2.54% (vectorless) and routed drop 2.28% at sign-off, run base
 
 Minor findings
 --------------
@@ -141,7 +141,7 @@ Minor findings
      - Minor
      - Fine M5 straps over every macro, sparse M6 straps over the macro rows.
      - First placed database static drop.
-     - Planned
+     - Covered by the drops of run base (S8)
    * - M2
      - The kit's macro model ORs a write into the old data, and a stuck-bit
        test needs a model that the bench can steer.
@@ -170,7 +170,7 @@ Minor findings
        holds it at 1.
      - Timing sign-off of mode ``shift``, and the shift simulation through
        every chain.
-     - Planned
+     - Mode ``shift`` timed at sign-off in run base, where its only hold misses were the ``ctrl_clk`` paths of M9; ``make check-scan`` passes
    * - M5
      - A row and a strobe in the same cycle had no stated order.
      - Minor
@@ -184,14 +184,14 @@ Minor findings
      - Sized for 32 complex values, 64 components.
      - ``test=random`` (full-scale and zero rows, bit-exact against the
        model).
-     - Planned
+     - Bench passes ``test=random``
    * - M7
      - A 12 um channel is 69 to 75% full at the write-data pins after hold
        buffering.
      - Minor
      - Channels are 15 um, about 58% full there.
      - First placement congestion map.
-     - Planned
+     - No overflow after global routing in run base
    * - M8
      - A two-user workload of full-rate column reads enables all eight banks,
        so its power cannot follow the user count.
@@ -199,7 +199,7 @@ Minor findings
      - The two-user workload is masked row reads, and the capture, carry and
        output registers are gated per lane.
      - ``test=two_user`` and its power figure.
-     - Planned
+     - Lane gates shut for the six zero users, but two-user power is 64.3% of full load against 40% (run base, ``runs/power_base.rst``); open
    * - M9
      - The ``clk`` and ``ctrl_clk`` trees have no common path, so their
        latencies can differ by a whole insertion delay.
@@ -207,13 +207,13 @@ Minor findings
      - The ``ctrl_clk`` root is delayed to within 30 ps of the mean ``clk``
        latency.
      - Timing sign-off of mode ``func``, hold between the clocks.
-     - Planned
+     - Mean latencies -7.6 ps (SS) and -14.6 ps (FF) apart after the tree (run base); hold between the clocks meets after the ECO (run eco)
    * - M10
      - Hold was to be checked at the fast corner only.
      - Minor
      - Setup and hold are checked at every corner in every mode.
      - Timing sign-off of modes ``func`` and ``shift``.
-     - Planned
+     - Both modes checked at SS, TT and FF at sign-off of run base
 
 Second reading
 --------------
@@ -261,7 +261,7 @@ Second reading
        functional SDC adds it to the setup and hold uncertainty of paths
        between the two clocks in both directions.
      - Timing sign-off of mode ``func``.
-     - In the functional SDC; sign-off timing not yet run
+     - In the functional SDC; with it, the paths between the clocks missed hold by up to 19.9 ps in run base and meet by 4.7 ps at FF after the ECO (run eco)
    * - R4
      - A unit gate on the root clock feeds the gates of each register bank.
        The tree builder balances the deepest branch (four gate levels in the
@@ -274,5 +274,6 @@ Second reading
        bank gate's enable where it was not already implied, so every register
        sees the same clock edges as before.
      - Bench runs on the changed RTL, runs cts-stitch and the sign-off timing.
-     - Bench passes; one gating check left (``u_ingest/u_data_gate``, run
-       cts-stitch)
+     - Bench passes; the last gating miss (``u_ingest/u_data_gate``, run
+       cts-stitch) was met once its enable cells moved beside the gate (run
+       cts-gate)

@@ -80,3 +80,12 @@ unless the record says otherwise.
      - 0
      - 0 router violations
      - 42,307
+   * - eco (eco_base.rst, paths_eco.rst)
+     - ``d2c50bb``
+     - GDS, after the ECO on the routed database of base
+     - -22.1 (extracted, 43 endpoints)
+     - -0.220
+     - -24.7 (SS), -20.5 (FF)
+     - not read (congestion allowed in the ECO's incremental route)
+     - 0 router violations
+     - 42,307

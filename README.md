@@ -10,25 +10,32 @@ project's own Tcl.
 
 ![Routed svm_slice: two rows of four macros in facing pairs, write side west, read side east; signal wires shown, fill and supplies hidden](doc/routed.png)
 
-Routed database of run `base` (commit `03921dd`), as the router left it:
-the ECO stage of that run stopped, see below. `doc/placed.png` shows the
-placement and `doc/congestion.png` the congestion map after global routing.
+Final database of run `eco`, the ECO of run `base` on its routed database
+(commit `d2c50bb`). `doc/placed.png` shows the placement and
+`doc/congestion.png` the congestion map after global routing.
 
 ## Status
 
-Layout figures come from run `base`: `make final` from an empty build
-folder, synthesis to placement with inputs that are the same from `dfa97d2`
-to `03921dd`, and the clock tree and all after it at `03921dd`. Sign-off
-figures come from `signoff run signoff/svm_slice.toml --record` on that
-run's final database, and the project checks ran beside it (the steps of
-`make signoff`, run side by side). The documents, project checks and
-sign-off configuration are as of the commit that carries this README.
+Layout figures come from run `eco`: the ECO stage (`make eco`) on the
+routed database of run `base`, then fill, the final report and the GDS.
+Run `base` was `make final` from an empty build folder, synthesis to
+placement with inputs that are the same from `dfa97d2` to `03921dd`, and
+the clock tree to detailed routing at `03921dd`. Sign-off figures come from
+one `make signoff-record` in a clean checkout of `d2c50bb`, with the
+build folder of those runs, so that only the stages whose inputs had changed
+in content were built again (the fill, final report and GDS). The documents,
+project checks and sign-off configuration are as of the commit that carries
+this README.
 
-The design is **not signed off**. That run ended `SIGNOFF FAIL` with 25
-checks passed and `slack`, `clocks` and `electrical` failed (52 minutes at
-`-j 8`). Every miss now stands in `signoff/pending` with its figure, and a
-run of just those three checks with the pending list reads them as open
-(`SIGNOFF PARTIAL`, no failure).
+The design is **not signed off**. The `make signoff-record` run took 56
+minutes and ended `signoff: 6 passed, 3 failed`: `signoff run` gave
+`SIGNOFF FAIL` with 24 checks passed, `slack` open, and `clocks` and
+`electrical` failed, and the project's `check-final` and `power-report`
+failed. `electrical` failed only because its pending row for slew had
+nothing left to cover, and `clocks` on that and on port-register skew.
+Every miss now stands in `signoff/pending` with its figure, and a run of
+`slack`, `clocks` and `electrical` with that list reads `SIGNOFF PARTIAL`
+(`electrical` passes, `slack` and `clocks` open).
 
 RTL freeze is declared at commit `58c25bc` (RTL unchanged since). Die
 outline: 184.61 x 238.79 um (44,082 um2), core 180.52 x 234.36 um
@@ -44,64 +51,90 @@ Closed:
 - Flow to GDS: placement, scan chains stitched by location within each
   clock, clock trees with the SRAM clocks rejoined at their bank's gate and
   the `ctrl_clk` root delayed to the mean `clk` latency, global routing with
-  no overflow, detailed routing with no violations, fill and GDS
-  (`make final`), and the hand-off views (`make views`: GDS, LEF, Liberty at
-  SS, TT and FF, netlist, SPEF and an SDC per mode).
+  no overflow, detailed routing with no violations, the ECO stage, fill and
+  GDS (`make final`), and the hand-off views (`make views`: GDS, LEF, Liberty
+  at SS, TT and FF, netlist, SPEF and an SDC per mode).
+- The ECO stage on the routed database runs to the end (`runs/eco_base.rst`).
+  From the routed database and its SPEF, one session moves the clock pins
+  of late output lane gates up the tree and buffers clock pins with high
+  slew, a second repairs slew, setup and hold, and a third routes. Against run
+  `base`, setup went from -49.1 to -22.1 ps at SS (242 to 43 endpoints),
+  data slew from 152 pins over to none, clock-pin slew from 91.8 ps to
+  within 60 ps, and port registers over the skew limit from 535 to 5. The
+  `ctrl_clk` to `clk` hold misses now meet (by 4.7 ps at FF).
+- Saved stages are judged by the content of their inputs
+  (`scripts/flow_stamps.py`), so a fresh checkout with the build folder of
+  an earlier run builds only what its sources change.
 - The ingest gate's setup miss (-56.9 ps after global route in run `stitch`)
   had a placement cause: its enable logic sat 200 um from the ICG. The
   clock-tree stage now moves the enable path of a gate that still fails
-  beside it, with the other loads behind a buffer (run `cts-gate`), and
-  global route reads -6.7 ps. No RTL change was needed.
-- Project checks on the final database and netlist: `check-final`,
-  `check-m7`, `check-sources`, `check-xprop` (RTL, synthesised and final
-  netlists) and `check-scan` (16 chains through the final netlist) pass.
+  beside it, with the other loads behind a buffer (run `cts-gate`). No RTL
+  change was needed.
+- Project checks on the final database and netlist: `check-m7`,
+  `check-sources`, `check-xprop` (RTL, synthesised and final netlists) and
+  `check-scan` (16 chains shifted through the final netlist) pass.
+  `check-final` fails, see below.
 - Static drop of the placed database with the bump feed points, as a
   vectorless estimate at TT (82.1 mW): 2.54% on VDD and 2.35% on VSS
-  (`make placed-drop`). Scaled to 1.25 times that power, VDD reads 3.2%
-  against the 3% limit, so the grid has little margin on this estimate;
-  sign-off's `ir` check judges the routed layout at the workload's power.
+  (`make placed-drop`, run `base`). Scaled to 1.25 times that power, VDD
+  reads 3.2% against the 3% limit, so the grid has little margin on this
+  estimate; sign-off's `ir` check judges the routed layout at the workload's
+  power.
 - Congestion map after global routing (`make picture-congestion`,
   `doc/congestion.png`): no overflow on any layer, M3 43.5%, M5 32.8%,
   M7 13.0%. The macros show as full because M1 to M4 are blocked over them.
 
 Open:
-- Setup after routing: -49.1 ps at SS on 242 of 28,260 endpoints (-4.113 ns
-  in all), worst from the normaliser's exponent select, which fans out to
-  142 loads behind a `BUFx24` (`runs/paths_base.rst`). Global route read
-  -6.7 ps.
-- Hold after routing: -16.9 ps (SS), -15.9 ps (TT) and -19.9 ps (FF) on 8
-  to 11 endpoints, all `ctrl_clk` to `clk` registers in `u_axi_regs`.
-- Clocks: port registers of `clk` up to 94.3 ps from the mean latency at SS
-  against 47.05 ps (535 of 2,274, worst `rd_rsp_data[982]`), and clock-pin
-  slew up to 91.8 ps at TT against 60 ps on 7 pins.
-- Data slew over the Liberty's 320 ps on 152 pins at SS (worst 440.5 ps),
-  most in the normaliser.
+- Setup: -22.1 ps at SS on 43 of 28,260 endpoints (-0.220 ns in all),
+  worst from `u_write_queue/read_pointer[1]` to
+  `g_bank[0].u_bank/write_data_q[9]`. The ECO's repair met setup with 5 ps
+  of margin on the old wires, and its route of every net again moved these
+  paths by more.
+- Hold: -24.7 ps (SS), -19.7 ps (TT) and -20.5 ps (FF) on 57, 1 and 6
+  endpoints. The worst is `scan_in[9]` to the first flop of chain 9, which is
+  clocked 68 ps (TT) after the mean latency that the port budget counts from,
+  and the rest are macro-to-capture paths in bank 6 (up to -6.5 ps).
+- Port-register skew: 5 registers of 2,274 over 47.05 ps at SS (worst
+  93.1 ps), 3 at TT and 2 at FF. All are first or last flops of scan chains,
+  which become port registers through `scan_in` and `scan_out`. The chain
+  stitch does not yet pick them by clock latency.
+- `check-final` fails: 4 of the 15 `clk` chains trace short from `scan_in`,
+  because the ECO's hold repair put 28 `HB4xp67` delay cells on scan paths.
+  The flow's dont-use list bars those cells, but the ECO's sessions do not
+  set it. `check-scan` shifts every chain through the same netlist and
+  passes. The fix is to set the list in the ECO's sessions and run it again.
 - Two-user power: 64.3% of full-load standard-cell power against 40%
   (idle 10.8% against 15% passes), from `make power-report` on the final
-  netlist with extracted parasitics. The two-user run keeps the write path at
-  the peak row rate as full load does, and its macros are on 2.31 of 8 per
-  cycle against 4.40. Where the rest goes has not been broken down by unit
-  yet.
-- The ECO stage stopped in run `base`: its detailed route reported a pin
-  without an access point (DRT-1231) on a net that it had not touched, and a
-  second attempt that also routed the nets of every neighbouring cell again
-  stopped on the same pin (`runs/route_base.rst`). A third that locks every
-  cell whose master did not change around its legalisation, as the ECO now
-  does, stopped there too, so the cause lies at that pin itself.
-- Mutant survivors: `take` stuck at 1 in the normaliser's marker term and
-  an inverted bit of the MBIST element register on the hold arm of its
-  multiplexer survive the sign-off run of `base`. A third, `|compare_pipe`
-  stuck at 1 in a bank's BIST gate enable, was set aside by rule there and
-  survived an earlier draw. Each was put in a scratch copy of its module by
-  hand from `mutants.csv` and compared with the original in a two-copy SBY
-  proof with free inputs, which found no sequence that changes an output
-  (the marker only where valid is high, the BIST address only while BIST
-  drives the macros). A control of each proof with a real difference failed
-  as it should. The proofs are not part of the repository, and the clock gate
-  was modelled as a latch there, so they stay listed without a better test.
-- CI took about 100 minutes at the last landing. It now runs the function
-  checks on cores of their own beside the flow, which has not been timed
-  yet; the aim is 20 minutes.
+  netlist of run `eco` with extracted parasitics, as in run `base`. A
+  breakdown of run `base` by unit (`runs/power_base.rst`) shows that the lane gates of the six zero users
+  stay shut, and that the write path at the peak row rate and the read
+  logic that all lanes share keep two-user power up. No change to the read
+  side alone reaches 40%. The changes that the breakdown points to (zeroed
+  carry data ahead of the rotations, coarser exponent-store gates, write
+  registers gated per user) are RTL changes after freeze, with a new run
+  from synthesis, and have not been made.
+- The ECO's first detailed route, which keeps the old wires, stopped twice
+  with `DRT-1231` on a scan pin of a bank flop that the ECO had not touched
+  (`SE`, then `SI` of another flop), so its fallback of routing every net
+  again along the kept global routes made the final database. The first
+  attempt costs about 50 minutes before it stops, and the cause of the
+  missing access point was not found.
+- Mutant survivor: an inverted bit of the MBIST element register on the
+  hold arm of its multiplexer (control mutant 97) survives the sign-off run
+  of `eco`. In the run of `base`, `take` stuck at 1 in the normaliser's
+  marker term (90) survived as well, and the sign-off command has now proved
+  it equivalent itself. A third, `|compare_pipe` stuck at 1 in a bank's BIST
+  gate enable, survived an earlier draw. 97 and the third were each put in a
+  scratch copy of their module by hand from `mutants.csv` and compared with
+  the original in a two-copy SBY proof with free inputs, which found no
+  sequence that changes an output (the BIST address only while BIST drives
+  the macros). A control of each proof with a real difference failed as it
+  should. The proofs are not part of the repository, and the clock gate was
+  modelled as a latch there, so they stay listed without a better test.
+- CI took 1,720 s (29 minutes) at the last landing, against an aim of 20.
+  Its function checks alone took 2,218 s on 3 cores (bench and coverage
+  1,430 s, mutants 786 s more), and the flow through placement takes about
+  20 minutes at 8 threads, of which `place_vt.tcl`'s power recovery is 7.
 - The locked limits set `cells = 100000`, which does not state the
   specification's planned size of about 50,000 cells; this is listed in
   `signoff/pending` until the lock is corrected.
@@ -113,28 +146,28 @@ Open:
 | Reads in every 8-cycle window at the peak row rate | at least 7 | 7 | bench `test=workload` |
 | Read latency without contention | at most 6 cycles | 6 | bench `test=workload` |
 | Strobe to commit at the peak row rate / in bursts | 12 / 33 cycles (stated) | within 12 / 33 at the ports | bench `test=versioning`, Murphi pipeline model |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | sign-off `mutants`, run `base` |
-| Coverage, lines / branches | 90% / 90% | 100% / 99.35% | sign-off `coverage`, run `base` |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants`, run `eco` |
+| Coverage, lines / branches | 90% / 90% | 100% / 99.35% | sign-off `coverage`, run `eco` |
 | Synthesised cells without buffers and ties | about 50,000 | 56,957 of 60,869 (`NORM_LANES` 16), 13,410 registers | `signoff --only size`, run `stitch` |
 | Placed WNS at SS, 0.941 ns | no worse than -47 ps (trial) | -8.2 ps (TNS -70.4 ps) | `base` |
-| SLVT share of cells | at most 25% | 21.1% after placement, 18.0% of 76,105 in the final database | `base`, `make check-final` |
+| SLVT share of cells | at most 25% | 21.1% after placement, 18.0% of 76,255 in the final database | `base`, `eco`, `make check-final` |
 | Core utilisation of cells and macros at first synthesis | 46% | 46.1%, aspect 1.298 | `base` |
 | `ctrl_clk` mean latency against `clk`, SS / FF | within 30 ps | -7.6 / -14.6 ps after the tree | `base` |
-| Setup WNS at SS, global route / routed | 0 | -6.7 ps / -49.1 ps (normaliser, exponent fan-out of 142) | `base`, sign-off `timing` |
-| Hold WNS, routed, SS / TT / FF | 0 | -16.9 / -15.9 / -19.9 ps (`ctrl_clk` to `clk` registers in `u_axi_regs`) | `base`, sign-off `timing` |
+| Setup WNS at SS, global route / routed / after the ECO | 0 | -6.7 ps / -49.1 ps / -22.1 ps (43 endpoints) | `base`, `eco`, sign-off `slack` |
+| Hold WNS after the ECO, SS / TT / FF | 0 | -24.7 / -19.7 / -20.5 ps (`scan_in[9]` to its chain's first flop; -16.9 / -15.9 / -19.9 ps in `base`) | `eco`, sign-off `slack` |
 | Global-route overflow | 0 | 0 (M3 43.5% used) | `base` |
-| Router violations | 0 | 0 after 7 iterations | `base` |
-| Idle / two-user standard-cell power of full load | at most 15% / 40% | 10.8% / 64.3% | `make power-report`, run `base` |
-| Full-load power at TT | none stated | 21.9 mW cells, 43.9 mW with 4.4 macros on at 5 mW (estimate) | `make power-report`, run `base` |
+| Router violations | 0 | 0 after 7 iterations of the ECO's route of every net | `eco`, sign-off `routing` |
+| Idle / two-user standard-cell power of full load | at most 15% / 40% | 10.8% / 64.3% | `make power-report`, run `eco` |
+| Full-load power at TT | none stated | 21.9 mW cells, 43.9 mW with 4.4 macros on at 5 mW (estimate) | `make power-report`, run `eco` |
 | Static drop, placed, vectorless | 3% at 1.25 times full load | VDD 2.54%, VSS 2.35% at 82.1 mW (estimate) | `make placed-drop`, run `base` |
-| Static drop, routed, full load | 2.4% per rail (3% at 1.25 times full load) | 2.28% (16.0 mV) | sign-off `ir`, run `base` |
-| Full-load power at TT (sign-off) | none stated | 86.5 mW, of which 64.7 mW macros (estimate) | sign-off `power`, run `base` |
-| Clock-pin slew at TT | at most 60 ps | 91.8 ps (7 of 13,409 pins over) | sign-off `clocks`, run `base` |
-| Port registers against the mean clock latency | 5% of the period (47.05 ps) | 94.3 ps at SS (535 of 2,274 over) | sign-off `clocks`, run `base` |
-| Data slew | Liberty's 320 ps | 440.5 ps at SS (152 pins over) | sign-off `electrical`, run `base` |
-| DRC / LVS | no class beyond a stock block's | 0 judged (58,200 markers in 15 stock rules, 92 of 456 windows) / pass | sign-off `drc`, `lvs`, run `base` |
-| Gate simulation, BIST included | every run on both netlists | 24 of 24 | sign-off `gatesim`, run `base` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; `slack`, `clocks`, `electrical` failed | `signoff run --record`, run `base` |
+| Static drop, routed, full load | 2.4% per rail (3% at 1.25 times full load) | VDD 2.28% (16.0 mV), VSS 2.26% | sign-off `ir`, run `eco` |
+| Full-load power at TT (sign-off) | none stated | 86.5 mW, macros included (estimate) | sign-off `power`, run `eco` |
+| Clock-pin slew at TT | at most 60 ps | 46.8 ps, no pin over (91.8 ps in `base`) | sign-off `clocks`, run `eco` |
+| Port registers against the mean clock latency | 5% of the period (47.05 ps) | 93.1 ps at SS, 5 of 2,274 over, all scan-chain ends (535 over in `base`) | sign-off `clocks`, run `eco` |
+| Data slew | Liberty's 320 ps | no pin over at any corner (152 over in `base`) | sign-off `electrical`, run `eco` |
+| DRC / LVS | no class beyond a stock block's | 0 judged (58,286 markers in 15 stock rules, 92 of 456 windows) / pass | sign-off `drc`, `lvs`, run `eco` |
+| Gate simulation, BIST included | every run on both netlists | 24 of 24 | sign-off `gatesim`, run `eco` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; `slack` open; `clocks`, `electrical` failed | `make signoff-record` at `d2c50bb`, run `eco` |
 
 ## Project checks
 
@@ -194,13 +227,17 @@ on cores 8 to 14 while the flow runs through detailed placement on cores 0 to
 the placed database, and ends with a line `ci: N passed, N failed`.
 
 `make signoff` rebuilds the layout from a clean checkout (`make final`: clock
-tree, routing, the ECO stage on the routed database, fill and GDS), writes
-the hand-off views, runs every project check above and then `signoff run
-signoff/svm_slice.toml` with every check in both modes, and ends with
+tree, routing, the ECO stage on the routed database, fill and GDS), then runs
+`signoff run signoff/svm_slice.toml` with every check in both modes beside
+the hand-off views and every project check above, and ends with
 `signoff: N passed, N failed`. `make signoff-record` does the same and
-renews `runs/signoff.csv`. The flow takes 12 threads with
-`FLOW_CPUS=0-11 FLOW_THREADS=12` (8 by default), and run `base` took about
-2.5 hours to GDS that way, most of it in detailed routing.
+renews `runs/signoff.csv`. With the build folder of an earlier run, only the
+stages whose inputs differ in content are built again. The flow takes 12
+threads with `FLOW_CPUS=0-11 FLOW_THREADS=12` (8 by default). Run `base`
+took about 2.5 hours to its routed database that way, most of it in detailed
+routing, and the ECO of run `eco` about 2 hours: 5 minutes for extraction, clock edits
+and repair, 40 minutes in the route that keeps the old wires until it
+stopped, 78 minutes in the route of every net, and 2 minutes of extraction.
 
 Other targets: `make function`, `make picture`, `make picture-final` and
 `make picture-congestion` (which also write the pictures in `doc/`),
