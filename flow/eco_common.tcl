@@ -1,8 +1,11 @@
 # ROUTED DATABASE AND PARASITICS
 # The resizer needs the global router's view of each net it changes, while
-# timing is read from the SPEF extracted from the routed database.
+# timing is read from the SPEF extracted from the routed database. The flow's
+# dont-use list is set as in every stage before, since run eco, which had
+# none, took HB4xp67 delay cells for hold.
 proc eco_load { odb } {
   load_design $odb 5_1_grt.sdc
+  set_dont_use $::env(DONT_USE_CELLS)
   global_route -start_incremental
   estimate_parasitics -global_routing
   foreach scene [sta::scenes] {

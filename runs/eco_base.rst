@@ -208,7 +208,9 @@ through the final netlist, passed.
 Next
 ----
 
-- Set the dont-use list in the ECO's sessions and run the ECO again.
+- Set the dont-use list in the ECO's sessions and run the ECO again. The
+  list is set in ``flow/eco_common.tcl`` since this run, which has not been
+  repeated with it.
 - Route every net again from the start: the route that keeps the old wires
   stopped in both runs and cost 40 minutes before the fallback.
 - Repair hold on the extraction of the new route, with a second round of

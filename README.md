@@ -102,7 +102,9 @@ Open:
   because the ECO's hold repair put 28 `HB4xp67` delay cells on scan paths.
   The flow's dont-use list bars those cells, but the ECO's sessions do not
   set it. `check-scan` shifts every chain through the same netlist and
-  passes. The fix is to set the list in the ECO's sessions and run it again.
+  passes. The ECO's sessions now set the list (`flow/eco_common.tcl`, after
+  run `eco`), so the next `make final` runs the ECO again; that run has not
+  been made, and every figure here comes from run `eco`.
 - Two-user power: 64.3% of full-load standard-cell power against 40%
   (idle 10.8% against 15% passes), from `make power-report` on the final
   netlist of run `eco` with extracted parasitics, as in run `base`. A
@@ -132,6 +134,9 @@ Open:
   should. The proofs are not part of the repository, and the clock gate was
   modelled as a latch there, so they stay listed without a better test.
 - CI took 1,720 s (29 minutes) at the last landing, against an aim of 20.
+  `make flow-ci` and `make early` from an empty build folder at `d2c50bb`
+  took 1,273 s on 7 cores, beside a sign-off run, and placed the design
+  exactly as run `base` did (the same database hash).
   Its function checks alone took 2,218 s on 3 cores (bench and coverage
   1,430 s, mutants 786 s more), and the flow through placement takes about
   20 minutes at 8 threads, of which `place_vt.tcl`'s power recovery is 7.
