@@ -12,8 +12,8 @@ and ran with 12 threads.
 Pin without an access point
 ---------------------------
 
-A probe session loaded the routed database and ran the ECO's first repair
-step. It found 77,151 nets with wires before ``repair_design`` and 77,118
+A probe session (a scratch script, not in the repository) loaded the routed
+database and ran the ECO's first repair step. It found 77,151 nets with wires before ``repair_design`` and 77,118
 after it, and none of the 62 nets that the repair had rewired still had a
 wire. So the resizer removes the wires of every net that it touches, and
 the ECO's own pass had nothing left to remove (it reported ``0 wires
@@ -90,7 +90,7 @@ behind a chain of delay buffers, and lanes 3 to 7 came out late.
 ``flow/eco_clocks.tcl`` moves the clock pin of a late lane's gate up the
 tree, one buffer at a time, until its registers are predicted within 10 ps
 of the mean. The prediction takes the lane's mean arrival less the gain in
-arrival at the gate's clock pin. A probe of the edits alone read every lane
+arrival at the gate's clock pin. A probe of the edits alone, also a scratch script, read every lane
 within 11 ps of the new mean (476.6 ps). The same script gives every group of
 register clock pins over 52 ps of slew at SS a ``BUFx8`` of its own beside
 them: 7 buffers for 30 pins, none in front of a macro.
