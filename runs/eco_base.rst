@@ -14,11 +14,11 @@ Pin without an access point
 
 A probe session (a scratch script, not in the repository) loaded the routed
 database and ran the ECO's first repair step. It found 77,151 nets with
-wires before ``repair_design`` and 77,118 after it, and none of the 62 nets that the repair had rewired still had a
-wire. So the resizer removes the wires of every net that it touches, and
-the ECO's own pass had nothing left to remove (it reported ``0 wires
-removed`` in every attempt). The failing pin's net, ``net11386`` with 21
-pins, kept its wire and was not touched:
+wires before ``repair_design`` and 77,118 after it, and none of the 62 nets
+that the repair had rewired still had a wire. So the resizer removes the
+wires of every net that it touches, and the ECO's own pass had nothing left
+to remove (it reported ``0 wires removed`` in every attempt). The failing
+pin's net, ``net11386`` with 21 pins, kept its wire and was not touched:
 
 .. code-block:: text
 
