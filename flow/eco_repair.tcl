@@ -12,10 +12,12 @@ set pins_before [eco_net_pins $block]
 
 # REPAIR
 # Sign-off reads slew at the typical corner too, which this session does not
-# load, hence the margin. Gate cloning is left out, since it rewires nets far
-# from the path.
+# load, hence the slew margin. The route of every net that follows moved the
+# worst paths by up to 27 ps against this session's view in run eco, so the
+# setup and hold margins cover most of that. Gate cloning is left out, since
+# it rewires nets far from the path.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -hold -setup_margin 5 -hold_margin 5 -skip_last_gasp -skip_gate_cloning
+repair_timing -setup -hold -setup_margin 20 -hold_margin 15 -skip_last_gasp -skip_gate_cloning
 
 eco_legalise $block $cells_before
 eco_clear_wires $block $cells_before $pins_before

@@ -56,31 +56,20 @@ final:
 		$(ORFS) finish && $(STAMPS) record finish && exit $$status
 
 # ECO ON THE ROUTED DATABASE
-# Extraction, clock tree edits, timing repair, detailed routing and
-# extraction again, each in a session of its own. A route that stops on a pin
-# without an access point is run again with that pin's net cleared, and a
-# second failure routes every net again. The result replaces the routed
-# database.
+# Extraction, clock tree edits, timing repair, detailed routing of every
+# signal net and extraction again, each in a session of its own. The result
+# replaces the routed database.
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl
-ECO_PINS_FOUND = $(FLOW_RESULTS)/5_2_eco_pins_found.txt
 
 eco: $(FLOW_RESULTS)/5_2_route_eco.odb
 
 $(FLOW_RESULTS)/5_2_route_eco.odb: $(FLOW_RESULTS)/5_2_route_pre_eco.odb flow/eco_extract.tcl flow/eco_common.tcl \
-		flow/eco_clocks.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_pins.txt
-	rm -f $@ $(ECO_PINS_FOUND)
+		flow/eco_clocks.tcl flow/eco_repair.tcl flow/eco_route.tcl
+	rm -f $@
 	ECO_ODB=5_2_route_pre_eco.odb ECO_SPEF=5_2_route_pre_eco.spef $(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clocks.tcl RUN_LOG_NAME_STEM=5_2_eco_clocks
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_repair
-	for attempt in 1 2; do \
-		ECO_PIN_FILES="$(CURDIR)/flow/eco_pins.txt $(ECO_PINS_FOUND)" ECO_ROUTE_ALL=$$((attempt - 1)) \
-			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route_$$attempt && break; \
-		pin=$$(sed -n 's/.*ERROR DRT-1231. Pin \(.*\) does not have access point.*/\1/p' \
-			$(FLOW_LOGS)/5_2_eco_route_$$attempt.log); \
-		[ -n "$$pin" ] || { echo "eco: route attempt $$attempt failed"; exit 1; }; \
-		echo "$$pin" >> $(ECO_PINS_FOUND); \
-		echo "eco: route attempt $$attempt stopped on $$pin without an access point"; \
-	done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
 	test -f $@
 	ECO_ODB=5_2_route_eco.odb ECO_SPEF=5_2_route_eco.spef $(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_check
 	cp $@ $(FLOW_RESULTS)/5_2_route.odb

@@ -38,7 +38,7 @@ STAGES = [
     ("route", ["flow/eco.tcl"],
      ["5_2_route_pre_eco.odb"]),
     ("eco", ["flow/eco_extract.tcl", "flow/eco_common.tcl", "flow/eco_clocks.tcl", "flow/eco_repair.tcl",
-             "flow/eco_route.tcl", "flow/eco_pins.txt"],
+             "flow/eco_route.tcl"],
      ["5_2_route_pre_eco.spef", "5_2_route_eco_clocks.odb", "5_2_route_eco_placed.odb", "5_2_route_eco.*",
       "5_2_eco_*", "5_2_route.odb"]),
     ("finish", ["flow/final_report.tcl"],
