@@ -842,17 +842,32 @@ the testbench's activity, measured by the project's own script. The power
 report also gives totals with the macros, marked as estimates because they
 rest on the abstract model.
 
-Each register bank has its own clock gate on the root clock: capture, carry
-and output registers per lane, write data per bank, each queue entry, and the
-exponent store per entry of 4 bits. Where a unit's enable covers several
-banks, it is ANDed into each bank's enable rather than placed in a gate of
-its own, because nested gates left the first clock tree with 250 ps of spread
-between the gated branches and a 270 ps gap between a unit gate's clock pin
-and its registers, which failed the gating checks by 110 ps (run cts-nested).
-Every gate's test enable is ``scan_en`` and every enable is ORed with
-its domain's reset. Lane gating makes read power follow the user mask, which
-is what the two-user target needs. A macro has ``ce_in`` low in every cycle
-without an access, and a masked lane's bank is not enabled.
+Each register bank has its own clock gate on the root clock: ingest data,
+normaliser data per user, write-queue data per entry and bank, write data and
+capture per bank, carry and output registers per lane, and the exponent store
+per group of 16 entries (one quad of one copy). Where a unit's enable covers
+several banks, it is ANDed into each bank's enable rather than placed in a
+gate of its own, because nested gates left the first clock tree with 250 ps of
+spread between the gated branches and a 270 ps gap between a unit gate's clock
+pin and its registers, which failed the gating checks by 110 ps (run
+cts-nested). Every gate's test enable is ``scan_en`` and every enable is ORed
+with its domain's reset. Lane gating makes read power follow the user mask,
+which is what the two-user target needs. A macro has ``ce_in`` low in every
+cycle without an access, and a masked lane's bank is not enabled.
+
+The write path carries a zero flag for each user slice, taken at the ingest
+registers from the port data (144 bits a user) and set only when the slice
+is all zero. It is rotated with the data into bank order. The ingest data
+itself stays on one gate, because an OR tree from the port into per-user gate
+enables would not meet the gating check. A slice
+register that holds zero and takes zero is not clocked, and one that holds
+other data is clocked once to take the zero. So the six zero users of the
+two-user workload cost no register clocking on the write path. The read side
+returns to zero in the same way: a bank's capture register after a cycle
+without a read, and a carry position that a read does not load. The rotations
+then switch only on the lanes that a read uses, instead of moving stale data
+of the masked lanes on every change of the rotation key. None of this is
+visible at the ports.
 
 LVT cells are unrestricted and SLVT cells are at most 25% of the cells, for
 the leakage budget of the radio unit.
@@ -911,7 +926,9 @@ together:
      - The two-user workload of the Power section
    * - ``test=random``
      - Rows in bursts, random reads, masks and strobes, full-scale and zero
-       rows for the normaliser
+       rows for the normaliser, rows with users zeroed at random and one user
+       swinging between zero and full scale, and reads of one target under a
+       new mask on every read
    * - ``test=versioning``
      - Commits at every boundary, strobes close together, incomplete quads,
        reads around each commit, ``rd_rsp_commit``

@@ -51,8 +51,10 @@ module svm_slice_tb;
   localparam int MIX_TWO_USER = 1;
   localparam int MIX_FOCUS = 2;
   localparam int MIX_DIRECT = 3;
+  localparam int MIX_ZERO_USERS = 4;
   localparam int DATA_RANDOM = 0;
   localparam int DATA_TWO_USER = 1;
+  localparam int DATA_ZERO_USERS = 2;
   localparam int STROBE_NONE = 0;
   localparam int STROBE_ROWS = 1;
   localparam int STROBE_MAIN = 2;
@@ -920,6 +922,8 @@ module svm_slice_tb;
   int focus_first = 0;
   int focus_second = 0;
   int sweep_position = 0;
+  int held_reads = 0;
+  logic [7:0] previous_mask = '0;
   int window_first [$];
   int window_last [$];
 
@@ -947,6 +951,42 @@ module svm_slice_tb;
       REQUESTS_WINDOWS: return in_window(cycle + 1);
       default: return 1'b0;
     endcase
+  endfunction
+
+  function automatic logic [7:0] random_mask();
+    logic [31:0] word;
+    word = random_word();
+    case (word[2:0])
+      3'd0: return 8'hFF;
+      3'd1: return 8'h00;
+      3'd2: return 8'h01 << word[5:3];
+      3'd3: return ~(8'h01 << word[5:3]);
+      3'd4: return ~previous_mask;
+      default: return word[15:8];
+    endcase
+  endfunction
+
+  // The user whose column in one tile holds the most zero words in the newest copy of the quad.
+  function automatic int zero_column_user(int quad, int tile);
+    int version;
+    int first;
+    int user;
+    int count;
+    int most = -1;
+    int best = 0;
+    first = random_below(8);
+    version = find_version(quad, state_count);
+    if (version < 0) return first;
+    for (int step = 0; step < 8; step++) begin
+      user = (first + step) % 8;
+      count = 0;
+      for (int lane = 0; lane < 8; lane++) if (version_word[version][8*tile + lane][user] == '0) count++;
+      if (count > most) begin
+        most = count;
+        best = user;
+      end
+    end
+    return best;
   endfunction
 
   function automatic void choose_request();
@@ -982,6 +1022,24 @@ module svm_slice_tb;
         rd_req_index = word[8] ? 4'(antenna) : {4'(antenna) >> 3, word[11:9]};
         rd_req_user_mask = word[12] ? 8'hFF : word[20:13];
       end
+      // A target is held for up to four reads with a new mask on each, so that lanes turn
+      // on and off and zero words follow nonzero ones in the same lane.
+      MIX_ZERO_USERS: begin
+        if (held_reads > 0) begin
+          held_reads--;
+        end else begin
+          held_reads = random_below(4);
+          rd_req_column = word[0];
+          rd_req_index = word[4:1];
+          rd_req_quad = word[7:5];
+          if (word[9:8] == 2'd0) begin
+            rd_req_column = 1'b1;
+            rd_req_index = {word[4], 3'(zero_column_user(int'(word[7:5]), int'(word[4])))};
+          end
+        end
+        rd_req_user_mask = random_mask();
+        previous_mask = rd_req_user_mask;
+      end
       default: begin
         rd_req_column = word[0];
         rd_req_index = word[4:1];
@@ -1015,6 +1073,68 @@ module svm_slice_tb;
   int peak_next_quad = 0;
   int peak_incomplete_every = 0;
   int slot_count = 0;
+
+  // ZERO USERS
+  // A register slice that is not clocked when its new data is zero keeps stale data. These
+  // rows zero random sets of users, swing one user between zero and full scale from row to
+  // row, and hold one user at zero over a run of rows.
+  int swing_user = 0;
+  int swing_rows = 0;
+  bit swing_zero = 1'b0;
+  int zero_run_user = 0;
+  int zero_run_rows = 0;
+
+  function automatic logic [1151:0] zero_users(logic [1151:0] row);
+    logic [7:0] zero;
+    logic [7:0] full;
+    logic [31:0] word;
+    int pick;
+    bit run;
+    pick = random_below(16);
+    word = random_word();
+    full = '0;
+    case (pick)
+      0: zero = 8'hFF;
+      1: zero = 8'h00;
+      2, 3: zero = 8'h01 << word[2:0];
+      4, 5: zero = ~(8'h01 << word[2:0]);
+      default: zero = word[15:8];
+    endcase
+
+    // zero run and swing, left out of the rows with all or no users zero
+    if (pick > 1) begin
+      if (zero_run_rows == 0 && random_below(6) == 0) begin
+        zero_run_user = random_below(8);
+        zero_run_rows = (random_below(3) == 0) ? 16 : 2 + random_below(4);
+      end
+      run = zero_run_rows > 0;
+      if (run) begin
+        zero[zero_run_user] = 1'b1;
+        zero_run_rows--;
+      end
+      if (swing_rows == 0) begin
+        swing_user = random_below(8);
+        swing_rows = 8 + random_below(24);
+      end
+      swing_rows--;
+      swing_zero = ~swing_zero;
+      if (!(run && swing_user == zero_run_user)) begin
+        zero[swing_user] = swing_zero;
+        full[swing_user] = ~swing_zero;
+      end
+    end
+
+    for (int user = 0; user < 8; user++) begin
+      if (zero[user]) row[144*user +: 144] = '0;
+      if (full[user]) begin
+        for (int component = 0; component < 8; component++) begin
+          word = random_word();
+          row[144*user + 18*component +: 18] = word[0] ? 18'h1FFFF : 18'h20000;
+        end
+      end
+    end
+    return row;
+  endfunction
 
   function automatic logic [1151:0] random_row(int kind);
     logic [1151:0] row;
@@ -1138,6 +1258,7 @@ module svm_slice_tb;
     int closing;
     int antenna;
     int row_quad;
+    logic [1151:0] row;
     quad = random_below(8);
     stray_quad = random_below(8);
     style = random_below(10);
@@ -1152,8 +1273,9 @@ module svm_slice_tb;
       if (style == 2 && random_below(3) == 0) row_quad = stray_quad;
       wait_cycles(random_gap());
       if (row_mode != ROWS_RANDOM) return;
-      row_offer(antenna, row_quad, random_row(row_data_kind), 1'b0,
-                (i == rows - 1 && closing == 7) ? STROBE_ROWS : STROBE_NONE);
+      row = random_row(row_data_kind);
+      if (row_data_kind == DATA_ZERO_USERS) row = zero_users(row);
+      row_offer(antenna, row_quad, row, 1'b0, (i == rows - 1 && closing == 7) ? STROBE_ROWS : STROBE_NONE);
     end
     if (closing < 6) begin
       wait_cycles(random_below(20));
@@ -1657,7 +1779,8 @@ module svm_slice_tb;
   endtask
 
   task automatic test_random();
-    int rates [8] = '{100, 95, 70, 100, 40, 10, 85, 100};
+    int rates [10] = '{100, 95, 70, 100, 40, 10, 85, 100, 90, 100};
+    logic [9:0] zero_phases = 10'b11_1100_1100;
     start_run();
     check_normaliser_rule();
     request_mix = MIX_ALL;
@@ -1668,8 +1791,10 @@ module svm_slice_tb;
     fork
       axi_background();
     join_none
-    for (int phase = 0; phase < 8; phase++) begin
+    for (int phase = 0; phase < 10; phase++) begin
       request_rate = rates[phase];
+      row_data_kind = zero_phases[phase] ? DATA_ZERO_USERS : DATA_RANDOM;
+      request_mix = zero_phases[phase] ? MIX_ZERO_USERS : MIX_ALL;
       wait_cycles(350);
     end
     stop_axi_background();
@@ -2760,7 +2885,7 @@ module svm_slice_tb;
         test_two_user();
       end
       "random": begin
-        watchdog_cycles = 4500;
+        watchdog_cycles = 5500;
         test_random();
       end
       "versioning": begin
