@@ -277,3 +277,55 @@ Second reading
      - Bench passes; the last gating miss (``u_ingest/u_data_gate``, run
        cts-stitch) was met once its enable cells moved beside the gate (run
        cts-gate)
+
+Power change after freeze
+-------------------------
+
+The zero flags and slice gates that the two-user power figure called for
+(specification, section Power) were reviewed in the same way before any run,
+against the RTL change and the specification. No case changed a value at a
+port. The review also worked through the flag invariant on every path, the
+two normaliser passes at 16 lanes, the write queue's head flags, BIST compare
+timing, resets of ``clk`` alone in mid-traffic and unknown values after
+reset, and found them sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - A shift leaves a zero flag at 0 over a register that holds shifted
+       data. With ``scan_en`` low and no reset, every later zero slice skips
+       that register, so a read returns the shifted data.
+     - Minor
+     - The interface specification and the integration notes require both
+       resets after a shift, before functional traffic. Every flag resets
+       to 1.
+     - Documents only; no bench run shifts and then runs traffic.
+     - Stated in both documents
+   * - P2
+     - Per-user gates on the ingest registers put a 144-input OR tree from
+       ``in_data`` (380 ps input delay) into eight gate enables. The single
+       gate there met its gating check by 47.5 ps in run base, and the tree
+       adds about 175 ps of logic, so the check fails by an estimated 10 to
+       70 ps at SS.
+     - Medium
+     - The ingest data stays on its one gate. The flags are registers loaded
+       with the data, so the per-user gates start at the normaliser, whose
+       enables start at registers.
+     - Gating checks of the next run.
+     - Planned
+   * - P3
+     - The change alone cannot reach 40%: the unit breakdown of run base
+       estimated 47.6% after all of its changes.
+     - Medium
+     - The two-user target stays in the pending list until a run measures it.
+     - ``make power-estimate`` on the clock-tree database, then the power
+       report of the next full run.
+     - Planned

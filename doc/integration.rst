@@ -212,6 +212,9 @@ joins chain 0 to another chain must add a lockup latch at that point. The scan
 flops have only an inverted output, so a chain may invert, and the hand-off
 gives each chain's length and polarity. Memory BIST is run through the AXI
 registers (``BIST_CONTROL``, ``BIST_STATUS``) and clears the stored data.
+Both resets must be asserted for their minimum lengths after a shift and
+before functional traffic, because a shift leaves the registers' zero flags
+out of step with their data.
 
 Hand-off views
 --------------

@@ -417,4 +417,7 @@ Scan
 
 ``scan_en`` high shifts the 16 chains from ``scan_in`` to ``scan_out``. In the
 RTL the chains are not yet stitched and ``scan_out`` is 0. In functional mode
-``scan_en`` must be 0.
+``scan_en`` must be 0. A shift leaves the zero flags of the write and read
+paths out of step with their data, so ``rst_n`` and ``ctrl_rst_n`` must be
+asserted for their minimum lengths after a shift and before functional
+traffic.

@@ -8,6 +8,7 @@ module svm_bank (
   input  logic         traffic_write,
   input  logic [7:0]   traffic_address,
   input  logic [127:0] traffic_data,
+  input  logic         traffic_zero,     // traffic_data is all zero
 
   input  logic         bist_active,
   input  logic         bist_enable,
@@ -28,11 +29,13 @@ module svm_bank (
   logic         select_write;
   logic [7:0]   select_address;
   logic [127:0] select_data;
+  logic         select_zero;
 
   assign select_enable  = bist_active ? bist_enable : traffic_enable;
   assign select_write   = bist_active ? bist_write : traffic_write;
   assign select_address = bist_active ? bist_address : traffic_address;
   assign select_data    = bist_active ? {128{bist_data}} : traffic_data;
+  assign select_zero    = bist_active ? ~bist_data : traffic_zero;
 
   // CLOCK GATES
   logic         enable_q;
@@ -40,16 +43,24 @@ module svm_bank (
   logic [7:0]   address_q;
   logic [127:0] write_data_q;
   logic         read_pending;
+  logic         write_data_nonzero;
+  logic         capture_nonzero;
   logic [2:0]   compare_pipe;
   logic [2:0]   expect_pipe;
 
   logic control_load;
   logic data_load;
+  logic data_clock_load;
+  logic capture_load;
   logic bist_load;
 
-  assign control_load = select_enable | enable_q | read_pending;
-  assign data_load    = select_enable & select_write;
-  assign bist_load    = bist_active | (|compare_pipe) | clear_fail;
+  // The write-data and capture registers are not clocked while they hold zero
+  // and take zero.
+  assign control_load    = select_enable | enable_q | read_pending;
+  assign data_load       = select_enable & select_write;
+  assign data_clock_load = data_load & (~select_zero | write_data_nonzero);
+  assign capture_load    = read_pending | capture_nonzero;
+  assign bist_load       = bist_active | (|compare_pipe) | clear_fail;
 
   logic control_clk;
   logic data_clk;
@@ -66,7 +77,7 @@ module svm_bank (
 
   svm_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (data_load),
+    .enable      (data_clock_load),
     .reset       (reset),
     .test_enable (test_enable),
     .gated_clk   (data_clk)
@@ -74,7 +85,7 @@ module svm_bank (
 
   svm_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (read_pending),
+    .enable      (capture_load),
     .reset       (reset),
     .test_enable (test_enable),
     .gated_clk   (capture_clk)
@@ -91,13 +102,17 @@ module svm_bank (
   // ACCESS REGISTERS
   always_ff @(posedge control_clk) begin
     if (reset) begin
-      enable_q     <= 1'b0;
-      write_q      <= 1'b0;
-      read_pending <= 1'b0;
+      enable_q           <= 1'b0;
+      write_q            <= 1'b0;
+      read_pending       <= 1'b0;
+      write_data_nonzero <= 1'b1;
     end else begin
       enable_q     <= select_enable;
       write_q      <= select_write;
       read_pending <= enable_q & ~write_q;
+      if (data_load) begin
+        write_data_nonzero <= ~select_zero;
+      end
     end
   end
 
@@ -123,9 +138,18 @@ module svm_bank (
 
   // CAPTURE
   // Only a cycle after an enabled read is captured, because the macro drives
-  // unknown data after a cycle without an access.
+  // unknown data after a cycle without an access. A bank that is not read
+  // returns to zero, so the read rotation does not switch on stale data.
   always_ff @(posedge capture_clk) begin
-    capture_data <= read_data;
+    if (reset) begin
+      capture_nonzero <= 1'b1;
+    end else begin
+      capture_nonzero <= read_pending;
+    end
+  end
+
+  always_ff @(posedge capture_clk) begin
+    capture_data <= read_pending ? read_data : 128'h0;
   end
 
   assign busy = enable_q | read_pending;

@@ -87,8 +87,8 @@ module svm_exponent_store (
   end
 
   // EXPONENT FLOPS
-  // A gate per quad and copy (16 exponents) feeds a gate per exponent, so a
-  // row write clocks one group's gates and its own four flops.
+  // One gate per quad and copy clocks the group's 16 exponents on a row write,
+  // and only the addressed entry takes the new value.
   logic [3:0] exponent [256];
   logic [3:0] write_group;
   logic [3:0] write_entry;
@@ -98,28 +98,28 @@ module svm_exponent_store (
 
   for (genvar g = 0; g < 16; g++) begin : g_group
     logic group_load;
+    logic group_clk;
 
     assign group_load = write_pending & (write_group == 4'(g));
+
+    svm_clock_gate u_group_gate (
+      .clk         (clk),
+      .enable      (group_load),
+      .reset       (reset),
+      .test_enable (test_enable),
+      .gated_clk   (group_clk)
+    );
 
     for (genvar i = 0; i < 16; i++) begin : g_entry
       localparam int ADDRESS = 128 * (g / 8) + 64 * (i / 8) + 8 * (g % 8) + (i % 8);
 
       logic       entry_load;
-      logic       entry_clk;
       logic [3:0] value_q;
 
       assign entry_load = group_load & (write_entry == 4'(i));
 
-      svm_clock_gate u_entry_gate (
-        .clk         (clk),
-        .enable      (entry_load),
-        .reset       (reset),
-        .test_enable (test_enable),
-        .gated_clk   (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        value_q <= write_value;
+      always_ff @(posedge group_clk) begin
+        value_q <= entry_load ? write_value : value_q;
       end
 
       assign exponent[ADDRESS] = value_q;

@@ -26,6 +26,7 @@ module svm_ingest #(
   output logic [3:0]    item_antenna,
   output logic [2:0]    item_quad,
   output logic [1151:0] item_data,
+  output logic [7:0]    item_zero,       // user u of item_data is zero
   input  logic          item_ready,
 
   output logic          empty            // no row in ingest, normaliser or queue, no marker here
@@ -73,6 +74,9 @@ module svm_ingest #(
   end
 
   // DATA REGISTERS
+  // The zero flags of the users let the normaliser gate its registers per
+  // user. The data stays on one gate, because an OR tree from the port into
+  // per-user gate enables would not meet the gating check.
   logic data_clk;
 
   svm_clock_gate u_data_gate (
@@ -87,6 +91,12 @@ module svm_ingest #(
     item_antenna <= in_antenna;
     item_quad    <= in_quad;
     item_data    <= in_data;
+  end
+
+  for (genvar u = 0; u < 8; u++) begin : g_user_zero
+    always_ff @(posedge data_clk) begin
+      item_zero[u] <= ~|in_data[144*u +: 144];
+    end
   end
 
   // ITEM AND MARKER

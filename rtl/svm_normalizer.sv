@@ -11,6 +11,7 @@ module svm_normalizer #(
   input  logic [3:0]    in_antenna,
   input  logic [2:0]    in_quad,
   input  logic [1151:0] in_data,
+  input  logic [7:0]    in_zero,
   output logic          in_ready,
   output logic          out_valid,
   output logic          out_row,
@@ -19,6 +20,7 @@ module svm_normalizer #(
   output logic [2:0]    out_quad,
   output logic [3:0]    out_exponent,
   output logic [1023:0] out_data,
+  output logic [7:0]    out_zero,
   output logic          busy
 );
 
@@ -89,6 +91,7 @@ module svm_normalizer #(
   // STAGE 1 ROW REGISTERS
   logic          stage1_clk;
   logic [1151:0] row_data;
+  logic [7:0]    row_nonzero;
   logic [3:0]    row_exponent;
   logic [3:0]    row_antenna;
   logic [2:0]    row_quad;
@@ -102,10 +105,43 @@ module svm_normalizer #(
   );
 
   always_ff @(posedge stage1_clk) begin
-    row_data <= in_data;
     row_exponent <= exponent_next;
     row_antenna <= in_antenna;
     row_quad <= in_quad;
+  end
+
+  // A user's slice that holds zero and receives zero is not clocked. Its flag
+  // then keeps 0, which is the value a load would give it.
+  for (genvar u = 0; u < 8; u++) begin : g_row_user
+    logic         user_load;
+    logic         user_clk;
+    logic         nonzero;
+    logic [143:0] data_q;
+
+    assign user_load = take_row & (~in_zero[u] | nonzero);
+
+    svm_clock_gate u_gate_row (
+      .clk         (clk),
+      .enable      (user_load),
+      .reset       (reset),
+      .test_enable (test_enable),
+      .gated_clk   (user_clk)
+    );
+
+    always_ff @(posedge user_clk) begin
+      if (reset) begin
+        nonzero <= 1'b1;
+      end else begin
+        nonzero <= ~in_zero[u];
+      end
+    end
+
+    always_ff @(posedge user_clk) begin
+      data_q <= in_data[144*u +: 144];
+    end
+
+    assign row_data[144*u +: 144] = data_q;
+    assign row_nonzero[u] = nonzero;
   end
 
   // STAGE 2 LANES
@@ -119,12 +155,15 @@ module svm_normalizer #(
   end
 
   // OUTPUT REGISTERS
+  logic [PASSES-1:0] pass_row;
+
   if (PASSES == 1) begin : g_one_pass
     logic output_clk;
 
     assign in_ready = 1'b1;
     assign lane_input = row_data;
     assign busy = stage1_valid | out_valid;
+    assign pass_row = stage1_row;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -147,7 +186,6 @@ module svm_normalizer #(
     );
 
     always_ff @(posedge output_clk) begin
-      out_data <= lane_output;
       out_exponent <= row_exponent;
       out_antenna <= row_antenna;
       out_quad <= row_quad;
@@ -156,16 +194,13 @@ module svm_normalizer #(
     logic stage2_valid;
     logic stage2_row;
     logic stage2_marker;
-    logic low_clk;
-    logic high_clk;
-    logic [511:0] out_data_low;
-    logic [511:0] out_data_high;
+    logic output_clk;
 
     // The row registers hold a row for two cycles, users 0-3 in the first and 4-7 in the second.
     assign in_ready = ~stage1_row;
     assign lane_input = stage2_row ? row_data[1151:576] : row_data[575:0];
     assign busy = stage1_valid | stage2_valid | out_valid;
-    assign out_data = {out_data_high, out_data_low};
+    assign pass_row = {stage2_row, stage1_row};
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -185,34 +220,56 @@ module svm_normalizer #(
       end
     end
 
-    // First pass
-    svm_clock_gate u_gate_output_low (
-      .clk         (clk),
-      .enable      (stage1_row),
-      .reset       (reset),
-      .test_enable (test_enable),
-      .gated_clk   (low_clk)
-    );
-
-    always_ff @(posedge low_clk) begin
-      out_data_low <= lane_output;
-    end
-
-    // Second pass
-    svm_clock_gate u_gate_output_high (
+    svm_clock_gate u_gate_output (
       .clk         (clk),
       .enable      (stage2_row),
       .reset       (reset),
       .test_enable (test_enable),
-      .gated_clk   (high_clk)
+      .gated_clk   (output_clk)
     );
 
-    always_ff @(posedge high_clk) begin
-      out_data_high <= lane_output;
+    always_ff @(posedge output_clk) begin
       out_exponent <= row_exponent;
       out_antenna <= row_antenna;
       out_quad <= row_quad;
     end
+  end
+
+  // OUTPUT DATA REGISTERS
+  // A user's output takes the row flag as its incoming zero, since a zero component scales to zero.
+  for (genvar u = 0; u < 8; u++) begin : g_output_user
+    localparam int PASS = u / (8 / PASSES);
+    localparam int SLOT = u % (8 / PASSES);
+
+    logic         user_load;
+    logic         user_clk;
+    logic         nonzero;
+    logic [127:0] data_q;
+
+    assign user_load = pass_row[PASS] & (row_nonzero[u] | nonzero);
+
+    svm_clock_gate u_gate_output_user (
+      .clk         (clk),
+      .enable      (user_load),
+      .reset       (reset),
+      .test_enable (test_enable),
+      .gated_clk   (user_clk)
+    );
+
+    always_ff @(posedge user_clk) begin
+      if (reset) begin
+        nonzero <= 1'b1;
+      end else begin
+        nonzero <= row_nonzero[u];
+      end
+    end
+
+    always_ff @(posedge user_clk) begin
+      data_q <= lane_output[128*SLOT +: 128];
+    end
+
+    assign out_data[128*u +: 128] = data_q;
+    assign out_zero[u] = ~nonzero;
   end
 
 endmodule

@@ -83,6 +83,7 @@ module svm_slice #(
   logic [3:0]    ingest_antenna;
   logic [2:0]    ingest_quad;
   logic [1151:0] ingest_data;
+  logic [7:0]    ingest_zero;
   logic          ingest_ready;
   logic          ingest_empty;
 
@@ -110,6 +111,7 @@ module svm_slice #(
     .item_antenna (ingest_antenna),
     .item_quad    (ingest_quad),
     .item_data    (ingest_data),
+    .item_zero    (ingest_zero),
     .item_ready   (ingest_ready),
     .empty        (ingest_empty)
   );
@@ -122,6 +124,7 @@ module svm_slice #(
   logic [2:0]    normal_quad;
   logic [3:0]    normal_exponent;
   logic [1023:0] normal_data;
+  logic [7:0]    normal_zero;
   logic          normal_busy;
 
   svm_normalizer #(
@@ -136,6 +139,7 @@ module svm_slice #(
     .in_antenna   (ingest_antenna),
     .in_quad      (ingest_quad),
     .in_data      (ingest_data),
+    .in_zero      (ingest_zero),
     .in_ready     (ingest_ready),
     .out_valid    (normal_valid),
     .out_row      (normal_row),
@@ -144,12 +148,14 @@ module svm_slice #(
     .out_quad     (normal_quad),
     .out_exponent (normal_exponent),
     .out_data     (normal_data),
+    .out_zero     (normal_zero),
     .busy         (normal_busy)
   );
 
   // WRITE ROTATION
-  // Word of user u goes to bank u ^ antenna[2:0].
+  // Word of user u goes to bank u ^ antenna[2:0], and its zero flag with it.
   logic [1023:0] rotated_data;
+  logic [7:0]    rotated_zero;
 
   svm_rotate #(
     .WIDTH       (128),
@@ -161,12 +167,23 @@ module svm_slice #(
     .out_data (rotated_data)
   );
 
+  svm_rotate #(
+    .WIDTH       (1),
+    .FIRST_STAGE (0),
+    .LAST_STAGE  (2)
+  ) u_zero_rotate (
+    .key      (normal_antenna[2:0]),
+    .in_data  (normal_zero),
+    .out_data (rotated_zero)
+  );
+
   // WRITE QUEUE
   logic          head_valid;
   logic [3:0]    head_antenna;
   logic [2:0]    head_quad;
   logic [3:0]    head_exponent;
   logic [1023:0] head_data;
+  logic [7:0]    head_zero;
   logic          head_overdue;
   logic          commit;
   logic          queue_empty;
@@ -181,6 +198,7 @@ module svm_slice #(
     .push_quad        (normal_quad),
     .push_exponent    (normal_exponent),
     .push_data        (rotated_data),
+    .push_zero        (rotated_zero),
     .marker_only      (normal_valid & normal_marker & ~normal_row),
     .pop              (write_issue),
     .head_valid       (head_valid),
@@ -188,6 +206,7 @@ module svm_slice #(
     .head_quad        (head_quad),
     .head_exponent    (head_exponent),
     .head_data        (head_data),
+    .head_zero        (head_zero),
     .head_overdue     (head_overdue),
     .commit           (commit),
     .empty            (queue_empty)
@@ -308,6 +327,7 @@ module svm_slice #(
       .traffic_write   (write_issue),
       .traffic_address (traffic_address),
       .traffic_data    (head_data[128*b +: 128]),
+      .traffic_zero    (head_zero[b]),
       .bist_active     (bist_running),
       .bist_enable     (bist_enable),
       .bist_write      (bist_write),
@@ -443,14 +463,25 @@ module svm_slice #(
 
   for (genvar j = 0; j < 8; j++) begin : g_carry
     logic carry_load;
+    logic carry_nonzero;
     logic carry_clk;
 
     // Position j holds bank j ^ key[0], which serves lane j ^ {key[2:1], 0}.
     assign carry_load = stage_lanes[4][3'(j) ^ {stage_key[4][2:1], 1'b0}];
 
+    // A position that the read does not load returns to zero, so the crossing
+    // butterflies do not switch on stale data.
+    always_ff @(posedge read_clk) begin
+      if (reset) begin
+        carry_nonzero <= 1'b1;
+      end else begin
+        carry_nonzero <= carry_load;
+      end
+    end
+
     svm_clock_gate u_carry_gate (
       .clk         (clk),
-      .enable      (carry_load & read_load),
+      .enable      (read_load & (carry_load | carry_nonzero)),
       .reset       (reset),
       .test_enable (scan_en),
       .gated_clk   (carry_clk)
@@ -459,7 +490,7 @@ module svm_slice #(
     logic [127:0] carry_q;
 
     always_ff @(posedge carry_clk) begin
-      carry_q <= channel_data[128*j +: 128];
+      carry_q <= carry_load ? channel_data[128*j +: 128] : 128'h0;
     end
 
     assign carry_data[128*j +: 128] = carry_q;

@@ -10,6 +10,7 @@ module svm_write_queue (
   input  logic [2:0]    push_quad,
   input  logic [3:0]    push_exponent,
   input  logic [1023:0] push_data,       // already in bank order
+  input  logic [7:0]    push_zero,       // bank b of push_data is zero
   input  logic          marker_only,     // a marker with no row leaves the normaliser
 
   input  logic          pop,             // the head row takes its bank cycle
@@ -18,6 +19,7 @@ module svm_write_queue (
   output logic [2:0]    head_quad,
   output logic [3:0]    head_exponent,
   output logic [1023:0] head_data,
+  output logic [7:0]    head_zero,       // bank b of head_data is zero
   output logic          head_overdue,    // the head has waited long enough to force a slot
 
   output logic          commit,          // a strobe takes effect at this issue
@@ -66,6 +68,17 @@ module svm_write_queue (
     .gated_clk   (unit_clk)
   );
 
+  // HEAD ZERO FLAGS
+  // The head's flags are kept in a register of their own, so that the bank
+  // data gates do not wait for the read pointer's multiplexer. A row pushed
+  // into the entry that becomes the head passes its flags straight in.
+  logic [7:0]       entry_nonzero [DEPTH];
+  logic [1:0]       read_pointer_next;
+  logic [7:0]       head_zero_next;
+
+  assign read_pointer_next = read_pointer + 2'(pop);
+  assign head_zero_next    = (push && write_pointer == read_pointer_next) ? push_zero : ~entry_nonzero[read_pointer_next];
+
   // POINTERS AND MARKERS
   always_ff @(posedge unit_clk) begin
     if (reset) begin
@@ -73,10 +86,13 @@ module svm_write_queue (
       marked        <= '0;
       read_pointer  <= '0;
       write_pointer <= '0;
+      head_zero     <= '0;
       for (int e = 0; e < DEPTH; e++) begin
         age[e] <= '0;
       end
     end else begin
+      head_zero <= head_zero_next;
+
       for (int e = 0; e < DEPTH; e++) begin
         if (age[e] != 3'd7) begin
           age[e] <= age[e] + 3'd1;
@@ -110,6 +126,9 @@ module svm_write_queue (
     if (!reset && standalone && pop) begin
       assert (!marked[read_pointer]);
     end
+    if (!reset) begin
+      assert (head_zero == ~entry_nonzero[read_pointer]);
+    end
   end
 
   // ENTRIES
@@ -141,7 +160,40 @@ module svm_write_queue (
       antenna_q  <= push_antenna;
       quad_q     <= push_quad;
       exponent_q <= push_exponent;
-      data_q     <= push_data;
+    end
+
+    // A bank's slice that holds zero and receives zero is not clocked. Its
+    // flag then keeps 0, which is the value a load would give it.
+    for (genvar b = 0; b < 8; b++) begin : g_slice
+      logic         slice_load;
+      logic         slice_clk;
+      logic         nonzero;
+      logic [127:0] slice_q;
+
+      assign slice_load = entry_load & (~push_zero[b] | nonzero);
+
+      svm_clock_gate u_slice_gate (
+        .clk         (clk),
+        .enable      (slice_load),
+        .reset       (reset),
+        .test_enable (test_enable),
+        .gated_clk   (slice_clk)
+      );
+
+      always_ff @(posedge slice_clk) begin
+        if (reset) begin
+          nonzero <= 1'b1;
+        end else begin
+          nonzero <= ~push_zero[b];
+        end
+      end
+
+      always_ff @(posedge slice_clk) begin
+        slice_q <= push_data[128*b +: 128];
+      end
+
+      assign data_q[128*b +: 128] = slice_q;
+      assign entry_nonzero[e][b]  = nonzero;
     end
 
     assign entry_antenna[e]  = antenna_q;
