@@ -73,7 +73,11 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SVM_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+
+# The routed database read 42 ps less setup slack than the global route's
+# estimate in run base (-6.7 to -49.1 ps at SS), so repair before routing
+# aims 30 ps above zero.
+export SETUP_SLACK_MARGIN = 30
 
 # ROUTING, ECO AND GDS
 # The routed database is kept as it left the router, for the ECO stage.

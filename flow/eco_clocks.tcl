@@ -95,6 +95,60 @@ foreach gate [$eco_block getInsts] {
   }
 }
 
+# PORT REGISTERS
+# Registers at the ports must also be clocked within 47 ps of the mean. The
+# first and last flops of some scan chains stayed up to 93 ps late after the
+# lane gates moved (run eco). A late port register's clock pin moves up its
+# own branch of the tree, one buffer at a time, but never above its clock
+# gate. The read-data registers move with their lane gates above.
+set port_clock_pins {}
+foreach port [all_inputs -no_clocks] {
+  if { [get_name $port] == "scan_en" } {
+    continue
+  }
+  foreach pin [all_fanout -from $port -flat -endpoints_only] {
+    set register_pin [[[sta::sta_to_db_pin $pin] getInst] findITerm CLK]
+    if { $register_pin != "NULL" } {
+      lappend port_clock_pins $register_pin
+    }
+  }
+}
+foreach port [all_outputs] {
+  foreach pin [all_fanin -to $port -flat -startpoints_only] {
+    if { ![get_property $pin is_port] } {
+      lappend port_clock_pins [sta::sta_to_db_pin $pin]
+    }
+  }
+}
+foreach clock_pin [lsort -unique $port_clock_pins] {
+  set register [$clock_pin getInst]
+  if { [[$register getMaster] isBlock] || [string match g_output* [$register getName]] } {
+    continue
+  }
+  set arrival [eco_arrival $clock_pin]
+  if { $arrival < $clock_mean + 35.0 } {
+    continue
+  }
+  set net [$clock_pin getNet]
+  set target $net
+  set predicted $arrival
+  while { $predicted > $clock_mean + 10.0 } {
+    set driver [eco_driver $net]
+    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    set net [$input getNet]
+    set target $net
+    set predicted [eco_arrival $input]
+  }
+  puts [format "eco: port register %s %.1f ps after the mean, %.1f ps predicted from %s" \
+    [$register getName] [expr { $arrival - $clock_mean }] [expr { $predicted - $clock_mean }] [$target getName]]
+  if { $target != [$clock_pin getNet] } {
+    lappend moves $clock_pin $target
+  }
+}
+
 # CLOCK PIN SLEW
 # Sign-off holds clock pins to 60 ps at the typical corner. Registers over
 # 52 ps at the slow corner get a buffer of their own beside them, one for
@@ -135,7 +189,7 @@ dict for {net_name iterms} $slow_pins {
   incr slew_buffers
 }
 
-# LANE GATE MOVES
+# LANE GATE AND PORT REGISTER MOVES
 set emptied {}
 foreach {clock_pin target} $moves {
   lappend emptied [[eco_driver [$clock_pin getNet]] getInst]

@@ -141,7 +141,18 @@ POWER_ODB ?= $(FLOW_RESULTS)/6_final.odb
 POWER_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 POWER_JOBS ?= 1
 
-.PHONY: power-report
+# The same report on an earlier stage, such as STAGE=4_cts, with wire
+# estimates from the placement. It judges an RTL or flow change before
+# routing, and its figures are not the final netlist's.
+POWER_STAGE ?= 4_cts
+
+.PHONY: power-report power-estimate
+
+power-estimate:
+	NETLIST_STAGE=$(POWER_STAGE) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=$(POWER_STAGE)_netlist
+	python3 scripts/power_report.py --netlist $(FLOW_RESULTS)/$(POWER_STAGE).v --odb $(FLOW_RESULTS)/$(POWER_STAGE).odb \
+		--spef estimate --libs "$$($(ORFS) print-TC_NLDM_LIB_FILES print-ADDITIONAL_LIBS | sed -n 's/^[A-Z_]*: //p')" \
+		--jobs $(POWER_JOBS) --out build/power_estimate/$(FLOW_VARIANT)
 
 power-report:
 	python3 scripts/power_report.py --netlist $(POWER_NETLIST) --odb $(POWER_ODB) --spef $(POWER_SPEF) \
