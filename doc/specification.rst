@@ -862,12 +862,8 @@ itself stays on one gate, because an OR tree from the port into per-user gate
 enables would not meet the gating check. A slice
 register that holds zero and takes zero is not clocked, and one that holds
 other data is clocked once to take the zero. So the six zero users of the
-two-user workload cost no register clocking on the write path. The read side
-returns to zero in the same way: a bank's capture register after a cycle
-without a read, and a carry position that a read does not load. The rotations
-then switch only on the lanes that a read uses, instead of moving stale data
-of the masked lanes on every change of the rotation key. None of this is
-visible at the ports.
+two-user workload cost little register clocking on the write path. None of
+this is visible at the ports.
 
 LVT cells are unrestricted and SLVT cells are at most 25% of the cells, for
 the leakage budget of the radio unit.

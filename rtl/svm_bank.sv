@@ -44,22 +44,18 @@ module svm_bank (
   logic [127:0] write_data_q;
   logic         read_pending;
   logic         write_data_nonzero;
-  logic         capture_nonzero;
   logic [2:0]   compare_pipe;
   logic [2:0]   expect_pipe;
 
   logic control_load;
   logic data_load;
   logic data_clock_load;
-  logic capture_load;
   logic bist_load;
 
-  // The write-data and capture registers are not clocked while they hold zero
-  // and take zero.
+  // The write-data register is not clocked while it holds zero and takes zero.
   assign control_load    = select_enable | enable_q | read_pending;
   assign data_load       = select_enable & select_write;
   assign data_clock_load = data_load & (~select_zero | write_data_nonzero);
-  assign capture_load    = read_pending | capture_nonzero;
   assign bist_load       = bist_active | (|compare_pipe) | clear_fail;
 
   logic control_clk;
@@ -85,7 +81,7 @@ module svm_bank (
 
   svm_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (capture_load),
+    .enable      (read_pending),
     .reset       (reset),
     .test_enable (test_enable),
     .gated_clk   (capture_clk)
@@ -138,18 +134,9 @@ module svm_bank (
 
   // CAPTURE
   // Only a cycle after an enabled read is captured, because the macro drives
-  // unknown data after a cycle without an access. A bank that is not read
-  // returns to zero, so the read rotation does not switch on stale data.
+  // unknown data after a cycle without an access.
   always_ff @(posedge capture_clk) begin
-    if (reset) begin
-      capture_nonzero <= 1'b1;
-    end else begin
-      capture_nonzero <= read_pending;
-    end
-  end
-
-  always_ff @(posedge capture_clk) begin
-    capture_data <= read_pending ? read_data : 128'h0;
+    capture_data <= read_data;
   end
 
   assign busy = enable_q | read_pending;

@@ -463,25 +463,14 @@ module svm_slice #(
 
   for (genvar j = 0; j < 8; j++) begin : g_carry
     logic carry_load;
-    logic carry_nonzero;
     logic carry_clk;
 
     // Position j holds bank j ^ key[0], which serves lane j ^ {key[2:1], 0}.
     assign carry_load = stage_lanes[4][3'(j) ^ {stage_key[4][2:1], 1'b0}];
 
-    // A position that the read does not load returns to zero, so the crossing
-    // butterflies do not switch on stale data.
-    always_ff @(posedge read_clk) begin
-      if (reset) begin
-        carry_nonzero <= 1'b1;
-      end else begin
-        carry_nonzero <= carry_load;
-      end
-    end
-
     svm_clock_gate u_carry_gate (
       .clk         (clk),
-      .enable      (read_load & (carry_load | carry_nonzero)),
+      .enable      (carry_load & read_load),
       .reset       (reset),
       .test_enable (scan_en),
       .gated_clk   (carry_clk)
@@ -490,7 +479,7 @@ module svm_slice #(
     logic [127:0] carry_q;
 
     always_ff @(posedge carry_clk) begin
-      carry_q <= carry_load ? channel_data[128*j +: 128] : 128'h0;
+      carry_q <= channel_data[128*j +: 128];
     end
 
     assign carry_data[128*j +: 128] = carry_q;
