@@ -16,11 +16,15 @@ proc eco_pin { iterm } {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# Rising arrival at the slow corner in ps, the mean of early and late as
-# sign-off's port budgets take it.
+# Rising arrival of clk at the slow corner in ps, the mean of early and late
+# as sign-off's port budgets take it. A pin that clk does not reach gives an
+# empty string.
 proc eco_arrival { iterm } {
   set vertex [lindex [[eco_pin $iterm] vertices] 0]
   set times [::clock_arrival::at_vertex $vertex rise 1]
+  if { ![dict exists $times clk slow] } {
+    return ""
+  }
   return [expr { [dict get $times clk slow] * 1e12 }]
 }
 
@@ -101,32 +105,70 @@ foreach gate [$eco_block getInsts] {
 # lane gates moved (run eco). A late port register's clock pin moves up its
 # own branch of the tree, one buffer at a time, but never above its clock
 # gate. The read-data registers move with their lane gates above.
-set port_clock_pins {}
-foreach port [all_inputs -no_clocks] {
-  if { [get_name $port] == "scan_en" } {
-    continue
-  }
-  foreach pin [all_fanout -from $port -flat -endpoints_only] {
-    set register_pin [[[sta::sta_to_db_pin $pin] getInst] findITerm CLK]
-    if { $register_pin != "NULL" } {
-      lappend port_clock_pins $register_pin
+proc eco_is_buffer { inst } {
+  set master [[$inst getMaster] getName]
+  return [expr { [string match BUF* $master] || [string match HB* $master] }]
+}
+
+proc eco_is_register { inst } {
+  set master [$inst getMaster]
+  return [expr { [$master isSequential] && ![string match ICG* [$master getName]]
+                 && [$inst findITerm CLK] != "NULL" }]
+}
+
+# Register clock pins that a port reaches through buffers only, forward from
+# an input and backward from an output.
+proc eco_port_clock_pins { block } {
+  set clock_pins {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net == "NULL" || [$bterm getName] in {clk ctrl_clk scan_en} } {
+      continue
+    }
+    if { [$bterm getIoType] == "INPUT" } {
+      set nets [list $net]
+      while { [llength $nets] > 0 } {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if { [$iterm isOutputSignal] } {
+            continue
+          }
+          if { [eco_is_register $inst] } {
+            lappend clock_pins [$inst findITerm CLK]
+          } elseif { [eco_is_buffer $inst] } {
+            lappend nets [[$inst findITerm Y] getNet]
+          }
+        }
+      }
+    } else {
+      while { $net != "NULL" } {
+        set driver [eco_driver $net]
+        set net "NULL"
+        if { $driver == "NULL" } {
+          break
+        }
+        set inst [$driver getInst]
+        if { [eco_is_register $inst] } {
+          lappend clock_pins [$inst findITerm CLK]
+        } elseif { [eco_is_buffer $inst] } {
+          set net [[$inst findITerm A] getNet]
+        }
+      }
     }
   }
+  return [lsort -unique $clock_pins]
 }
-foreach port [all_outputs] {
-  foreach pin [all_fanin -to $port -flat -startpoints_only] {
-    if { ![get_property $pin is_port] } {
-      lappend port_clock_pins [sta::sta_to_db_pin $pin]
-    }
-  }
-}
+
+set port_clock_pins [eco_port_clock_pins $eco_block]
+puts "eco: [llength $port_clock_pins] port registers"
 foreach clock_pin [lsort -unique $port_clock_pins] {
   set register [$clock_pin getInst]
-  if { [[$register getMaster] isBlock] || [string match g_output* [$register getName]] } {
+  if { [string match g_output* [$register getName]] } {
     continue
   }
   set arrival [eco_arrival $clock_pin]
-  if { $arrival < $clock_mean + 35.0 } {
+  if { $arrival == "" || $arrival < $clock_mean + 35.0 } {
     continue
   }
   set net [$clock_pin getNet]
