@@ -39,11 +39,11 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # FLOORPLAN
-# The outline is sized at the first synthesis: cells and macros fill 46% of
-# the core, which is 1.3 times taller than wide, inside a 2 um margin.
-export CORE_UTILIZATION = 46
-export CORE_ASPECT_RATIO = 1.3
-export CORE_MARGIN = 2
+# The outline was sized at the first synthesis, so that cells and macros
+# filled 46% of a core 1.3 times taller than wide inside a 2 um margin, and
+# is fixed since RTL freeze. The core is given as the tool snapped it then.
+export DIE_AREA = 0 0 184.606 238.788
+export CORE_AREA = 2.052 2.160 182.574 236.520
 
 export MACRO_PLACEMENT_TCL = $(SVM_ROOT)/flow/floorplan.tcl
 export MACRO_PLACE_HALO = 2 2
