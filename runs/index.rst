@@ -89,3 +89,30 @@ unless the record says otherwise.
      - not read (congestion allowed in the ECO's incremental route)
      - 0 router violations
      - 42,307
+   * - eco2 (eco2_base.rst)
+     - ``86e8317``
+     - GDS, second ECO on the routed database of base
+     - -26.0 (extracted, 14 endpoints)
+     - -0.123
+     - -5.9 (SS), -9.6 (FF)
+     - not read (congestion allowed in the ECO's incremental route)
+     - 0 router violations
+     - 42,307
+   * - power-cts (power_rtl.rst)
+     - ``4565ae1``
+     - Clock tree, power estimate
+     - +30.2 (placement estimate)
+     - 0
+     - +10.0
+     - not routed
+     - not routed
+     - 42,307
+   * - power (power_rtl.rst)
+     - ``59133c1``
+     - Detailed routing (running at this commit's landing)
+     - +30.1 (global route estimate)
+     - 0
+     - +10.0
+     - 0
+     - not finished
+     - 42,307

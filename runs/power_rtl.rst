@@ -1,0 +1,110 @@
+Power change after freeze
+=========================
+
+The power report of runs ``base`` and ``eco`` put two-user standard-cell power
+at 64.3% of full load against the specification's 40%, and the breakdown by
+unit (``power_base.rst``) named four changes. We made them in the RTL after
+freeze and judged each version on its clock-tree database with ``make
+power-estimate``: the same bench activity and OpenSTA steps as ``make
+power-report``, with wire estimates from the placement in place of the SPEF.
+On the database of run ``base`` this gives the same ratio as the final
+netlist (64.3%), so the clock-tree stage is a fair place to compare RTL
+versions.
+
+Versions
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Idle (mW)
+     - Two users (mW)
+     - Full load (mW)
+     - Two users / full
+   * - Frozen (run ``base``, ``86e8317``)
+     - 2.36
+     - 13.76
+     - 21.40
+     - 64.3%
+   * - All four changes (``4565ae1``)
+     - 1.52
+     - 13.02
+     - 23.31
+     - 55.9%
+   * - Without the return to zero of capture and carry (``59133c1``)
+     - 1.52
+     - 12.03
+     - 20.73
+     - 58.1%
+
+What each change did
+--------------------
+
+Power of every instance was read from the same OpenSTA sessions, in both
+workloads and for both RTL versions, and grouped by unit as in
+``power_base.rst``. The totals match the estimate to 4 uW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Predicted, two users / full (mW)
+     - Measured, two users / full (mW)
+   * - Exponent store gated per group of 16 entries
+     - -1.0 / -1.0
+     - -0.96 / -0.97
+   * - Write registers gated per user slice (normaliser, queue, bank write data)
+     - -1.1 / +0.15
+     - -0.70 / +0.45
+   * - Bank capture and carry positions returned to zero
+     - -2.3 / -0.7
+     - +0.93 / +2.35
+
+The first two behave as predicted. In the two-user run the normaliser's gates
+of users 2 to 7 never open after reset, and the queue and bank write-data
+slices are clocked on about 44% of their loads, since the write rotation moves
+the two users over all eight banks from row to row. The ingest data kept its
+single gate (design review P2), so it still clocks every register on each row.
+
+The third change failed. Returning a register to zero costs a clock edge of
+its own, so the capture and carry gates rose 641 to 710 times per position in
+the two-user run against 357 to 391 before, and their outputs toggled 50%
+more. In ``u_east_rotate``, 2,048 OA211 cells draw 1.40 mW with two users and
+1.39 mW at full load whatever their data, because two of their inputs are
+select nets of 70 to 134 loads that change with the rotation key on every
+read. Zeroing the data removed only the data-driven part (0.84 to 0.22 mW).
+The change was taken out again (``59133c1``), which gave the last row of
+the table above: two users 1.73 mW and full load 0.67 mW below the frozen
+RTL, idle at 7.3% of full load.
+
+.. code-block:: text
+
+   idle             42-1924   2000  0.628  0.626  0.263   1.517  79.3%  0.00   0.0   1.52
+   two_user         42-2211   2304  6.243  5.585  0.206  12.034  25.3%  2.31  11.5  23.58
+   workload         42-2911   3048 11.558  8.988  0.182  20.728  26.6%  4.40  22.0  42.73
+   idle standard cells / full load standard cells: 7.3% (at most 15%)  PASS
+   two_user standard cells / full load standard cells: 58.1% (at most 40%)  FAIL
+
+The clock-tree stage of ``4565ae1`` also repaired setup to 30 ps of margin
+instead of 0 and had 508 more hold buffers than the database of run
+``base``. Both together add less than 0.1 mW. The breakdown was made for
+``4565ae1`` only; ``59133c1`` was measured as a whole.
+
+Next steps
+----------
+
+Estimates from the same breakdown, none built yet:
+
+- Hold the rotation select of each butterfly position unless a lane that it
+  reaches is enabled (24 gated flops in ``u_east_rotate`` and
+  ``u_channel_rotate``), about -1.4 mW with two users.
+- Hold the exponent store's read select for masked lanes, about -0.3 mW.
+- Keep the normaliser's shared lane operands still when every user of a pass
+  is zero, about -0.3 mW.
+- Queue rows in user order and rotate at the bank write, so that the slices
+  of zero users stay shut, about -0.2 mW.
+
+With all of them, two users would draw about 43 to 44% of full load. The
+rest is mostly fixed: the read pipeline, the output-register clocks and the
+clock root.
