@@ -21,6 +21,10 @@ proc slvt_share { } {
 set share [slvt_share]
 puts [format "SLVT share after repair: %.1f%%" $share]
 if { $share > 24.0 } {
+  # Power recovery ends after 500 tries in a row that leave a path negative.
+  # With the worst path at -6.2 ps it stopped after 1,670 cells at 25.4%
+  # (run power), so setup is repaired to zero first.
+  repair_timing -setup -setup_margin 0 -skip_last_gasp
   repair_timing -recover_power 100
 
   # Power recovery downsizes drivers without regard to slew, so the design
