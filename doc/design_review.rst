@@ -287,7 +287,9 @@ against the RTL change and the specification. No case changed a value at a
 port. The review also worked through the flag invariant on every path, the
 two normaliser passes at 16 lanes, the write queue's head flags, BIST compare
 timing, resets of ``clk`` alone in mid-traffic and unknown values after
-reset, and found them sound.
+reset, and found them sound. The return to zero of bank capture and carry
+registers that it also covered was later taken out, because it raised power
+(``runs/power_rtl.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +322,8 @@ reset, and found them sound.
        with the data, so the per-user gates start at the normaliser, whose
        enables start at registers.
      - Gating checks of the next run.
-     - Planned
+     - Ingest gate met at the clock-tree stage of run ``power``; sign-off
+       not run
    * - P3
      - The change alone cannot reach 40%: the unit breakdown of run base
        estimated 47.6% after all of its changes.
@@ -328,4 +331,4 @@ reset, and found them sound.
      - The two-user target stays in the pending list until a run measures it.
      - ``make power-estimate`` on the clock-tree database, then the power
        report of the next full run.
-     - Planned
+     - 58.1% on the clock-tree database of ``59133c1``; open

@@ -75,7 +75,9 @@ more. In ``u_east_rotate``, 2,048 OA211 cells draw 1.40 mW with two users and
 select nets of 70 to 134 loads that change with the rotation key on every
 read. Zeroing the data removed only the data-driven part (0.84 to 0.22 mW).
 The change was taken out again (``59133c1``), which gave the last row of
-the table above: two users 1.73 mW and full load 0.67 mW below the frozen
+the table above, on a clock-tree database whose outline was still sized from
+synthesis (185.8 x 240.4 um, 1.4% more core than the frozen outline, which
+the floorplan now takes as numbers): two users 1.73 mW and full load 0.67 mW below the frozen
 RTL, idle at 7.3% of full load.
 
 .. code-block:: text

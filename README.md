@@ -16,32 +16,29 @@ Final database of run `eco`, the ECO of run `base` on its routed database
 
 ## Status
 
-Layout figures come from run `eco`: the ECO stage (`make eco`) on the
-routed database of run `base`, then fill, the final report and the GDS.
-Run `base` was `make final` from an empty build folder, synthesis to
-placement with inputs that are the same from `dfa97d2` to `03921dd`, and
-the clock tree to detailed routing at `03921dd`. Sign-off figures come from
-one `make signoff-record` in a clean checkout of `d2c50bb`, with the
-build folder of those runs, so that only the stages whose inputs had changed
-in content were built again (the fill, final report and GDS). The documents,
-project checks and sign-off configuration are as of the commit that carries
-this README.
+The RTL changed after freeze for power (`4565ae1`, `59133c1`), with the
+power report as the reason (`runs/power_rtl.rst`, design review rows P1 to
+P3). Layout and sign-off figures below come from run `eco` of the frozen RTL
+unless a row names another run: the ECO stage on the routed database of run
+`base`, signed off by one `make signoff-record` in a clean checkout of
+`d2c50bb`. Run `eco2` repeated the ECO on that database with the changes of
+this session and was judged by `signoff run --only slack,clocks` and
+`make check-final` only (`runs/eco2_base.rst`). The RTL of this commit
+has passed the bench, coverage and mutants (`make function`), and its
+layout run `power` (below) was in detailed routing when this commit was
+made, so no layout or sign-off figure of this RTL exists yet except the
+power estimate at the clock-tree stage.
 
-The design is **not signed off**. The `make signoff-record` run took 56
-minutes and ended `signoff: 6 passed, 3 failed`: `signoff run` gave
-`SIGNOFF FAIL` with 24 checks passed, `slack` open, and `clocks` and
-`electrical` failed, and the project's `check-final` and `power-report`
-failed. `electrical` failed only because its pending row for slew had
-nothing left to cover, and `clocks` on that and on port-register skew.
-Every miss now stands in `signoff/pending` with its figure, and a run of
-`slack`, `clocks` and `electrical` with that list reads `SIGNOFF PARTIAL`
-(`electrical` passes, `slack` and `clocks` open).
+The design is **not signed off**. The last full `make signoff-record` (run
+`eco`, frozen RTL) ended `SIGNOFF FAIL`: 24 checks passed, `slack` open,
+`clocks` and `electrical` failed, and the project's `check-final` and
+`power-report` failed; `electrical` passes with the corrected pending list.
 
-RTL freeze is declared at commit `58c25bc` (RTL unchanged since). Die
-outline: 184.61 x 238.79 um (44,082 um2), core 180.52 x 234.36 um
-(42,307 um2), from the placement of runs `stitch` and `base`, which are the
-same. Later RTL changes need a reason from a report, a review or a failing
-test.
+RTL freeze was declared at commit `58c25bc`. The die outline is fixed from
+it: 184.606 x 238.788 um (44,082 um2), core 180.52 x 234.36 um (42,307 um2),
+now given to the floorplan as numbers (`flow/config.mk`), since the power
+change's synthesis would otherwise have grown the die. Later RTL changes need
+a reason from a report, a review or a failing test.
 
 Closed:
 - Full-size RTL of every unit (`NORM_LANES` = 16), each clock gate on the
@@ -54,14 +51,19 @@ Closed:
   no overflow, detailed routing with no violations, the ECO stage, fill and
   GDS (`make final`), and the hand-off views (`make views`: GDS, LEF, Liberty
   at SS, TT and FF, netlist, SPEF and an SDC per mode).
-- The ECO stage on the routed database runs to the end (`runs/eco_base.rst`).
-  From the routed database and its SPEF, one session moves the clock pins
-  of late output lane gates up the tree and buffers clock pins with high
-  slew, a second repairs slew, setup and hold, and a third routes. Against run
-  `base`, setup went from -49.1 to -22.1 ps at SS (242 to 43 endpoints),
-  data slew from 152 pins over to none, clock-pin slew from 91.8 ps to
-  within 60 ps, and port registers over the skew limit from 535 to 5. The
-  `ctrl_clk` to `clk` hold misses now meet (by 4.7 ps at FF).
+- The ECO stage on the routed database runs to the end in five sessions:
+  extraction, clock tree edits, repair, a detailed route of every signal net
+  along the kept global routes, and extraction. The route that kept the old
+  wires stopped on `DRT-1231` in runs `base` and `eco` and is gone; run
+  `eco2` routed every net in 69 minutes with no violation.
+- The ECO's sessions set the flow's dont-use list, so its hold repair no
+  longer puts `HB4xp67` cells on scan paths. `check-final` passes on run
+  `eco2` (all 16 chains trace whole).
+- Against run `base`, the ECO took setup from -49.1 to -22.1 ps at SS
+  (run `eco`, 43 endpoints) and -26.0 ps (run `eco2`, 14 endpoints), hold
+  from -16.9 / -19.9 ps (SS / FF) to -5.9 / -9.6 ps (run `eco2`), data slew
+  from 152 pins over to none, clock-pin slew from 91.8 ps to within 60 ps,
+  and port registers over the skew limit from 535 to 5 (runs `eco`, `eco2`).
 - Saved stages are judged by the content of their inputs
   (`scripts/flow_stamps.py`), so a fresh checkout with the build folder of
   an earlier run builds only what its sources change.
@@ -70,76 +72,63 @@ Closed:
   clock-tree stage now moves the enable path of a gate that still fails
   beside it, with the other loads behind a buffer (run `cts-gate`). No RTL
   change was needed.
-- Project checks on the final database and netlist: `check-m7`,
-  `check-sources`, `check-xprop` (RTL, synthesised and final netlists) and
-  `check-scan` (16 chains shifted through the final netlist) pass.
-  `check-final` fails, see below.
+- Project checks on the final database and netlist of run `eco`:
+  `check-m7`, `check-sources`, `check-xprop` (RTL, synthesised and final
+  netlists) and `check-scan` (16 chains shifted through the final netlist)
+  pass. `check-xprop` also passes on the RTL of this commit.
 - Static drop of the placed database with the bump feed points, as a
   vectorless estimate at TT (82.1 mW): 2.54% on VDD and 2.35% on VSS
   (`make placed-drop`, run `base`). Scaled to 1.25 times that power, VDD
   reads 3.2% against the 3% limit, so the grid has little margin on this
   estimate; sign-off's `ir` check judges the routed layout at the workload's
-  power.
+  power (2.28% and 2.26% in run `eco`).
 - Congestion map after global routing (`make picture-congestion`,
-  `doc/congestion.png`): no overflow on any layer, M3 43.5%, M5 32.8%,
-  M7 13.0%. The macros show as full because M1 to M4 are blocked over them.
+  `doc/congestion.png`, run `base`): no overflow on any layer, M3 43.5%,
+  M5 32.8%, M7 13.0%. The macros show as full because M1 to M4 are blocked
+  over them.
 
 Open:
-- Setup: -22.1 ps at SS on 43 of 28,260 endpoints (-0.220 ns in all),
-  worst from `u_write_queue/read_pointer[1]` to
-  `g_bank[0].u_bank/write_data_q[9]`. The ECO's repair met setup with 5 ps
-  of margin on the old wires, and its route of every net again moved these
-  paths by more.
-- Hold: -24.7 ps (SS), -19.7 ps (TT) and -20.5 ps (FF) on 57, 1 and 6
-  endpoints. The worst is `scan_in[9]` to the first flop of chain 9, which is
-  clocked 68 ps (TT) after the mean latency that the port budget counts from,
-  and the rest are macro-to-capture paths in bank 6 (up to -6.5 ps).
+- Two-user power. The power change of this commit gates the write path per
+  user slice and the exponent store per group of 16 entries. On the
+  clock-tree database (`make power-estimate`) it took two-user power from
+  64.3% to 58.1% of full load and idle from 11.0% to 7.3%, against 40% and
+  15%. A third part of the change, returning bank capture and carry
+  registers to zero, cost more than it saved and was taken out, because the
+  rotations' power comes from their select lines. The breakdown names four
+  more changes worth about 3 mW (holding the rotation selects of positions
+  that reach no enabled lane, the exponent store's read select, the
+  normaliser's shared operands, and the queue in user order), which would
+  still leave about 43 to 44%. None is built.
+- Run `power` (this commit's RTL and flow) has not finished: no routed
+  figure, power report or sign-off of the changed RTL exists.
+- Setup after the ECO: -22.1 ps (run `eco`) and -26.0 ps (run `eco2`) at SS.
+  The repair's own view and the routed database differ by about 48 ps,
+  because the route of every net moves paths by as much as the repair gains.
+  This commit's flow repairs setup to 30 ps of margin before routing (run
+  `base` lost 42 ps from global to detailed route); its effect has not been
+  measured on a routed database.
+- Hold after the ECO (run `eco2`): -5.9 ps at SS on 56 macro-to-capture
+  paths of bank 6, which the repair does not see because the macro's views
+  are typical only, and -9.6 ps at FF on `scan_in[9]` to the first flop of
+  chain 9, which is late against the port budget's mean latency.
 - Port-register skew: 5 registers of 2,274 over 47.05 ps at SS (worst
-  93.1 ps), 3 at TT and 2 at FF. All are first or last flops of scan chains,
-  which become port registers through `scan_in` and `scan_out`. The chain
-  stitch does not yet pick them by clock latency.
-- `check-final` fails: 4 of the 15 `clk` chains trace short from `scan_in`,
-  because the ECO's hold repair put 28 `HB4xp67` delay cells on scan paths.
-  The flow's dont-use list bars those cells, but the ECO's sessions do not
-  set it. `check-scan` shifts every chain through the same netlist and
-  passes. The ECO's sessions now set the list (`flow/eco_common.tcl`, after
-  run `eco`), so the next `make final` runs the ECO again; that run has not
-  been made, and every figure here comes from run `eco`.
-- Two-user power: 64.3% of full-load standard-cell power against 40%
-  (idle 10.8% against 15% passes), from `make power-report` on the final
-  netlist of run `eco` with extracted parasitics, as in run `base`. A
-  breakdown of run `base` by unit (`runs/power_base.rst`) shows that the lane gates of the six zero users
-  stay shut, and that the write path at the peak row rate and the read
-  logic that all lanes share keep two-user power up. No change to the read
-  side alone reaches 40%. The changes that the breakdown points to (zeroed
-  carry data ahead of the rotations, coarser exponent-store gates, write
-  registers gated per user) are RTL changes after freeze, with a new run
-  from synthesis, and have not been made.
-- The ECO's first detailed route, which keeps the old wires, stopped twice
-  with `DRT-1231` on a scan pin of a bank flop that the ECO had not touched
-  (`SE`, then `SI` of another flop), so its fallback of routing every net
-  again along the kept global routes made the final database. The first
-  attempt costs about 50 minutes before it stops, and the cause of the
-  missing access point was not found.
-- Mutant survivor: an inverted bit of the MBIST element register on the
-  hold arm of its multiplexer (control mutant 97) survives the sign-off run
-  of `eco`. In the run of `base`, `take` stuck at 1 in the normaliser's
-  marker term (90) survived as well, and the sign-off command has now proved
-  it equivalent itself. A third, `|compare_pipe` stuck at 1 in a bank's BIST
-  gate enable, survived an earlier draw. 97 and the third were each put in a
-  scratch copy of their module by hand from `mutants.csv` and compared with
-  the original in a two-copy SBY proof with free inputs, which found no
-  sequence that changes an output (the BIST address only while BIST drives
-  the macros). A control of each proof with a real difference failed as it
-  should. The proofs are not part of the repository, and the clock gate was
-  modelled as a latch there, so they stay listed without a better test.
-- CI took 1,720 s (29 minutes) at the last landing, against an aim of 20.
-  `make flow-ci` and `make early` from an empty build folder at `d2c50bb`
-  took 1,273 s on 7 cores, beside a sign-off run, and placed the design
-  exactly as run `base` did (the same database hash).
-  Its function checks alone took 2,218 s on 3 cores (bench and coverage
-  1,430 s, mutants 786 s more), and the flow through placement takes about
-  20 minutes at 8 threads, of which `place_vt.tcl`'s power recovery is 7.
+  93.7 ps), 3 at TT and 2 at FF in run `eco2`, all first or last flops of scan
+  chains. The ECO's clock edits now also move a late port register's clock
+  pin up its branch; on the routed database of run `base` they moved the two
+  registers that fail (65.2 and 78.3 ps after the mean, 4.5 and -13.4 ps
+  predicted), but no run has routed and signed off that edit.
+- Mutant survivors at this commit: control 98, an inverted bit of the MBIST
+  element register on the hold arm of its multiplexer (97 in run `eco`, with
+  the same reasoning as before), and control 102, `head_zero[3]` stuck at 0
+  in bank 3's zero select. With it the bank's write-data register is clocked
+  with zero data that it already holds, so no port can see it; it costs
+  power only. No test was added for either.
+- CI took 1,534 s (26 minutes) at the last landing, against an aim of 20.
+  Most of it is the C++ compilation of the bench, coverage and mutant models
+  that sign-off builds. The function checks of this commit took 2,592 s on
+  3 cores beside a flow run.
+- A true rebuild from an empty build folder in one `make signoff` has not
+  been run.
 - The locked limits set `cells = 100000`, which does not state the
   specification's planned size of about 50,000 cells; this is listed in
   `signoff/pending` until the lock is corrected.
@@ -151,18 +140,18 @@ Open:
 | Reads in every 8-cycle window at the peak row rate | at least 7 | 7 | bench `test=workload` |
 | Read latency without contention | at most 6 cycles | 6 | bench `test=workload` |
 | Strobe to commit at the peak row rate / in bursts | 12 / 33 cycles (stated) | within 12 / 33 at the ports | bench `test=versioning`, Murphi pipeline model |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants`, run `eco` |
-| Coverage, lines / branches | 90% / 90% | 100% / 99.35% | sign-off `coverage`, run `eco` |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (survivors 98 and 102) | sign-off `mutants` at `59133c1` (`make function`) |
+| Coverage, lines / branches | 90% / 90% | 100% / 99.41% | sign-off `coverage` at `59133c1` (`make function`) |
 | Synthesised cells without buffers and ties | about 50,000 | 56,957 of 60,869 (`NORM_LANES` 16), 13,410 registers | `signoff --only size`, run `stitch` |
 | Placed WNS at SS, 0.941 ns | no worse than -47 ps (trial) | -8.2 ps (TNS -70.4 ps) | `base` |
 | SLVT share of cells | at most 25% | 21.1% after placement, 18.0% of 76,255 in the final database | `base`, `eco`, `make check-final` |
 | Core utilisation of cells and macros at first synthesis | 46% | 46.1%, aspect 1.298 | `base` |
 | `ctrl_clk` mean latency against `clk`, SS / FF | within 30 ps | -7.6 / -14.6 ps after the tree | `base` |
-| Setup WNS at SS, global route / routed / after the ECO | 0 | -6.7 ps / -49.1 ps / -22.1 ps (43 endpoints) | `base`, `eco`, sign-off `slack` |
-| Hold WNS after the ECO, SS / TT / FF | 0 | -24.7 / -19.7 / -20.5 ps (`scan_in[9]` to its chain's first flop; -16.9 / -15.9 / -19.9 ps in `base`) | `eco`, sign-off `slack` |
+| Setup WNS at SS, global route / routed / after the ECO | 0 | -6.7 ps / -49.1 ps / -22.1 ps (43 endpoints), -26.0 ps (14 endpoints) in `eco2` | `base`, `eco`, `eco2`, sign-off `slack` |
+| Hold WNS after the ECO, SS / TT / FF | 0 | -24.7 / -19.7 / -20.5 ps in `eco`, -5.9 / -5.0 / -9.6 ps in `eco2` (-16.9 / -15.9 / -19.9 ps in `base`) | `eco`, `eco2`, sign-off `slack` |
 | Global-route overflow | 0 | 0 (M3 43.5% used) | `base` |
 | Router violations | 0 | 0 after 7 iterations of the ECO's route of every net | `eco`, sign-off `routing` |
-| Idle / two-user standard-cell power of full load | at most 15% / 40% | 10.8% / 64.3% | `make power-report`, run `eco` |
+| Idle / two-user standard-cell power of full load | at most 15% / 40% | 10.8% / 64.3% (frozen RTL); 7.3% / 58.1% estimated at the clock tree for `59133c1` | `make power-report`, run `eco`; `make power-estimate` (`runs/power_rtl.rst`) |
 | Full-load power at TT | none stated | 21.9 mW cells, 43.9 mW with 4.4 macros on at 5 mW (estimate) | `make power-report`, run `eco` |
 | Static drop, placed, vectorless | 3% at 1.25 times full load | VDD 2.54%, VSS 2.35% at 82.1 mW (estimate) | `make placed-drop`, run `base` |
 | Static drop, routed, full load | 2.4% per rail (3% at 1.25 times full load) | VDD 2.28% (16.0 mV), VSS 2.26% | sign-off `ir`, run `eco` |
@@ -240,9 +229,8 @@ renews `runs/signoff.csv`. With the build folder of an earlier run, only the
 stages whose inputs differ in content are built again. The flow takes 12
 threads with `FLOW_CPUS=0-11 FLOW_THREADS=12` (8 by default). Run `base`
 took about 2.5 hours to its routed database that way, most of it in detailed
-routing, and the ECO of run `eco` about 2 hours: 5 minutes for extraction, clock edits
-and repair, 40 minutes in the route that keeps the old wires until it
-stopped, 78 minutes in the route of every net, and 2 minutes of extraction.
+routing, and the ECO of run `eco2` about 85 minutes, 69 of them in the route
+of every net.
 
 Other targets: `make function`, `make picture`, `make picture-final` and
 `make picture-congestion` (which also write the pictures in `doc/`),
@@ -250,4 +238,6 @@ Other targets: `make function`, `make picture`, `make picture-final` and
 `make place`, `make cts`, `make route`, `make eco` (the ECO again from the
 saved routed database), `make views`, `make placed-drop`,
 `make stage-report STAGE=5_1_grt` (slack of a saved stage at each corner),
+`make power-estimate POWER_STAGE=4_cts` (the power report on a saved stage
+with wire estimates from the placement, to judge a change before routing),
 and each project check alone.
