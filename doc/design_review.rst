@@ -331,4 +331,4 @@ registers that it also covered was later taken out, because it raised power
      - The two-user target stays in the pending list until a run measures it.
      - ``make power-estimate`` on the clock-tree database, then the power
        report of the next full run.
-     - 58.1% on the clock-tree database of ``59133c1``; open
+     - 58.4% on the clock-tree database of run ``power``; open

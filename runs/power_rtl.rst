@@ -37,6 +37,12 @@ Versions
      - 12.03
      - 20.73
      - 58.1%
+   * - The same RTL in run ``power`` (``b6951dc``: frozen outline, setup
+       repaired before power recovery)
+     - 1.64
+     - 12.22
+     - 20.92
+     - 58.4%
 
 What each change did
 --------------------
