@@ -108,8 +108,8 @@ unless the record says otherwise.
      - not routed
      - 42,307
    * - power (power_rtl.rst)
-     - ``59133c1``
-     - Detailed routing (running at this commit's landing)
+     - ``b6951dc``
+     - Global route; detailed routing not finished
      - +30.1 (global route estimate)
      - 0
      - +10.0
