@@ -116,3 +116,39 @@ Estimates from the same breakdown, none built yet:
 With all of them, two users would draw about 43 to 44% of full load. The
 rest is mostly fixed: the read pipeline, the output-register clocks and the
 clock root.
+
+Run power
+---------
+
+Run ``power`` takes the RTL of ``59133c1`` through the flow of ``b6951dc``
+(``make final``, 12 threads on cores 0 to 11). Two flow changes came with it:
+
+- The floorplan takes the outline frozen at RTL freeze as numbers. Sized
+  from synthesis at 46%, the changed RTL would have grown the die to
+  185.817 x 240.362 um.
+- Setup is repaired to 30 ps of margin before routing, because run ``base``
+  read 42 ps less slack after detailed routing than the global route's
+  estimate.
+
+In the smaller core, power recovery at placement stopped after 1,670 cells
+with the SLVT share at 25.4%, over the project's own 25% guard, since its
+worst path started negative (a bank's data-gate enable at -6.2 ps). With
+setup repaired to zero first, recovery resized 9,241 cells and left 19.9%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold (ps)
+     - Notes
+   * - Clock tree and repair
+     - +30.4
+     - +10.0
+     - 5,146 + 7 hold buffers, ingest gate enable met
+   * - Global route and repair
+     - +30.1
+     - +10.0
+     - 1,305 hold buffers, no overflow (M3 46.7%, M5 36.2%)
+
+Detailed routing had not finished when this record was written.
