@@ -253,16 +253,20 @@ module svm_slice_tb;
     return rounded[15:0];
   endfunction
 
+  // Loops in the row functions stay rolled (unroll_disable), since Verilator inlines every call
+  // of them and the unrolled copies made the model slow to compile.
   function automatic void normalise_row(input logic [1151:0] row, output logic [1023:0] words,
                                         output logic [3:0] exponent);
     int smallest = 15;
     int count;
+    /*verilator unroll_disable*/
     for (int component = 0; component < 64; component++) begin
       count = redundant_sign_bits(row[18*component +: 18]);
       if (count < smallest) smallest = count;
     end
     exponent = 4'(smallest);
     words = '0;
+    /*verilator unroll_disable*/
     for (int value = 0; value < 32; value++) begin
       words[128*(value/4) + 32*(value%4) +: 16] = scale_component(row[36*value +: 18], smallest);
       words[128*(value/4) + 32*(value%4) + 16 +: 16] = scale_component(row[36*value + 18 +: 18], smallest);
@@ -1124,9 +1128,11 @@ module svm_slice_tb;
       end
     end
 
+    /*verilator unroll_disable*/
     for (int user = 0; user < 8; user++) begin
       if (zero[user]) row[144*user +: 144] = '0;
       if (full[user]) begin
+        /*verilator unroll_disable*/
         for (int component = 0; component < 8; component++) begin
           word = random_word();
           row[144*user + 18*component +: 18] = word[0] ? 18'h1FFFF : 18'h20000;
@@ -1147,6 +1153,7 @@ module svm_slice_tb;
     shift = random_below(18);
     if (style == 1) row = '1;
     if (style >= 2) begin
+      /*verilator unroll_disable*/
       for (int component = 0; component < 64; component++) begin
         word = random_word();
         value = $signed(word[17:0]) >>> shift;
@@ -1161,7 +1168,9 @@ module svm_slice_tb;
   function automatic void shuffle(ref int order [16]);
     int other;
     int swap;
+    /*verilator unroll_disable*/
     for (int i = 0; i < 16; i++) order[i] = i;
+    /*verilator unroll_disable*/
     for (int i = 15; i > 0; i--) begin
       other = random_below(i + 1);
       swap = order[i];
@@ -1371,6 +1380,7 @@ module svm_slice_tb;
     logic [1151:0] row;
     logic [31:0] word;
     logic signed [17:0] value;
+    /*verilator unroll_disable*/
     for (int component = 0; component < 64; component++) begin
       word = random_word();
       value = $signed(word[17:0]) >>> exponent;
@@ -1536,14 +1546,52 @@ module svm_slice_tb;
       fail($sformatf("write of %08h strobe %h to %02h gave response %0d, expected %0d", value, strobe, address, response, expected));
   endtask
 
+  // One call of expect_register in a loop, since each call is an inlined copy of the read. Every
+  // expected value is taken just before its own read.
   task automatic check_core_registers();
-    expect_register(ID_ADDRESS, ID_VALUE, "ID");
-    expect_register(SCRATCH_ADDRESS, scratch_expected, "SCRATCH");
-    expect_register(BIST_CONTROL_ADDRESS, '0, "BIST_CONTROL");
-    expect_register(BIST_STATUS_ADDRESS, bist_status_expected, "BIST_STATUS");
-    expect_register(SLOT_STATUS_ADDRESS, {24'h0, slot_incomplete}, "SLOT_STATUS");
-    expect_register(QUAD_STATE_ADDRESS, {16'h0, quad_current, quad_valid}, "QUAD_STATE");
-    expect_register(COMMIT_COUNT_ADDRESS, 32'(commit_count() % 65536), "COMMIT_COUNT");
+    logic [7:0] address;
+    logic [31:0] expected;
+    string name;
+    for (int register_index = 0; register_index < 7; register_index++) begin
+      case (register_index)
+        0: begin
+          address = ID_ADDRESS;
+          expected = ID_VALUE;
+          name = "ID";
+        end
+        1: begin
+          address = SCRATCH_ADDRESS;
+          expected = scratch_expected;
+          name = "SCRATCH";
+        end
+        2: begin
+          address = BIST_CONTROL_ADDRESS;
+          expected = '0;
+          name = "BIST_CONTROL";
+        end
+        3: begin
+          address = BIST_STATUS_ADDRESS;
+          expected = bist_status_expected;
+          name = "BIST_STATUS";
+        end
+        4: begin
+          address = SLOT_STATUS_ADDRESS;
+          expected = {24'h0, slot_incomplete};
+          name = "SLOT_STATUS";
+        end
+        5: begin
+          address = QUAD_STATE_ADDRESS;
+          expected = {16'h0, quad_current, quad_valid};
+          name = "QUAD_STATE";
+        end
+        default: begin
+          address = COMMIT_COUNT_ADDRESS;
+          expected = 32'(commit_count() % 65536);
+          name = "COMMIT_COUNT";
+        end
+      endcase
+      expect_register(address, expected, name);
+    end
   endtask
 
   // COMMIT_COUNT read while strobes may still be committing: between the commits that must have
@@ -2345,26 +2393,27 @@ module svm_slice_tb;
     end_case();
   endtask
 
-  // A run of every case, or with +case=NAME of one.
+  // A run of every case, or with +case=NAME of one. The cases are forked and joined like the
+  // tests, so that each becomes a separate C++ function.
   task automatic test_versioning();
     string only_case;
     only_case = "";
     void'($value$plusargs("case=%s", only_case));
     start_run();
-    if (only_case == "" || only_case == "next_slot_random") case_next_slot_random();
-    if (only_case == "" || only_case == "marker_sweep") case_marker_sweep();
-    if (only_case == "" || only_case == "keep_partial_mask") case_keep_partial_mask();
-    if (only_case == "" || only_case == "close_strobes") case_close_strobes();
-    if (only_case == "" || only_case == "idle_strobe") case_idle_strobe();
-    if (only_case == "" || only_case == "full_before_strobe") case_full_before_strobe();
-    if (only_case == "" || only_case == "mark_oldest_row") case_mark_oldest_row();
-    if (only_case == "" || only_case == "commit_late") case_commit_late();
-    if (only_case == "" || only_case == "exponent_late_pointer") case_exponent_late_pointer();
-    if (only_case == "" || only_case == "merge_before_pop") case_merge_before_pop();
-    if (only_case == "" || only_case == "gap_nine") case_gap_nine();
-    if (only_case == "" || only_case == "bound_peak") case_bound_peak();
-    if (only_case == "" || only_case == "force_on_full") case_force_on_full();
-    if (only_case == "" || only_case == "bound_burst") case_bound_burst();
+    if (only_case == "" || only_case == "next_slot_random") fork case_next_slot_random(); join
+    if (only_case == "" || only_case == "marker_sweep") fork case_marker_sweep(); join
+    if (only_case == "" || only_case == "keep_partial_mask") fork case_keep_partial_mask(); join
+    if (only_case == "" || only_case == "close_strobes") fork case_close_strobes(); join
+    if (only_case == "" || only_case == "idle_strobe") fork case_idle_strobe(); join
+    if (only_case == "" || only_case == "full_before_strobe") fork case_full_before_strobe(); join
+    if (only_case == "" || only_case == "mark_oldest_row") fork case_mark_oldest_row(); join
+    if (only_case == "" || only_case == "commit_late") fork case_commit_late(); join
+    if (only_case == "" || only_case == "exponent_late_pointer") fork case_exponent_late_pointer(); join
+    if (only_case == "" || only_case == "merge_before_pop") fork case_merge_before_pop(); join
+    if (only_case == "" || only_case == "gap_nine") fork case_gap_nine(); join
+    if (only_case == "" || only_case == "bound_peak") fork case_bound_peak(); join
+    if (only_case == "" || only_case == "force_on_full") fork case_force_on_full(); join
+    if (only_case == "" || only_case == "bound_burst") fork case_bound_burst(); join
     final_sweep();
   endtask
 
@@ -2871,42 +2920,45 @@ module svm_slice_tb;
     fork
       row_engine();
     join_none
+
+    // Each test is forked and joined so that it becomes a separate C++ function. Inlined into this
+    // block the tests made one function that took over ten minutes to compile.
     case (test_name)
       "workload": begin
         watchdog_cycles = 4200;
-        test_workload();
+        fork test_workload(); join
       end
       "idle": begin
         watchdog_cycles = 2400;
-        test_idle();
+        fork test_idle(); join
       end
       "two_user": begin
         watchdog_cycles = 3000;
-        test_two_user();
+        fork test_two_user(); join
       end
       "random": begin
         watchdog_cycles = 5500;
-        test_random();
+        fork test_random(); join
       end
       "versioning": begin
         watchdog_cycles = 40000;
-        test_versioning();
+        fork test_versioning(); join
       end
       "resets": begin
         watchdog_cycles = 6000;
-        test_resets(during);
+        fork test_resets(during); join
       end
       "bist": begin
         watchdog_cycles = 9000;
-        test_bist();
+        fork test_bist(); join
       end
       "bist_fault": begin
         watchdog_cycles = 4500;
-        test_bist_fault();
+        fork test_bist_fault(); join
       end
       "axi": begin
         watchdog_cycles = 6000;
-        test_axi();
+        fork test_axi(); join
       end
       default: fail({"unknown test ", test_name});
     endcase
