@@ -22,7 +22,7 @@ P3). Layout and sign-off figures below come from run `eco` of the frozen RTL
 unless a row names another run: the ECO stage on the routed database of run
 `base`, signed off by one `make signoff-record` in a clean checkout of
 `d2c50bb`. Run `eco2` repeated the ECO on that database with the changes of
-this session and was judged by `signoff run --only slack,clocks` and
+the ECO changes described below and was judged by `signoff run --only slack,clocks` and
 `make check-final` only (`runs/eco2_base.rst`). The RTL of this commit
 has passed the bench, coverage and mutants (`make function`), and its
 layout run `power` (below) was in detailed routing when this commit was
@@ -124,9 +124,13 @@ Open:
   with zero data that it already holds, so no port can see it; it costs
   power only. No test was added for either.
 - CI took 1,534 s (26 minutes) at the last landing, against an aim of 20.
-  Most of it is the C++ compilation of the bench, coverage and mutant models
-  that sign-off builds. The function checks of this commit took 2,592 s on
-  3 cores beside a flow run.
+  Most of that was the C++ compilation of the bench, coverage and mutant
+  models that sign-off builds: Verilator inlined every task of the bench into
+  one coroutine of 19.1 MB, which took 13 minutes to compile. The bench now
+  keeps its row loops rolled and runs each test as a function of its own, so
+  it compiles in about a minute with byte-identical logs and port traces, and
+  `make function` took 222 s on 3 cores. The flow through placement (about
+  21 minutes on 7 cores) now sets CI's length; no CI run has been timed since.
 - A true rebuild from an empty build folder in one `make signoff` has not
   been run.
 - The locked limits set `cells = 100000`, which does not state the
@@ -140,8 +144,8 @@ Open:
 | Reads in every 8-cycle window at the peak row rate | at least 7 | 7 | bench `test=workload` |
 | Read latency without contention | at most 6 cycles | 6 | bench `test=workload` |
 | Strobe to commit at the peak row rate / in bursts | 12 / 33 cycles (stated) | within 12 / 33 at the ports | bench `test=versioning`, Murphi pipeline model |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (survivors 98 and 102) | sign-off `mutants` at `59133c1` (`make function`) |
-| Coverage, lines / branches | 90% / 90% | 100% / 99.41% | sign-off `coverage` at `59133c1` (`make function`) |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (survivors 98 and 102) | sign-off `mutants`, `make function` at this commit's bench and RTL |
+| Coverage, lines / branches | 90% / 90% | 100% / 99.41% | sign-off `coverage`, `make function` at this commit's bench and RTL |
 | Synthesised cells without buffers and ties | about 50,000 | 56,957 of 60,869 (`NORM_LANES` 16), 13,410 registers | `signoff --only size`, run `stitch` |
 | Placed WNS at SS, 0.941 ns | no worse than -47 ps (trial) | -8.2 ps (TNS -70.4 ps) | `base` |
 | SLVT share of cells | at most 25% | 21.1% after placement, 18.0% of 76,255 in the final database | `base`, `eco`, `make check-final` |
