@@ -21,10 +21,11 @@ step() {
   fi
 }
 
-# The function checks run on cores of their own beside the flow, which
-# holds cores 0 to 7, and their log follows once both are done.
+# The function checks take about 4 minutes on three cores of their own, so
+# the flow, which sets CI's length, holds the other twelve with the thread
+# count of the layout runs. Their log follows once both are done.
 mkdir -p build/ci
-taskset -c 8-14 make function JOBS=7 > build/ci/function.log 2>&1 &
+taskset -c 12-14 make function JOBS=3 > build/ci/function.log 2>&1 &
 function_pid=$!
 
 function_result() {
@@ -34,8 +35,8 @@ function_result() {
   return "$status"
 }
 
-step flow-ci make flow-ci
-step early make early
+step flow-ci make flow-ci FLOW_CPUS=0-11 FLOW_THREADS=12
+step early make early FLOW_CPUS=0-11 FLOW_THREADS=12
 step function function_result
 
 echo "failed steps: ${failed_steps[*]:-none}"

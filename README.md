@@ -220,9 +220,10 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs `signoff run signoff/svm_slice.toml --only lock,design,bench,coverage,mutants`
-on cores 8 to 14 while the flow runs through detailed placement on cores 0 to
-7 with the placed-design and floorplan checks, then `signoff run --early` on
-the placed database, and ends with a line `ci: N passed, N failed`.
+on cores 12 to 14 while the flow runs through detailed placement on cores 0
+to 11 (12 threads, as in the layout runs) with the placed-design and
+floorplan checks, then `signoff run --early` on the placed database, and
+ends with a line `ci: N passed, N failed`.
 
 `make signoff` rebuilds the layout from a clean checkout (`make final`: clock
 tree, routing, the ECO stage on the routed database, fill and GDS), then runs
