@@ -87,6 +87,12 @@ Closed:
   M5 32.8%, M7 13.0%. The macros show as full because M1 to M4 are blocked
   over them.
 
+- The changed RTL of this commit passes sign-off's `size` (59,769 cells
+  without buffers and ties of 64,149, 13,482 registers), `equiv`, `rtl`, `structure` and
+  `crossings` checks (`signoff run --only ...` on the global-route database
+  of run `power`), and the project's flow-ci checks and `signoff run --early`
+  on its placement, from a clean clone.
+
 Open:
 - Two-user power. The power change of this commit gates the write path per
   user slice and the exponent store per group of 16 entries. On the
@@ -146,7 +152,7 @@ Open:
 | Strobe to commit at the peak row rate / in bursts | 12 / 33 cycles (stated) | within 12 / 33 at the ports | bench `test=versioning`, Murphi pipeline model |
 | Mutants caught, all / control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (survivors 98 and 102) | sign-off `mutants`, `make function` at this commit's bench and RTL |
 | Coverage, lines / branches | 90% / 90% | 100% / 99.41% | sign-off `coverage`, `make function` at this commit's bench and RTL |
-| Synthesised cells without buffers and ties | about 50,000 | 56,957 of 60,869 (`NORM_LANES` 16), 13,410 registers | `signoff --only size`, run `stitch` |
+| Synthesised cells without buffers and ties | about 50,000 | 56,957 of 60,869 (`NORM_LANES` 16), 13,410 registers; 59,769 of 64,149 and 13,482 registers after the power change | `signoff --only size`, runs `stitch` and `power` |
 | Placed WNS at SS, 0.941 ns | no worse than -47 ps (trial) | -8.2 ps (TNS -70.4 ps) | `base` |
 | SLVT share of cells | at most 25% | 21.1% after placement, 18.0% of 76,255 in the final database | `base`, `eco`, `make check-final` |
 | Core utilisation of cells and macros at first synthesis | 46% | 46.1%, aspect 1.298 | `base` |
