@@ -109,10 +109,10 @@ unless the record says otherwise.
      - 42,307
    * - power (power_rtl.rst)
      - ``b6951dc``
-     - Global route; detailed routing not finished
-     - +30.1 (global route estimate)
+     - Detailed routing; the ECO not run
+     - -20.8 (extracted, before the ECO; +30.1 at global route)
+     - not read
+     - -18.4 (SS), -18.3 (FF), extracted
      - 0
-     - +10.0
-     - 0
-     - not finished
+     - 0 router violations
      - 42,307

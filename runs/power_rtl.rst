@@ -150,5 +150,14 @@ setup repaired to zero first, recovery resized 9,241 cells and left 19.9%.
      - +30.1
      - +10.0
      - 1,305 hold buffers, no overflow (M3 46.7%, M5 36.2%)
+   * - Detailed route, extracted
+     - -20.8
+     - -18.4 (SS), -18.3 (FF)
+     - 68 minutes, 0 violations after 6 iterations, 812,107 um of wire
 
-Detailed routing had not finished when this record was written.
+The repair's margin before routing did what it was meant to: the routed
+database reads -20.8 ps of setup at SS against -49.1 ps in run ``base``, so
+the loss from global to detailed route was 51 ps here against 42 ps there.
+Hold after routing is as in run ``base`` and is left to the ECO, which had
+not run when this record was written; nor had the fill, the GDS or
+sign-off.

@@ -21,13 +21,13 @@ power report as the reason (`runs/power_rtl.rst`, design review rows P1 to
 P3). Layout and sign-off figures below come from run `eco` of the frozen RTL
 unless a row names another run: the ECO stage on the routed database of run
 `base`, signed off by one `make signoff-record` in a clean checkout of
-`d2c50bb`. Run `eco2` repeated the ECO on that database with the changes of
-the ECO changes described below and was judged by `signoff run --only slack,clocks` and
-`make check-final` only (`runs/eco2_base.rst`). The RTL of this commit
-has passed the bench, coverage and mutants (`make function`), and its
-layout run `power` (below) was in detailed routing when this commit was
-made, so no layout or sign-off figure of this RTL exists yet except the
-power estimate at the clock-tree stage.
+`d2c50bb`. Run `eco2` repeated the ECO on that database with the ECO
+changes described below and was judged by `signoff run --only slack,clocks`
+and `make check-final` only (`runs/eco2_base.rst`). The RTL of this commit
+has passed the bench, coverage and mutants (`make function`), and its layout
+run `power` has reached a routed database without the ECO, fill, GDS or
+sign-off, so its figures below are those of that database and of the power
+estimate at the clock-tree stage.
 
 The design is **not signed off**. The last full `make signoff-record` (run
 `eco`, frozen RTL) ended `SIGNOFF FAIL`: 24 checks passed, `slack` open,
@@ -105,14 +105,17 @@ Open:
   that reach no enabled lane, the exponent store's read select, the
   normaliser's shared operands, and the queue in user order), which would
   still leave about 43 to 44%. None is built.
-- Run `power` (this commit's RTL and flow) has not finished: no routed
-  figure, power report or sign-off of the changed RTL exists.
+- Run `power` (this commit's RTL and flow) reached a routed database with
+  no router violation. Its extraction reads -20.8 ps of setup at SS (-49.1 ps
+  in run `base` at the same point) and -18.4 / -18.3 ps of hold at SS / FF,
+  before any ECO. The ECO, fill, GDS and sign-off of the changed RTL have
+  not run.
 - Setup after the ECO: -22.1 ps (run `eco`) and -26.0 ps (run `eco2`) at SS.
   The repair's own view and the routed database differ by about 48 ps,
   because the route of every net moves paths by as much as the repair gains.
   This commit's flow repairs setup to 30 ps of margin before routing (run
-  `base` lost 42 ps from global to detailed route); its effect has not been
-  measured on a routed database.
+  `base` lost 42 ps from global to detailed route), which left run `power`
+  at -20.8 ps after routing instead of -49.1 ps.
 - Hold after the ECO (run `eco2`): -5.9 ps at SS on 56 macro-to-capture
   paths of bank 6, which the repair does not see because the macro's views
   are typical only, and -9.6 ps at FF on `scan_in[9]` to the first flop of
@@ -157,7 +160,7 @@ Open:
 | SLVT share of cells | at most 25% | 21.1% after placement, 18.0% of 76,255 in the final database | `base`, `eco`, `make check-final` |
 | Core utilisation of cells and macros at first synthesis | 46% | 46.1%, aspect 1.298 | `base` |
 | `ctrl_clk` mean latency against `clk`, SS / FF | within 30 ps | -7.6 / -14.6 ps after the tree | `base` |
-| Setup WNS at SS, global route / routed / after the ECO | 0 | -6.7 ps / -49.1 ps / -22.1 ps (43 endpoints), -26.0 ps (14 endpoints) in `eco2` | `base`, `eco`, `eco2`, sign-off `slack` |
+| Setup WNS at SS, global route / routed / after the ECO | 0 | -6.7 ps / -49.1 ps / -22.1 ps (43 endpoints), -26.0 ps (14 endpoints) in `eco2`; +30.1 ps / -20.8 ps / not run in `power` | `base`, `eco`, `eco2`, sign-off `slack`; `power` (flow's extraction) |
 | Hold WNS after the ECO, SS / TT / FF | 0 | -24.7 / -19.7 / -20.5 ps in `eco`, -5.9 / -5.0 / -9.6 ps in `eco2` (-16.9 / -15.9 / -19.9 ps in `base`) | `eco`, `eco2`, sign-off `slack` |
 | Global-route overflow | 0 | 0 (M3 43.5% used) | `base` |
 | Router violations | 0 | 0 after 7 iterations of the ECO's route of every net | `eco`, sign-off `routing` |
