@@ -98,7 +98,9 @@ Open:
   user slice and the exponent store per group of 16 entries. On the
   clock-tree database (`make power-estimate`, run `power`) it took two-user
   power from 64.3% to 58.4% of full load and idle from 11.0% to 7.9%,
-  against 40% and 15%. A third part of the change, returning bank capture and carry
+  against 40% and 15%. `make power-report` on the routed database of run
+  `power` with extracted parasitics gives 58.4% and 7.7% (21.5 mW of cells
+  at full load). A third part of the change, returning bank capture and carry
   registers to zero, cost more than it saved and was taken out, because the
   rotations' power comes from their select lines. The breakdown names four
   more changes worth about 3 mW (holding the rotation selects of positions
@@ -164,7 +166,7 @@ Open:
 | Hold WNS after the ECO, SS / TT / FF | 0 | -24.7 / -19.7 / -20.5 ps in `eco`, -5.9 / -5.0 / -9.6 ps in `eco2` (-16.9 / -15.9 / -19.9 ps in `base`) | `eco`, `eco2`, sign-off `slack` |
 | Global-route overflow | 0 | 0 (M3 43.5% used) | `base` |
 | Router violations | 0 | 0 after 7 iterations of the ECO's route of every net | `eco`, sign-off `routing` |
-| Idle / two-user standard-cell power of full load | at most 15% / 40% | 10.8% / 64.3% (frozen RTL); 7.9% / 58.4% estimated at the clock tree of run `power` | `make power-report`, run `eco`; `make power-estimate` (`runs/power_rtl.rst`) |
+| Idle / two-user standard-cell power of full load | at most 15% / 40% | 10.8% / 64.3% (frozen RTL, final netlist); 7.7% / 58.4% (routed database of `power`, before the ECO) | `make power-report`, runs `eco` and `power` (`runs/power_rtl.rst`) |
 | Full-load power at TT | none stated | 21.9 mW cells, 43.9 mW with 4.4 macros on at 5 mW (estimate) | `make power-report`, run `eco` |
 | Static drop, placed, vectorless | 3% at 1.25 times full load | VDD 2.54%, VSS 2.35% at 82.1 mW (estimate) | `make placed-drop`, run `base` |
 | Static drop, routed, full load | 2.4% per rail (3% at 1.25 times full load) | VDD 2.28% (16.0 mV), VSS 2.26% | sign-off `ir`, run `eco` |
