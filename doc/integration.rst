@@ -84,8 +84,7 @@ The ready and valid outputs (``in_ready``, ``rd_req_ready``, ``rd_rsp_valid``
 and the AXI ready and valid outputs) fall as soon as their reset asserts,
 through the synchroniser's clear and one gate, without a clock. A neighbour
 that keeps running while this block is reset therefore sees them fall at an
-arbitrary point in its cycle. To keep that fall timed, we recommend that the
-top level assert ``rst_n`` from a flop on ``clk`` and ``ctrl_rst_n`` from a
+arbitrary point in its cycle. To keep that fall timed, the top level should assert ``rst_n`` from a flop on ``clk`` and ``ctrl_rst_n`` from a
 flop on ``ctrl_clk`` whenever the neighbours are not reset with the block.
 
 Supply and bumps

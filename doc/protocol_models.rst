@@ -3,7 +3,7 @@ Protocol models of the versioning and arbitration
 
 The versioning unit decides which copy of a quad a read sees and which copy a
 row write fills, and the arbiter decides when a queued row may take a bank
-cycle from the reads. We checked both with two small Murphi models before the
+cycle from the reads. Both were checked with two small Murphi models before the
 RTL was written. Both run with rumur (the Debian package ``rumur``), whose C
 output is compiled with ``cc -O2 -mcx16`` and run on two threads. ``make -C
 model model`` runs them outside CI and writes its logs under ``build/model/``.
@@ -146,7 +146,7 @@ models fix them as below, and the RTL follows them.
 Counterexamples
 ---------------
 
-Each model was broken on purpose, and each plan rule that we had to make
+Each model was broken on purpose, and each plan rule that had to be made
 precise was also tried the other way. Every such run fails in a few steps.
 ``make -C model model-faults`` repeats them.
 
@@ -280,7 +280,7 @@ The run ``test=versioning`` also holds the cases ``next_slot_random``,
 strobes with no row between them (counted once) and the 4-cycle commit with
 nothing in flight.
 
-We showed that each case fails on the behaviour of its counterexample by
+Each case was shown to fail on the behaviour of its counterexample by
 building the bench against a copy of the RTL with that behaviour put in (the
 mask kept, the marker set on the head row, the commit delayed by a cycle, the
 exponent copy taken from the pointer at the macro edge, the marker set on a

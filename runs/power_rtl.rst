@@ -3,8 +3,8 @@ Power change after freeze
 
 The power report of runs ``base`` and ``eco`` put two-user standard-cell power
 at 64.3% of full load against the specification's 40%, and the breakdown by
-unit (``power_base.rst``) named four changes. We made them in the RTL after
-freeze and judged each version on its clock-tree database with ``make
+unit (``power_base.rst``) named four changes. They were made in the RTL after
+freeze, and each version was judged on its clock-tree database with ``make
 power-estimate``: the same bench activity and OpenSTA steps as ``make
 power-report``, with wire estimates from the placement in place of the SPEF.
 On the database of run ``base`` this gives the same ratio as the final
