@@ -332,3 +332,88 @@ registers that it also covered was later taken out, because it raised power
      - ``make power-estimate`` on the clock-tree database, then the power
        report of the next full run.
      - 58.4% on the clock-tree database of run ``power``; open
+
+Held selects
+------------
+
+The second power change holds the selects that lanes share in the read
+rotation, the exponent store and the normaliser (specification, section
+Power). Each load rule was worked through the RTL before the run, with the
+two-user workload's row reads under mask 0x03 and rows whose zero users change
+as cases. The naive rule of each of P4 to P7 was then put into a copy of the
+RTL and run on the bench, and each was caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P4
+     - A row read of antenna 2 under mask 0x03 takes lanes 0 and 1 from
+       banks 2 and 3, so carry positions 2 and 3 load. A select copy loaded
+       for its own lane would load positions 0 and 1 instead, and positions
+       2 and 3 would choose between their banks on a stale key bit.
+     - Serious
+     - Position ``j`` of the stage on key bit 0 loads for lane
+       ``j ^ {key[2:1], 0}`` of the stage before, the lane that its carry
+       position serves next.
+     - ``test=two_user``, ``test=workload``, ``test=random`` (two seeds),
+       ``test=versioning``.
+     - Bench passes; the naive rule fails all five runs
+   * - P5
+     - With key 4, lanes 0 and 1 come through positions 4 and 5 of the stage
+       on key bit 1. A copy loaded for its own lane keeps a stale key bit
+       there.
+     - Serious
+     - Position ``m`` of that stage loads for lane ``m ^ {key[2], 0, 0}``.
+       Position ``l`` of the stage on key bit 2 loads for lane ``l``.
+     - The runs of P4.
+     - Bench passes; the naive rule fails all five runs
+   * - P6
+     - A row read of antenna 5 under mask 0x03 gives both lanes entry 5 of
+       the group. A group select held per lane would load the selects of
+       entries 0 and 1, and both lanes would take entry 5 of a stale group.
+     - Serious
+     - Entry ``i`` loads its group select for a column read with lane ``i``
+       enabled or a row read of an antenna with ``a[2:0] = i``. The row
+       entry select loads with every row read that has an enabled lane.
+     - The runs of P4.
+     - Bench passes; the naive rule fails all five runs
+   * - P7
+     - User 5 is nonzero in one row and zero in the next, so its normaliser
+       output register is clocked once to take zero. Lanes held on the zero
+       flags alone still carry user 1, and user 5 takes user 1's data while
+       its flag says zero, so the queue and the bank write that data.
+     - Serious
+     - A slot of four lanes turns to a user when that user's output register
+       loads, which includes the load that returns it to zero.
+     - ``test=random`` (zero users that change from row to row),
+       ``test=two_user`` (the first rows after reset), ``test=versioning``.
+     - Bench passes; the naive rule fails these four runs and passes
+       ``test=workload``, which has no zero users
+   * - P8
+     - Queueing rows in user order and rotating at the bank write puts three
+       multiplexer levels, and a key bit with 1,024 loads, between the
+       queue's read pointer and the write-data registers. That is already
+       the worst setup path of the design (-22.1 ps at SS after the ECO of
+       run eco).
+     - Medium
+     - Not built. The queue stays in bank order, which costs about 0.2 mW
+       with two users.
+     - None.
+     - Not built
+   * - P9
+     - The breakdown of run ``power`` estimated 43 to 44% of full load with
+       two users after all four changes, still over the 40% target, and P8
+       leaves one of them out.
+     - Medium
+     - The two-user target stays in the pending list until a run meets it.
+     - ``make power-estimate`` on the clock-tree database, then the power
+       report of the next full run.
+     - 48.2% on the clock-tree database (9.26 of 19.19 mW, against 58.4% for
+       the RTL before the change); open

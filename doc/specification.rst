@@ -865,6 +865,27 @@ other data is clocked once to take the zero. So the six zero users of the
 two-user workload cost little register clocking on the write path. None of
 this is visible at the ports.
 
+The read path and the normaliser also hold the selects that lanes share,
+because a select that follows every read makes its multiplexers switch for
+masked lanes too. Each butterfly position of the read rotation has its own
+copy of its bit of the key ``k``, loaded at the edge that loads the key into
+the stage, and only when the lane that the position reaches is enabled:
+
+- position ``j`` of the stage on key bit 0 for lane ``j ^ {k[2:1], 0}``,
+  which carry position ``j`` serves
+- position ``m`` of the stage on key bit 1 for lane ``m ^ {k[2], 0, 0}``
+- position ``l`` of the stage on key bit 2 for lane ``l``
+
+The exponent store loads the group select of entry ``i`` only for a column
+read with lane ``i`` enabled or a row read of an antenna with
+``a[2:0] = i``, so a row read changes the select of one of the eight entry
+multiplexers. At 16 lanes the normaliser turns each group of four lanes to a
+user of the pass only when that user's output register loads, so the lanes
+of zero users hold still. A held select reaches only a lane that is zeroed
+at the output or a register that is not clocked, so the ports see no
+difference. The rotation and exponent select copies have no reset, since
+each is loaded by the read that uses it.
+
 LVT cells are unrestricted and SLVT cells are at most 25% of the cells, for
 the leakage budget of the radio unit.
 

@@ -52,10 +52,14 @@ module svm_exponent_store (
   // the exponent is written at the same edge as the row's words.
   logic [7:0] write_address;
   logic [3:0] write_value;
-  logic [4:0] read_group;
   logic       read_row;
   logic [2:0] read_antenna;
   logic [7:0] read_lanes;
+  logic       lane_read;
+  logic       row_read;
+
+  assign lane_read = |read_lane_enable;
+  assign row_read  = lane_read & ~read_column;
 
   always_ff @(posedge write_issue_clk) begin
     if (reset) begin
@@ -80,10 +84,19 @@ module svm_exponent_store (
     end
   end
 
+  // The selects load only for a read with an enabled lane, and otherwise
+  // hold, so the read multiplexers stay still. They need no reset, because a
+  // lane register takes them only after such a read.
   always_ff @(posedge read_issue_clk) begin
-    read_group   <= {read_copy, read_index[3], read_quad};
-    read_row     <= ~read_column;
-    read_antenna <= read_index[2:0];
+    if (lane_read) begin
+      read_row <= ~read_column;
+    end
+  end
+
+  always_ff @(posedge read_issue_clk) begin
+    if (row_read) begin
+      read_antenna <= read_index[2:0];
+    end
   end
 
   // EXPONENT FLOPS
@@ -127,10 +140,23 @@ module svm_exponent_store (
   end
 
   // LANE SELECTION
+  // Entry i of a group serves lane i of a column read, or every lane of a row
+  // read of that antenna. Its group select loads only for such a read.
   logic [3:0] group_exponent [8];
   logic [3:0] row_exponent;
 
   for (genvar i = 0; i < 8; i++) begin : g_select
+    logic       group_read;
+    logic [4:0] read_group;
+
+    assign group_read = read_column ? read_lane_enable[i] : row_read & (read_index[2:0] == 3'(i));
+
+    always_ff @(posedge read_issue_clk) begin
+      if (group_read) begin
+        read_group <= {read_copy, read_index[3], read_quad};
+      end
+    end
+
     assign group_exponent[i] = exponent[{read_group, 3'(i)}];
   end
 

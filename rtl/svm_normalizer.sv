@@ -156,6 +156,7 @@ module svm_normalizer #(
 
   // OUTPUT REGISTERS
   logic [PASSES-1:0] pass_row;
+  logic [7:0]        output_load;
 
   if (PASSES == 1) begin : g_one_pass
     logic output_clk;
@@ -195,12 +196,22 @@ module svm_normalizer #(
     logic stage2_row;
     logic stage2_marker;
     logic output_clk;
+    logic [3:0] second_select;
+    logic [3:0] second_held;
 
     // The row registers hold a row for two cycles, users 0-3 in the first and 4-7 in the second.
     assign in_ready = ~stage1_row;
-    assign lane_input = stage2_row ? row_data[1151:576] : row_data[575:0];
     assign busy = stage1_valid | stage2_valid | out_valid;
     assign pass_row = {stage2_row, stage1_row};
+
+    // Lane slot s serves user s in the first pass and user s + 4 in the second.
+    // It turns to a user only when that user's output register loads, so the
+    // lanes of zero users hold still.
+    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+      assign second_select[slot] = output_load[slot+4] | (second_held[slot] & ~output_load[slot]);
+      assign lane_input[144*slot +: 144] = second_select[slot] ? row_data[144*(slot+4) +: 144]
+                                                               : row_data[144*slot +: 144];
+    end
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -210,6 +221,7 @@ module svm_normalizer #(
         out_valid <= 1'b0;
         out_row <= 1'b0;
         out_marker <= 1'b0;
+        second_held <= '0;
       end else begin
         stage2_valid <= stage1_valid;
         stage2_row <= stage1_row;
@@ -217,6 +229,7 @@ module svm_normalizer #(
         out_valid <= stage2_valid;
         out_row <= stage2_row;
         out_marker <= stage2_marker;
+        second_held <= second_select;
       end
     end
 
@@ -268,6 +281,7 @@ module svm_normalizer #(
       data_q <= lane_output[128*SLOT +: 128];
     end
 
+    assign output_load[u] = user_load;
     assign out_data[128*u +: 128] = data_q;
     assign out_zero[u] = ~nonzero;
   end

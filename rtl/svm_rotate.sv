@@ -4,9 +4,9 @@ module svm_rotate #(
   parameter int FIRST_STAGE = 0,   // key bit of the first butterfly stage
   parameter int LAST_STAGE  = 2    // key bit of the last butterfly stage
 ) (
-  input  logic [2:0]         key,
-  input  logic [8*WIDTH-1:0] in_data,
-  output logic [8*WIDTH-1:0] out_data
+  input  logic [8*(LAST_STAGE-FIRST_STAGE+1)-1:0] select,  // key bit of stage s for output lane l at [8s + l]
+  input  logic [8*WIDTH-1:0]                      in_data,
+  output logic [8*WIDTH-1:0]                      out_data
 );
 
   localparam int STAGES = LAST_STAGE - FIRST_STAGE + 1;
@@ -16,14 +16,16 @@ module svm_rotate #(
   assign stage_data[0] = in_data;
 
   // BUTTERFLY STAGES
+  // Every output lane of a stage has its own select, so a lane that no read
+  // needs can hold its select while the others follow the key.
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
     localparam int BIT = FIRST_STAGE + s;
 
     for (genvar l = 0; l < 8; l++) begin : g_lane
       localparam int PARTNER = l ^ (1 << BIT);
 
-      assign stage_data[s+1][WIDTH*l +: WIDTH] = key[BIT] ? stage_data[s][WIDTH*PARTNER +: WIDTH]
-                                                           : stage_data[s][WIDTH*l +: WIDTH];
+      assign stage_data[s+1][WIDTH*l +: WIDTH] = select[8*s + l] ? stage_data[s][WIDTH*PARTNER +: WIDTH]
+                                                                 : stage_data[s][WIDTH*l +: WIDTH];
     end
   end
 

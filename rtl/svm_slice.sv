@@ -156,13 +156,16 @@ module svm_slice #(
   // Word of user u goes to bank u ^ antenna[2:0], and its zero flag with it.
   logic [1023:0] rotated_data;
   logic [7:0]    rotated_zero;
+  logic [23:0]   write_select;
+
+  assign write_select = {{8{normal_antenna[2]}}, {8{normal_antenna[1]}}, {8{normal_antenna[0]}}};
 
   svm_rotate #(
     .WIDTH       (128),
     .FIRST_STAGE (0),
     .LAST_STAGE  (2)
   ) u_write_rotate (
-    .key      (normal_antenna[2:0]),
+    .select   (write_select),
     .in_data  (normal_data),
     .out_data (rotated_data)
   );
@@ -172,7 +175,7 @@ module svm_slice #(
     .FIRST_STAGE (0),
     .LAST_STAGE  (2)
   ) u_zero_rotate (
-    .key      (normal_antenna[2:0]),
+    .select   (write_select),
     .in_data  (normal_zero),
     .out_data (rotated_zero)
   );
@@ -368,7 +371,7 @@ module svm_slice #(
   // so stage 6 drives the response.
   logic [6:2] stage_valid;
   logic [6:2] stage_commit;
-  logic [2:0] stage_key   [5:2];
+  logic [2:0] stage_key   [4:2];
   logic [7:0] stage_lanes [5:2];
 
   logic read_load;
@@ -403,9 +406,58 @@ module svm_slice #(
 
   always_ff @(posedge read_clk) begin
     stage_key[2] <= read_key;
-    for (int s = 3; s <= 5; s++) begin
+    for (int s = 3; s <= 4; s++) begin
       stage_key[s] <= stage_key[s-1];
     end
+  end
+
+  // ROTATION SELECTS
+  // Each butterfly position keeps its own copy of its key bit and loads it
+  // only for a read that enables the lane the position reaches. A held copy
+  // reaches only lanes zeroed at the output, so the copies have no reset.
+  logic [7:0]  channel_select;
+  logic [15:0] east_select;
+
+  for (genvar j = 0; j < 8; j++) begin : g_channel_select
+    logic key0_load;
+    logic key0_select;
+
+    // Carry position j takes lane j ^ {key[2:1], 0} in the next stage.
+    assign key0_load = stage_lanes[3][3'(j) ^ {stage_key[3][2:1], 1'b0}];
+
+    always_ff @(posedge read_clk) begin
+      if (key0_load) begin
+        key0_select <= stage_key[3][0];
+      end
+    end
+
+    assign channel_select[j] = key0_select;
+  end
+
+  for (genvar l = 0; l < 8; l++) begin : g_east_select
+    logic key1_load;
+    logic key2_load;
+    logic key1_select;
+    logic key2_select;
+
+    // Position l of the key bit 1 stage feeds output lane l ^ {key[2], 2'b0}.
+    assign key1_load = stage_lanes[4][3'(l) ^ {stage_key[4][2], 2'b0}];
+    assign key2_load = stage_lanes[4][l];
+
+    always_ff @(posedge read_clk) begin
+      if (key1_load) begin
+        key1_select <= stage_key[4][1];
+      end
+    end
+
+    always_ff @(posedge read_clk) begin
+      if (key2_load) begin
+        key2_select <= stage_key[4][2];
+      end
+    end
+
+    assign east_select[l]     = key1_select;
+    assign east_select[8 + l] = key2_select;
   end
 
   // EXPONENT DELAY
@@ -456,7 +508,7 @@ module svm_slice #(
     .FIRST_STAGE (0),
     .LAST_STAGE  (0)
   ) u_channel_rotate (
-    .key      (stage_key[4]),
+    .select   (channel_select),
     .in_data  (capture_data),
     .out_data (channel_data)
   );
@@ -493,7 +545,7 @@ module svm_slice #(
     .FIRST_STAGE (1),
     .LAST_STAGE  (2)
   ) u_east_rotate (
-    .key      (stage_key[5]),
+    .select   (east_select),
     .in_data  (carry_data),
     .out_data (east_data)
   );
