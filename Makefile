@@ -5,13 +5,18 @@ JOBS ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all test ci function picture picture-final picture-congestion model signoff signoff-record clean
+.PHONY: all test ci function prove-survivors picture picture-final picture-congestion model signoff signoff-record clean
 
 all: test
 
 # FUNCTION
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/ci/function
+
+# Proofs that the faults which survive sign-off's mutants check cannot be seen
+# at the ports.
+prove-survivors:
+	python3 formal/prove.py --out build/formal
 
 picture:
 	SVM_ODB=$(PLACED_ODB) SVM_PNG=build/placed.png QT_QPA_PLATFORM=offscreen \
