@@ -38,6 +38,7 @@ function_result() {
 step flow-ci make flow-ci FLOW_CPUS=0-11 FLOW_THREADS=12
 step early make early FLOW_CPUS=0-11 FLOW_THREADS=12
 step function function_result
+step prove-survivors taskset -c 12-14 make prove-survivors
 
 echo "failed steps: ${failed_steps[*]:-none}"
 echo "ci: $passed passed, $failed failed"
