@@ -116,3 +116,21 @@ unless the record says otherwise.
      - 0
      - 0 router violations
      - 42,307
+   * - release (release.rst, paths_release.rst)
+     - ``5e3cac8``, clean checkout
+     - GDS and sign-off, ``make signoff-record`` from an empty build folder
+     - -24.0 (sign-off, 57 endpoints)
+     - -0.332
+     - -2.0 (SS), -1.5 (TT), -7.2 (FF), sign-off
+     - 0
+     - 0 router violations, 0 judged DRC markers
+     - 42,307
+   * - held (power_rtl.rst)
+     - ``075dd45``
+     - Clock tree, power estimate (3 threads), then global route (12 threads)
+     - +30.5 (repair's view)
+     - 0
+     - +10.0
+     - see record
+     - not routed
+     - 42,307

@@ -102,10 +102,10 @@ instead of 0 and had 508 more hold buffers than the database of run
 Next steps
 ----------
 
-Estimates from the same breakdown, none built yet:
+Estimates from the same breakdown, made before any was built:
 
 - Hold the rotation select of each butterfly position unless a lane that it
-  reaches is enabled (24 gated flops in ``u_east_rotate`` and
+  reaches is enabled (24 flops for ``u_east_rotate`` and
   ``u_channel_rotate``), about -1.4 mW with two users.
 - Hold the exponent store's read select for masked lanes, about -0.3 mW.
 - Keep the normaliser's shared lane operands still when every user of a pass
@@ -115,7 +115,8 @@ Estimates from the same breakdown, none built yet:
 
 With all of them, two users would draw about 43 to 44% of full load. The
 rest is mostly fixed: the read pipeline, the output-register clocks and the
-clock root.
+clock root. The first three were built in ``075dd45`` (section Held
+selects); the fourth was not (design review P8).
 
 Run power
 ---------
@@ -173,3 +174,94 @@ stage:
 Hold after routing is as in run ``base`` and is left to the ECO, which had
 not run when this record was written; nor had the fill, the GDS or
 sign-off.
+
+Held selects (run ``held``)
+---------------------------
+
+The third change (``075dd45``, design review P4 to P9) holds the selects
+that lanes share, so that multiplexers of masked lanes stop switching:
+
+- each butterfly position of the read rotation keeps its own copy of its key
+  bit, loaded only when the lane that it reaches is enabled (24 flops);
+- the exponent store loads an entry's group select only for a read that uses
+  that entry;
+- the normaliser turns a slot of four lanes to a user only when that user's
+  output register loads.
+
+Run ``held`` built this RTL to the clock tree with 3 threads (``make cts
+FLOW_THREADS=3``) and ran ``make power-estimate``. The RTL before the change
+was built the same way for the comparison and gave the figures of run
+``power``, so the thread count does not move the estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Idle (mW)
+     - Two users (mW)
+     - Full load (mW)
+     - Two users / full
+   * - ``5e3cac8`` rebuilt with 3 threads
+     - 1.643
+     - 12.215
+     - 20.920
+     - 58.4%
+   * - ``075dd45``
+     - 1.637
+     - 9.259
+     - 19.190
+     - 48.2% (idle 8.5%)
+
+By unit, from the same activity (two users / full load, mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - ``5e3cac8``
+     - ``075dd45``
+   * - ``u_east_rotate``
+     - 2.545 / 2.686
+     - 0.996 / 1.720
+   * - ``u_channel_rotate``
+     - 0.542 / 0.645
+     - 0.166 / 0.450
+   * - New select flops
+     - none
+     - 0.048 / 0.066
+   * - Top-level buffers, mostly the key fan-out
+     - 0.951 / 2.212
+     - 0.761 / 2.081
+   * - ``u_exponent_store``
+     - 0.664 / 0.713
+     - 0.260 / 0.415
+   * - ``u_normalizer``
+     - 1.048 / 2.060
+     - 0.664 / 1.959
+
+The rotation selects saved about 2.1 mW with two users against the 1.4 mW
+estimated, and the exponent store and normaliser about 0.4 mW each. Full
+load fell by 1.73 mW as well, because its reads also have masked lanes,
+which works against the ratio: 48.2% rather than the 43 to 44% estimated.
+This is the third attempt at the two-user target. The remaining two-user
+power is mostly the read pipeline's registers, the output-register clocks
+and the clock root.
+
+The clock-tree repair reached +30.5 ps setup and +10.0 ps hold (6,172 hold
+buffers against 5,146), with the SLVT share at 22.2% after power recovery.
+``make stage-report STAGE=4_cts`` reads -3.2 ps setup at SS (``in_valid``
+to the ingest) and hold of -16.4 / -77.3 ps at SS / FF, the worst from
+``u_normalizer/out_row`` to ``u_write_queue/write_pointer[0]`` across 141 ps
+of clock skew; the rebuilt ``5e3cac8`` reads +3.0, +2.1 and -44.1 ps there,
+so the stage report and the repair disagree on both. The write rotation's
+path into the queue lost 22 ps (+19.8 against +42.3 ps), its select nets now
+being built from one key bit per position.
+
+The same commit's RTL was then built again from synthesis with 12 threads
+in a clean worktree, as the layout runs are, through global routing. Its
+clock tree repeated the figures above exactly (+30.463 ps, 6,172 hold
+buffers). Global routing and its repair took 49 minutes (mostly on three
+cores): no overflow (M3 47.3%, M5 37.1%), 954,791 um of global wire, setup
++30.1 ps and hold +10.0 ps in the repair's view after 438 hold buffers, as
+in run ``power``. Nothing of this RTL has been routed in detail or signed
+off.

@@ -10,140 +10,129 @@ project's own Tcl.
 
 ![Routed svm_slice: two rows of four macros in facing pairs, write side west, read side east; signal wires shown, fill and supplies hidden](doc/routed.png)
 
-Final database of run `eco`, the ECO of run `base` on its routed database
-(commit `d2c50bb`). `doc/placed.png` shows the placement and
-`doc/congestion.png` the congestion map after global routing.
+Final database of run `release`: one `make signoff-record` from a clean
+checkout of `5e3cac8` with an empty build folder (`runs/release.rst`).
+`doc/placed.png` shows the placement of run `base` and `doc/congestion.png`
+its congestion map after global routing.
 
 ## Status
 
-The RTL changed after freeze for power (`4565ae1`, `59133c1`), with the
-power report as the reason (`runs/power_rtl.rst`, design review rows P1 to
-P3). Layout and sign-off figures below come from run `eco` of the frozen RTL
-unless a row names another run: the ECO stage on the routed database of run
-`base`, signed off by one `make signoff-record` in a clean checkout of
-`d2c50bb`. Run `eco2` repeated the ECO on that database with the ECO
-changes described below and was judged by `signoff run --only slack,clocks`
-and `make check-final` only (`runs/eco2_base.rst`). The RTL of this commit
-has passed the bench, coverage and mutants (`make function`), and its layout
-run `power` has reached a routed database without the ECO, fill, GDS or
-sign-off, so its figures below are those of that database and of the power
-estimate at the clock-tree stage.
-
-The design is **not signed off**. The last full `make signoff-record` (run
-`eco`, frozen RTL) ended `SIGNOFF FAIL`: 24 checks passed, `slack` open,
-`clocks` and `electrical` failed, and the project's `check-final` and
-`power-report` failed; `electrical` passes with the corrected pending list.
+The design is **not signed off**. Run `release`, one `make signoff-record`
+from a clean checkout of `5e3cac8`, rebuilt everything from synthesis to
+GDS (3 h 28 min for `make final` with 12 threads), ran every project check
+and `signoff run` with every check in both modes, and ended `SIGNOFF FAIL`:
+26 checks passed, `slack` open and `clocks` failed, and the project's
+`power-report` failed (`runs/signoff.csv`). Every miss now stands in `signoff/pending` with its
+figure. Layout and sign-off figures below come from run `release` unless a
+row names another run (`runs/index.rst` lists them all).
 
 RTL freeze was declared at commit `58c25bc`. The die outline is fixed from
 it: 184.606 x 238.788 um (44,082 um2), core 180.52 x 234.36 um (42,307 um2),
-now given to the floorplan as numbers (`flow/config.mk`), since the power
-change's synthesis would otherwise have grown the die. Later RTL changes need
-a reason from a report, a review or a failing test.
+given to the floorplan as numbers (`flow/config.mk`). Later RTL changes need
+a reason from a report, a review or a failing test. Three came from the
+power report, against the two-user target (design review rows P1 to P9):
+
+- `4565ae1` and `59133c1`: the write path gated per user slice and the
+  exponent store per group of 16 entries. This is the RTL of run `release`.
+- `075dd45`: the read rotation, the exponent store and the normaliser hold
+  the selects that lanes share while no read needs them. This is the RTL of
+  this commit. It passes `make function` (coverage 100 / 99.46%, mutants 30
+  of 30, control 17 of 20), sign-off's `size` (56,564 cells without
+  buffers and ties, of 60,947), `equiv`, `rtl`, `structure` and `crossings`
+  on its clock-tree netlist, and `check-xprop`. Run `held` built it through
+  global routing with no overflow and +30.1 / +10.0 ps of setup and hold in
+  the repair's view, as run `power` did; it has not been routed in detail or
+  signed off.
 
 Closed:
 - Full-size RTL of every unit (`NORM_LANES` = 16), each clock gate on the
   root clock (review row R4, run `cts-nested`).
 - Testbench of twelve runs with every Murphi counterexample as a named case.
   Coverage and mutants are in CI, and the figures are in the table below.
-- Flow to GDS: placement, scan chains stitched by location within each
-  clock, clock trees with the SRAM clocks rejoined at their bank's gate and
-  the `ctrl_clk` root delayed to the mean `clk` latency, global routing with
-  no overflow, detailed routing with no violations, the ECO stage, fill and
-  GDS (`make final`), and the hand-off views (`make views`: GDS, LEF, Liberty
-  at SS, TT and FF, netlist, SPEF and an SDC per mode).
+- One `make signoff` from a clean checkout reaches a verdict with every
+  check run (run `release`): synthesis, placement, scan chains stitched by
+  location within each clock, clock trees with the SRAM clocks rejoined at
+  their bank's gate and the `ctrl_clk` root delayed to the mean `clk`
+  latency at the tree (not kept to the final layout: see Open), global routing with no overflow, detailed routing with no
+  violations, the ECO stage, fill and GDS (`make final`), the hand-off views
+  (`make views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC
+  per mode), the project checks and sign-off. The flow repeats exactly at a
+  fixed thread count: run `release` reproduced run `power` up to the routed
+  database (812,107 um of wire, the same slack).
+- Sign-off of run `release` passes `drc` (0 judged markers), `lvs`,
+  `routing` (0 opens, shorts or violations), `ir` (VDD 2.29%, VSS 2.26%
+  against 2.4%), `electrical` (no data-slew or capacitance miss), `power`,
+  `gatesim` (24 of 24 runs on the synthesised and final netlists, BIST
+  included), `equiv`, `rtl`, `structure`, `crossings`, `mutants`,
+  `coverage`, `bench` and the rest. The project's `check-final` (SLVT share
+  17.0% of 81,210 cells), `check-sources`, `check-m7`, `check-xprop` and
+  `check-scan` (16 chains shifted through the final netlist) pass on it.
 - The ECO stage on the routed database runs to the end in five sessions:
   extraction, clock tree edits, repair, a detailed route of every signal net
-  along the kept global routes, and extraction. The route that kept the old
-  wires stopped on `DRT-1231` in runs `base` and `eco` and is gone; run
-  `eco2` routed every net in 69 minutes with no violation.
-- The ECO's sessions set the flow's dont-use list, so its hold repair no
-  longer puts `HB4xp67` cells on scan paths. `check-final` passes on run
-  `eco2` (all 16 chains trace whole).
-- Against run `base`, the ECO took setup from -49.1 to -22.1 ps at SS
-  (run `eco`, 43 endpoints) and -26.0 ps (run `eco2`, 14 endpoints), hold
-  from -16.9 / -19.9 ps (SS / FF) to -5.9 / -9.6 ps (run `eco2`), data slew
-  from 152 pins over to none, clock-pin slew from 91.8 ps to within 60 ps,
-  and port registers over the skew limit from 535 to 5 (runs `eco`, `eco2`).
+  along the kept global routes, and extraction (77 minutes of route, 0
+  violations, in run `release`). Port registers over the skew limit fell
+  from 535 in run `base` to 5, at SS only.
+- The surviving faults of sign-off's `mutants` check that no test at the
+  ports can catch are proved equivalent at the ports (`make
+  prove-survivors`, section Proofs of the surviving faults).
 - Saved stages are judged by the content of their inputs
   (`scripts/flow_stamps.py`), so a fresh checkout with the build folder of
   an earlier run builds only what its sources change.
 - The ingest gate's setup miss (-56.9 ps after global route in run `stitch`)
   had a placement cause: its enable logic sat 200 um from the ICG. The
   clock-tree stage now moves the enable path of a gate that still fails
-  beside it, with the other loads behind a buffer (run `cts-gate`). No RTL
-  change was needed.
-- Project checks on the final database and netlist of run `eco`:
-  `check-m7`, `check-sources`, `check-xprop` (RTL, synthesised and final
-  netlists) and `check-scan` (16 chains shifted through the final netlist)
-  pass. `check-xprop` also passes on the RTL of this commit.
+  beside it, with the other loads behind a buffer (run `cts-gate`).
 - Static drop of the placed database with the bump feed points, as a
   vectorless estimate at TT (82.1 mW): 2.54% on VDD and 2.35% on VSS
-  (`make placed-drop`, run `base`). Scaled to 1.25 times that power, VDD
-  reads 3.2% against the 3% limit, so the grid has little margin on this
-  estimate; sign-off's `ir` check judges the routed layout at the workload's
-  power (2.28% and 2.26% in run `eco`).
+  (`make placed-drop`, run `base`). Sign-off's `ir` check judges the routed
+  layout at the workload's power.
 - Congestion map after global routing (`make picture-congestion`,
   `doc/congestion.png`, run `base`): no overflow on any layer, M3 43.5%,
-  M5 32.8%, M7 13.0%. The macros show as full because M1 to M4 are blocked
-  over them.
-
-- The changed RTL of this commit passes sign-off's `size` (59,769 cells
-  without buffers and ties of 64,149, 13,482 registers), `equiv`, `rtl`, `structure` and
-  `crossings` checks (`signoff run --only ...` on the global-route database
-  of run `power`), and the project's flow-ci checks and `signoff run --early`
-  on its placement, from a clean clone.
+  M5 32.8%, M7 13.0%.
+- CI took 1,138 s (19 minutes) at the last landing, against an aim of 20,
+  before `make prove-survivors` (about 15 s) joined it.
 
 Open:
-- Two-user power. The power change of this commit gates the write path per
-  user slice and the exponent store per group of 16 entries. On the
-  clock-tree database (`make power-estimate`, run `power`) it took two-user
-  power from 64.3% to 58.4% of full load and idle from 11.0% to 7.9%,
-  against 40% and 15%. `make power-report` on the routed database of run
-  `power` with extracted parasitics gives 58.4% and 7.7% (21.5 mW of cells
-  at full load). A third part of the change, returning bank capture and carry
-  registers to zero, cost more than it saved and was taken out, because the
-  rotations' power comes from their select lines. The breakdown names four
-  more changes worth about 3 mW (holding the rotation selects of positions
-  that reach no enabled lane, the exponent store's read select, the
-  normaliser's shared operands, and the queue in user order), which would
-  still leave about 43 to 44%. None is built.
-- Run `power` (this commit's RTL and flow) reached a routed database with
-  no router violation. Its extraction reads -20.8 ps of setup at SS (-49.1 ps
-  in run `base` at the same point) and -18.4 / -18.3 ps of hold at SS / FF,
-  before any ECO. The ECO, fill, GDS and sign-off of the changed RTL have
-  not run.
-- Setup after the ECO: -22.1 ps (run `eco`) and -26.0 ps (run `eco2`) at SS.
-  The repair's own view and the routed database differ by about 48 ps,
-  because the route of every net moves paths by as much as the repair gains.
-  This commit's flow repairs setup to 30 ps of margin before routing (run
-  `base` lost 42 ps from global to detailed route), which left run `power`
-  at -20.8 ps after routing instead of -49.1 ps.
-- Hold after the ECO (run `eco2`): -5.9 ps at SS on 56 macro-to-capture
-  paths of bank 6, which the repair does not see because the macro's views
-  are typical only, and -9.6 ps at FF on `scan_in[9]` to the first flop of
-  chain 9, which is late against the port budget's mean latency.
-- Port-register skew: 5 registers of 2,274 over 47.05 ps at SS (worst
-  93.7 ps), 3 at TT and 2 at FF in run `eco2`, all first or last flops of scan
-  chains. The ECO's clock edits now also move a late port register's clock
-  pin up its branch; on the routed database of run `base` they moved the two
-  registers that fail (65.2 and 78.3 ps after the mean, 4.5 and -13.4 ps
-  predicted), but no run has routed and signed off that edit.
-- Mutant survivors at this commit: control 98, an inverted bit of the MBIST
-  element register on the hold arm of its multiplexer (97 in run `eco`, with
-  the same reasoning as before), and control 102, `head_zero[3]` stuck at 0
-  in bank 3's zero select. With it the bank's write-data register is clocked
-  with zero data that it already holds, so no port can see it; it costs
-  power only. No test was added for either.
-- CI took 1,534 s (26 minutes) at the last landing, against an aim of 20.
-  Most of that was the C++ compilation of the bench, coverage and mutant
-  models that sign-off builds: Verilator inlined every task of the bench into
-  one coroutine of 19.1 MB, which took 13 minutes to compile. The bench now
-  keeps its row loops rolled and runs each test as a function of its own, so
-  it compiles in about a minute with byte-identical logs and port traces, and
-  `make function` took 222 s on 3 cores. The flow through placement (about
-  21 minutes on 7 cores) now sets CI's length; no CI run has been timed since.
-- A true rebuild from an empty build folder in one `make signoff` has not
-  been run.
+- Setup: -24.0 ps at SS on 57 endpoints, 56 of them from the normaliser's
+  pass select `stage2_row` to its output registers, which the RTL of
+  `075dd45` replaces with one select per slot of four lanes. The ECO repairs
+  to 20 ps of margin, and its route of every net moves the worst paths by
+  about as much.
+- Hold: -2.0 / -1.5 / -7.2 ps at SS / TT / FF on 1, 3 and 9 endpoints (scan
+  paths, and queue slice 6 to bank 6's write data). The route of every net
+  after the repair used up the repair's 15 ps of margin; a hold repair on the
+  extracted database after that route is not yet part of the ECO stage.
+- Clock-pin slew: 69.8 ps at TT against 60 ps on 2 pins, the register that
+  the ECO's clock edits moved onto bank 6's gate output net to bring a port
+  register to the mean latency. The clock edits do not yet check the slew of
+  the net they move a pin to.
+- Port registers: 5 of 2,284 over 47.05 ps at SS (worst
+  `u_normalizer/out_data[801]`, 65.9 ps before the mean); TT and FF within.
+- `ctrl_clk` latency: on the final layout its mean latency is 57.2 ps
+  before the mean `clk` latency at SS (23.4 ps at FF), against 30 ps. The
+  root delay is set at the clock-tree stage, where run `base` read -7.6 /
+  -14.6 ps; routing and the ECO lengthened the larger `clk` tree more. No
+  project check reads this on the final layout yet; the figure was read
+  from sign-off's timing tables.
+- Two-user power: 58.2% of full load on the final netlist of run `release`
+  against 40% (idle 7.7% against 15%). The change of `075dd45` gives 48.2%
+  on its clock-tree database (run `held`, `runs/power_rtl.rst`). Three
+  changes have now missed the target; what remains is mostly the read
+  pipeline's registers, the output-register clocks and the clock root.
+  Queueing rows in user order (about 0.2 mW) was not built, since it would
+  lengthen the worst setup path (design review P8).
+- The RTL of this commit has not been routed or signed off.
+- Control fault 90 of the `mutants` check (the normaliser's `take` stuck at 1
+  in its marker register) survived the first sign-off pass of run `release`
+  and was caught in the second, on the same RTL and bench, and survives
+  `make function` at this commit. Its outcome is not repeatable, and no
+  test or proof settles it yet.
+- In run `release` the first sign-off pass ran in a clone outside the
+  project's folder, where the locked limits are not found, so its `lock`
+  check was not applicable. The same checkout, moved beside them, ran
+  `make signoff-record` again without rebuilding a stage; that pass gives
+  the recorded verdict. CI's `make function` compares the lock on every
+  landing.
 - The locked limits set `cells = 100000`, which does not state the
   specification's planned size of about 50,000 cells; this is listed in
   `signoff/pending` until the lock is corrected.
@@ -155,28 +144,28 @@ Open:
 | Reads in every 8-cycle window at the peak row rate | at least 7 | 7 | bench `test=workload` |
 | Read latency without contention | at most 6 cycles | 6 | bench `test=workload` |
 | Strobe to commit at the peak row rate / in bursts | 12 / 33 cycles (stated) | within 12 / 33 at the ports | bench `test=versioning`, Murphi pipeline model |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (survivors 98 and 102) | sign-off `mutants`, `make function` at this commit's bench and RTL |
-| Coverage, lines / branches | 90% / 90% | 100% / 99.41% | sign-off `coverage`, `make function` at this commit's bench and RTL |
-| Synthesised cells without buffers and ties | about 50,000 | 56,957 of 60,869 (`NORM_LANES` 16), 13,410 registers; 59,769 of 64,149 and 13,482 registers after the power change | `signoff --only size`, runs `stitch` and `power` |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (survivors 98 and 102, both proved equivalent at the ports); 17 of 20 with 90 surviving in the first pass and at this commit | sign-off `mutants`, `release`; `make function` (102 drawn as 103); `make prove-survivors` |
+| Coverage, lines / branches | 90% / 90% | 100% / 99.41% (`release`); 100% / 99.46% at this commit | sign-off `coverage`, `make function` |
+| Synthesised cells without buffers and ties | about 50,000 | 59,769 of 64,149, 13,482 registers (`release`); 56,564 of 60,947 at this commit | sign-off `size`; run `held` |
 | Placed WNS at SS, 0.941 ns | no worse than -47 ps (trial) | -8.2 ps (TNS -70.4 ps) | `base` |
-| SLVT share of cells | at most 25% | 21.1% after placement, 18.0% of 76,255 in the final database | `base`, `eco`, `make check-final` |
-| Core utilisation of cells and macros at first synthesis | 46% | 46.1%, aspect 1.298 | `base` |
-| `ctrl_clk` mean latency against `clk`, SS / FF | within 30 ps | -7.6 / -14.6 ps after the tree | `base` |
-| Setup WNS at SS, global route / routed / after the ECO | 0 | -6.7 ps / -49.1 ps / -22.1 ps (43 endpoints), -26.0 ps (14 endpoints) in `eco2`; +30.1 ps / -20.8 ps / not run in `power` | `base`, `eco`, `eco2`, sign-off `slack`; `power` (flow's extraction) |
-| Hold WNS after the ECO, SS / TT / FF | 0 | -24.7 / -19.7 / -20.5 ps in `eco`, -5.9 / -5.0 / -9.6 ps in `eco2` (-16.9 / -15.9 / -19.9 ps in `base`) | `eco`, `eco2`, sign-off `slack` |
-| Global-route overflow | 0 | 0 (M3 43.5% used) | `base` |
-| Router violations | 0 | 0 after 7 iterations of the ECO's route of every net | `eco`, sign-off `routing` |
-| Idle / two-user standard-cell power of full load | at most 15% / 40% | 10.8% / 64.3% (frozen RTL, final netlist); 7.7% / 58.4% (routed database of `power`, before the ECO) | `make power-report`, runs `eco` and `power` (`runs/power_rtl.rst`) |
-| Full-load power at TT | none stated | 21.9 mW cells, 43.9 mW with 4.4 macros on at 5 mW (estimate) | `make power-report`, run `eco` |
+| SLVT share of cells | at most 25% | 19.9% after placement, 17.0% of 81,210 in the final database | `release`, `make check-final` |
+| Core utilisation of cells and macros at first synthesis | 46% | 46.1%, aspect 1.298; final cell and macro area 53.4% of the core | `base`; sign-off `placement`, `release` |
+| `ctrl_clk` mean latency against `clk`, SS / FF | within 30 ps | -7.6 / -14.6 ps after the tree (`base`); -57.2 / -23.4 ps on the final layout (means over all 131 and 13,350 clock pins) | `base`; sign-off's timing tables, `release` |
+| Setup WNS at SS, global route / routed / after the ECO | 0 | +30.1 ps / -20.8 ps / -24.0 ps (57 endpoints) | `release` (flow's views, then sign-off `slack`) |
+| Hold WNS after the ECO, SS / TT / FF | 0 | -2.0 / -1.5 / -7.2 ps (1, 3 and 9 endpoints) | sign-off `slack`, `release` |
+| Global-route overflow | 0 | 0 (M3 46.7% used) | `power`, repeated by `release` |
+| Router violations | 0 | 0 after the ECO's route of every net | sign-off `routing`, `release` |
+| Idle / two-user standard-cell power of full load | at most 15% / 40% | 7.7% / 58.2% on the final netlist; 8.5% / 48.2% for this commit's RTL on its clock-tree database | `make power-report`, `release`; `make power-estimate`, `held` |
+| Full-load power at TT | none stated | 21.7 mW cells, 43.7 mW with 4.4 macros on at 5 mW (estimate) | `make power-report`, `release` |
 | Static drop, placed, vectorless | 3% at 1.25 times full load | VDD 2.54%, VSS 2.35% at 82.1 mW (estimate) | `make placed-drop`, run `base` |
-| Static drop, routed, full load | 2.4% per rail (3% at 1.25 times full load) | VDD 2.28% (16.0 mV), VSS 2.26% | sign-off `ir`, run `eco` |
-| Full-load power at TT (sign-off) | none stated | 86.5 mW, macros included (estimate) | sign-off `power`, run `eco` |
-| Clock-pin slew at TT | at most 60 ps | 46.8 ps, no pin over (91.8 ps in `base`) | sign-off `clocks`, run `eco` |
-| Port registers against the mean clock latency | 5% of the period (47.05 ps) | 93.1 ps at SS, 5 of 2,274 over, all scan-chain ends (535 over in `base`) | sign-off `clocks`, run `eco` |
-| Data slew | Liberty's 320 ps | no pin over at any corner (152 over in `base`) | sign-off `electrical`, run `eco` |
-| DRC / LVS | no class beyond a stock block's | 0 judged (58,286 markers in 15 stock rules, 92 of 456 windows) / pass | sign-off `drc`, `lvs`, run `eco` |
-| Gate simulation, BIST included | every run on both netlists | 24 of 24 | sign-off `gatesim`, run `eco` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; `slack` open; `clocks`, `electrical` failed | `make signoff-record` at `d2c50bb`, run `eco` |
+| Static drop, routed, full load | 2.4% per rail (3% at 1.25 times full load) | VDD 2.29% (16.0 mV), VSS 2.26% | sign-off `ir`, `release` |
+| Full-load power at TT (sign-off) | none stated | 86.2 mW, macros included (estimate) | sign-off `power`, `release` |
+| Clock-pin slew at TT | at most 60 ps | 69.8 ps on 2 of 13,481 pins (46.8 ps in `eco`) | sign-off `clocks`, `release` |
+| Port registers against the mean clock latency | 5% of the period (47.05 ps) | 65.9 ps at SS, 5 of 2,284 over; 46.4 ps at TT, 36.0 ps at FF (535 over in `base`) | sign-off `clocks`, `release` |
+| Data slew | Liberty's 320 ps | 313.4 ps worst, no pin over at any corner | sign-off `electrical`, `release` |
+| DRC / LVS | no class beyond a stock block's | 0 judged (58,845 markers in 14 stock rules, 92 of 456 windows) / pass | sign-off `drc`, `lvs`, `release` |
+| Gate simulation, BIST included | every run on both netlists | 24 of 24 | sign-off `gatesim`, `release` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; `slack` open; `clocks` failed | `make signoff-record`, `release` |
 
 ## Project checks
 
@@ -192,6 +181,7 @@ a missing activity file, a moved feed point, a shape on a reserved track).
 | `make check-final` | The final database against the floorplan and scan targets: SLVT share of at most 25% (taps, fill and decaps not counted), outline utilisation and aspect, macro rows and orientation, halos and taps, pin sides and order, routing layers, reserved M7 tracks against the grid, and the 16 chains by clock. |
 | `make check-m7` | No shape of any net on a reserved M7 track, and no signal shape on M8 or M9, in the final DEF. |
 | `make check-sources` | The feed points in `signoff/svm_slice.toml` equal those that the flow wrote for the grid it built. |
+| `make prove-survivors` | SymbiYosys k-induction proofs that the surviving faults of sign-off's `mutants` check cannot be seen at the ports (section Proofs of the surviving faults). Each proof has a bad task that must fail with a counterexample, and the driver fails on any other outcome, a time-out or a missing tool. |
 
 The static drop is sign-off's own `ir` check at full-load power against
 2.4% per rail, which is the statement of work's 3% at 1.25 times full load
@@ -199,6 +189,57 @@ The static drop is sign-off's own `ir` check at full-load power against
 one level, so there is no flat-timing script: there is no partition to join.
 The SDC sets no clock-path slew limit, so there is no clock slew script;
 sign-off's `clocks` check holds clock pins to 60 ps at typical.
+
+## Proofs of the surviving faults
+
+Two control faults of sign-off's `mutants` check survive every bench run.
+Control 98 inverts bit 1 of the MBIST element register on the hold arm of
+its multiplexer, which acts in every state but DRAIN and MARCH. The other
+(drawn as 102 in run `release` and 103 at this commit) holds bank 3's
+`traffic_zero` at 0 in its zero select. `make prove-survivors` proves with
+SymbiYosys (smtbmc and z3) that neither can be seen at the ports of
+`svm_slice`. It takes about 15 s on three cores, and CI runs it.
+
+The proofs read the RTL from `rtl/` with `read_slang`. For each run,
+`formal/mutate.py` writes a renamed copy of the faulty module into the run
+folder, and stops the run when the text it edits does not occur exactly
+once. Clock gates become clock enables (`formalff -declockgate`), and the
+script fails if a latch or a flop on another clock remains. Each proof is a
+k-induction from reset with every other input free. Each also has a bad task
+with a broken input, which must fail with a counterexample to one of the
+wrapper's own assertions. The driver (`formal/prove.py`) prints one line per
+run and fails on any other outcome, a time-out or a missing tool.
+
+| Proof | What it shows | Bad task |
+|---|---|---|
+| `mbist_element` | The sequencer with fault 98 and the bank it drives match the original in every sequencer output, at every macro pin and at the bank's outputs. Only `bist_address` and the macro's address pins differ, and only while the macro is not enabled, because DRAIN loads the element with 0 before the March. The AXI status and the ready outputs are therefore unchanged. | The inversion moved onto the hold of the MARCH arm, which changes the March |
+| `normalizer_zero` | If a user's flag at the normaliser's input is set only for zero data, every bank flag after the write rotation is set only for a zero word. | The input flag ignores the top bit of a user |
+| `queue_zero` | If a pushed bank flag is set only for a zero word, so is the flag at the queue's head. | The pushed flag ignores the top bit of a word |
+| `bank_zero` | If `traffic_zero` is set only for zero data, the bank with the stuck zero select matches the original at every macro pin, in the capture register, `busy` and `bank_fail`. The fault only adds clock edges that reload the zero the write-data register already holds. | `traffic_zero` is free |
+
+The three flag proofs chain from the ingest to the bank. They rest on these
+assumptions:
+
+- Each proof covers one module or a short chain (the normaliser and the
+  write rotation), and free inputs stand for the rest of the slice. The
+  normaliser is proved at `NORM_LANES` = 16, the slice's value.
+- The ingest's flag is argued by reading only. It is the NOR of the user's
+  144 input bits, loaded through the same clock gate as the row's data.
+- The MBIST miter has one bank on each side, and the other seven banks'
+  fail bits are shared free inputs. Every bank is the same module and its
+  fail bit is a register, so equal banks under equal inputs hold for all
+  eight.
+- Both sides of a miter use a stand-in for the macro that returns a fixed
+  function of the address, because the proofs show that both macros take
+  the same accesses.
+- Reset is held for the first cycles (three in the miters, one in the flag
+  proofs) and is free afterwards.
+- The write queue's two marker assertions are removed by `chformal`,
+  because they rest on the ingest's strobe rule. The wrapper states the
+  queue's head flag assertion itself.
+- Fault 98's difference first shows after a whole March of about 2,560
+  cycles, beyond any bounded depth, so no cover run reaches it; that the
+  proof is not vacuous rests on its bad task.
 
 ## Layout
 
@@ -214,13 +255,15 @@ sign-off's `clocks` check holds clock pins to 60 ps at typical.
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
 | `doc/` | Specification, interface specification, integration notes, review table, protocol models, layout pictures |
 | `runs/` | Table of runs, a record of each run that decided something, and `signoff.csv` |
+| `formal/` | Proofs of the surviving faults of the mutants check and their driver |
 
 ## Tools
 
 The project needs the machine's installed tools: `signoff` (the project's
 sign-off, which must be on PATH), OpenROAD-flow-scripts in `$FLOW_HOME` with
 its ASAP7 platform, Yosys with `read_slang`, OpenROAD, KLayout, Verilator and
-Icarus Verilog (Debian package `iverilog` if it is missing). `make model` also
+Icarus Verilog (Debian package `iverilog` if it is missing), and SymbiYosys
+(`sby`, `yosys-smtbmc`) with z3 for `make prove-survivors`. `make model` also
 needs rumur (Debian package `rumur`), and the picture targets ImageMagick's
 `convert`.
 
@@ -233,8 +276,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run signoff/svm_slice.toml --only lock,design,bench,coverage,mutants`
 on cores 12 to 14 while the flow runs through detailed placement on cores 0
 to 11 (12 threads, as in the layout runs) with the placed-design and
-floorplan checks, then `signoff run --early` on the placed database, and
-ends with a line `ci: N passed, N failed`.
+floorplan checks, then `signoff run --early` on the placed database and `make prove-survivors`,
+and ends with a line `ci: N passed, N failed`.
 
 `make signoff` rebuilds the layout from a clean checkout (`make final`: clock
 tree, routing, the ECO stage on the routed database, fill and GDS), then runs
@@ -243,15 +286,18 @@ the hand-off views and every project check above, and ends with
 `signoff: N passed, N failed`. `make signoff-record` does the same and
 renews `runs/signoff.csv`. With the build folder of an earlier run, only the
 stages whose inputs differ in content are built again. The flow takes 12
-threads with `FLOW_CPUS=0-11 FLOW_THREADS=12` (8 by default). Run `base`
-took about 2.5 hours to its routed database that way, most of it in detailed
-routing, and the ECO of run `eco2` about 85 minutes, 69 of them in the route
-of every net.
+threads with `FLOW_CPUS=0-11 FLOW_THREADS=12` (8 by default). Run `release`
+took 3 h 28 min for `make final` that way from an empty build folder: 1 h
+52 min to the routed database, 77 minutes of it in detailed routing, and
+87 minutes of ECO, 77 of them in the route of every net. The checks and
+sign-off took 22 minutes more with `JOBS=8`. Sign-off compares the locked
+limits only where it finds them beside the checkout, and otherwise reports
+its `lock` check as not applicable.
 
 Other targets: `make function`, `make picture`, `make picture-final` and
 `make picture-congestion` (which also write the pictures in `doc/`),
 `make model` (Murphi models, outside CI), `make synth`, `make floorplan`,
-`make place`, `make cts`, `make route`, `make eco` (the ECO again from the
+`make place`, `make cts`, `make grt`, `make route`, `make eco` (the ECO again from the
 saved routed database), `make views`, `make placed-drop`,
 `make stage-report STAGE=5_1_grt` (slack of a saved stage at each corner),
 `make power-estimate POWER_STAGE=4_cts` (the power report on a saved stage
