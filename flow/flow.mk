@@ -17,7 +17,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts route final eco stage-report flow-ci check-placed check-floorplan check-final check-sources check-m7 early
+.PHONY: synth floorplan place cts grt route final eco stage-report flow-ci check-placed check-floorplan check-final check-sources check-m7 early
 
 # SAVED STAGES
 # Stages are judged current by the content of their inputs (scripts/flow_stamps.py),
@@ -44,6 +44,17 @@ cts:
 	$(STAMPS) refresh
 	$(ORFS) cts
 	$(STAMPS) record synth floorplan place cts
+
+grt:
+	$(STAMPS) refresh
+	$(ORFS) 5_1_grt
+	$(STAMPS) record synth floorplan place cts grt
+
+# The routed database before the ECO stage.
+route:
+	$(STAMPS) refresh
+	$(ORFS) 5_2_route
+	$(STAMPS) record synth floorplan place cts grt route
 
 # Through the clock tree and routing, the ECO stage on the routed database,
 # then fill, the final database and the GDS. A failed ECO leaves the routed
