@@ -110,8 +110,11 @@ Open:
   `u_normalizer/out_data[801]`, 65.9 ps before the mean); TT and FF within.
 - `ctrl_clk` latency: on the final layout its mean latency is 57.2 ps
   before the mean `clk` latency at SS (23.4 ps at FF), against 30 ps. The
-  root delay is set at the clock-tree stage, where run `base` read -7.6 /
-  -14.6 ps; routing and the ECO lengthened the larger `clk` tree more. No
+  root delay is set at the clock-tree stage with placement estimates, where
+  run `release` chose four root buffers and read the `ctrl_clk` mean 2.6 /
+  16.3 ps after the `clk` mean; the extracted wires of the routed layout
+  lengthened the larger `clk` tree more. The ECO's clock edits do not yet
+  balance the two roots again. No
   project check reads this on the final layout yet; the figure was read
   from sign-off's timing tables.
 - Two-user power: 58.2% of full load on the final netlist of run `release`
@@ -150,7 +153,7 @@ Open:
 | Placed WNS at SS, 0.941 ns | no worse than -47 ps (trial) | -8.2 ps (TNS -70.4 ps) | `base` |
 | SLVT share of cells | at most 25% | 19.9% after placement, 17.0% of 81,210 in the final database | `release`, `make check-final` |
 | Core utilisation of cells and macros at first synthesis | 46% | 46.1%, aspect 1.298; final cell and macro area 53.4% of the core | `base`; sign-off `placement`, `release` |
-| `ctrl_clk` mean latency against `clk`, SS / FF | within 30 ps | -7.6 / -14.6 ps after the tree (`base`); -57.2 / -23.4 ps on the final layout (means over all 131 and 13,350 clock pins) | `base`; sign-off's timing tables, `release` |
+| `ctrl_clk` mean latency against `clk`, SS / FF | within 30 ps | +2.6 / +16.3 ps after the tree (flow's placement estimates); -57.2 / -23.4 ps on the final layout (means over all 131 and 13,350 clock pins) | `release`: clock-tree log, then sign-off's timing tables |
 | Setup WNS at SS, global route / routed / after the ECO | 0 | +30.1 ps / -20.8 ps / -24.0 ps (57 endpoints) | `release` (flow's views, then sign-off `slack`) |
 | Hold WNS after the ECO, SS / TT / FF | 0 | -2.0 / -1.5 / -7.2 ps (1, 3 and 9 endpoints) | sign-off `slack`, `release` |
 | Global-route overflow | 0 | 0 (M3 46.7% used) | `power`, repeated by `release` |
