@@ -23,6 +23,11 @@ FAULTS = {
     "bank_zero": ("svm_bank", [
         ("bist_active ? ~bist_data : traffic_zero;", "bist_active ? ~bist_data : 1'b0;"),
     ]),
+    # take stuck at 1 in the logic of stage1_marker, which then follows
+    # in_marker in cycles without a transfer
+    "normalizer_marker": ("svm_normalizer", [
+        ("take & in_marker", "1'b1 & in_marker"),
+    ]),
 }
 
 
@@ -34,8 +39,9 @@ def main():
     module, edits = FAULTS[name]
     text = Path(source).read_text()
 
-    # Yosys logs only the standard output of a command that it runs.
-    for old, new in [(f"module {module} (", f"module {module}_mutant (")] + edits:
+    # Yosys logs only the standard output of a command that it runs. The
+    # module's name is followed by its ports or by its parameters.
+    for old, new in [(f"module {module} ", f"module {module}_mutant ")] + edits:
         count = text.count(old)
         if count != 1:
             print(f"mutate.py: {name}: {old.strip()!r} occurs {count} times in {source}, not once")

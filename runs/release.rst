@@ -87,10 +87,11 @@ again on its build folder (07:39 to 08:00); no stage was rebuilt, and ORFS
 merged the GDS again. That second pass gives the verdict recorded in
 ``signoff.csv``: ``SIGNOFF FAIL svm_slice (not signed off): 26 passed;
 failed: clocks; open: slack``, with ``lock`` passing and every figure of the
-first pass repeated except one: the ``mutants`` check caught control fault
-90 (the normaliser's ``take`` stuck at 1 in its marker register) in the
-second pass and not in the first, on the same RTL and bench, so that
-fault's outcome is not repeatable. The project's steps gave the same
+first pass repeated except one: in the second pass the ``mutants`` check set
+control fault 90 (the normaliser's ``take`` stuck at 1 in its marker
+register) aside by its own rule and drew another, which the bench caught,
+while in the first pass it counted fault 90 as a survivor, on the same RTL
+and bench. ``make prove-survivors`` proves fault 90 invisible at the ports. The project's steps gave the same
 results in both passes.
 
 .. list-table::

@@ -21,24 +21,29 @@ step() {
   fi
 }
 
-# The function checks take about 4 minutes on three cores of their own, so
-# the flow, which sets CI's length, holds the other twelve with the thread
-# count of the layout runs. Their log follows once both are done.
+# The function checks and the proofs of the surviving faults take about 7
+# minutes on three cores of their own, so the flow, which sets CI's length,
+# holds the other twelve with the thread count of the layout runs. Their logs
+# follow once both are done. A missing status file counts as a failure.
 mkdir -p build/ci
-taskset -c 12-14 make function JOBS=3 > build/ci/function.log 2>&1 &
-function_pid=$!
+rm -f build/ci/function.status build/ci/prove.status
+taskset -c 12-14 bash -c '
+  make function JOBS=3 > build/ci/function.log 2>&1; echo $? > build/ci/function.status
+  make prove-survivors > build/ci/prove.log 2>&1; echo $? > build/ci/prove.status
+' &
+background_pid=$!
 
-function_result() {
-  local status=0
-  wait "$function_pid" || status=$?
-  cat build/ci/function.log
-  return "$status"
+background_result() {
+  local name=$1
+  wait "$background_pid" 2>/dev/null || true
+  cat "build/ci/$name.log"
+  [ "$(cat "build/ci/$name.status" 2>/dev/null)" = 0 ]
 }
 
 step flow-ci make flow-ci FLOW_CPUS=0-11 FLOW_THREADS=12
 step early make early FLOW_CPUS=0-11 FLOW_THREADS=12
-step function function_result
-step prove-survivors taskset -c 12-14 make prove-survivors
+step function background_result function
+step prove-survivors background_result prove
 
 echo "failed steps: ${failed_steps[*]:-none}"
 echo "ci: $passed passed, $failed failed"

@@ -89,8 +89,9 @@ Closed:
 - Congestion map after global routing (`make picture-congestion`,
   `doc/congestion.png`, run `base`): no overflow on any layer, M3 43.5%,
   M5 32.8%, M7 13.0%.
-- CI took 1,138 s (19 minutes) at the last landing, against an aim of 20,
-  before `make prove-survivors` (about 15 s) joined it.
+- CI took 1,138 s (19 minutes) at the last landing, against an aim of 20.
+  `make prove-survivors` (about 2 minutes) now runs behind the function
+  checks on their three cores, within the flow's time.
 
 Open:
 - Setup: -24.0 ps at SS on 57 endpoints, 56 of them from the normaliser's
@@ -125,11 +126,6 @@ Open:
   Queueing rows in user order (about 0.2 mW) was not built, since it would
   lengthen the worst setup path (design review P8).
 - The RTL of this commit has not been routed or signed off.
-- Control fault 90 of the `mutants` check (the normaliser's `take` stuck at 1
-  in its marker register) survived the first sign-off pass of run `release`
-  and was caught in the second, on the same RTL and bench, and survives
-  `make function` at this commit. Its outcome is not repeatable, and no
-  test or proof settles it yet.
 - In run `release` the first sign-off pass ran in a clone outside the
   project's folder, where the locked limits are not found, so its `lock`
   check was not applicable. The same checkout, moved beside them, ran
@@ -147,7 +143,7 @@ Open:
 | Reads in every 8-cycle window at the peak row rate | at least 7 | 7 | bench `test=workload` |
 | Read latency without contention | at most 6 cycles | 6 | bench `test=workload` |
 | Strobe to commit at the peak row rate / in bursts | 12 / 33 cycles (stated) | within 12 / 33 at the ports | bench `test=versioning`, Murphi pipeline model |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (survivors 98 and 102, both proved equivalent at the ports); 17 of 20 with 90 surviving in the first pass and at this commit | sign-off `mutants`, `release`; `make function` (102 drawn as 103); `make prove-survivors` |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (survivors 98 and 102); 17 of 20 with 90 surviving in the first pass and at this commit; all three proved equivalent at the ports | sign-off `mutants`, `release`; `make function` (102 drawn as 103); `make prove-survivors` |
 | Coverage, lines / branches | 90% / 90% | 100% / 99.41% (`release`); 100% / 99.46% at this commit | sign-off `coverage`, `make function` |
 | Synthesised cells without buffers and ties | about 50,000 | 59,769 of 64,149, 13,482 registers (`release`); 56,564 of 60,947 at this commit | sign-off `size`; run `held` |
 | Placed WNS at SS, 0.941 ns | no worse than -47 ps (trial) | -8.2 ps (TNS -70.4 ps) | `base` |
@@ -195,13 +191,17 @@ sign-off's `clocks` check holds clock pins to 60 ps at typical.
 
 ## Proofs of the surviving faults
 
-Two control faults of sign-off's `mutants` check survive every bench run.
+Three control faults of sign-off's `mutants` check survive every bench run.
 Control 98 inverts bit 1 of the MBIST element register on the hold arm of
-its multiplexer, which acts in every state but DRAIN and MARCH. The other
+its multiplexer, which acts in every state but DRAIN and MARCH. Another
 (drawn as 102 in run `release` and 103 at this commit) holds bank 3's
-`traffic_zero` at 0 in its zero select. `make prove-survivors` proves with
-SymbiYosys (smtbmc and z3) that neither can be seen at the ports of
-`svm_slice`. It takes about 15 s on three cores, and CI runs it.
+`traffic_zero` at 0 in its zero select. Control 90 holds `take` at 1 in the
+normaliser's marker register, so the marker follows `in_marker` in cycles
+without a transfer. Sign-off set fault 90 aside by its own rule in the
+second pass of run `release` and counted it as a survivor in the first pass
+and at this commit, on the same RTL. `make prove-survivors` proves with
+SymbiYosys (smtbmc and z3) that none of the three can be seen at the ports
+of `svm_slice`. It takes about 2 minutes on three cores, and CI runs it.
 
 The proofs read the RTL from `rtl/` with `read_slang`. For each run,
 `formal/mutate.py` writes a renamed copy of the faulty module into the run
@@ -218,6 +218,7 @@ run and fails on any other outcome, a time-out or a missing tool.
 | `mbist_element` | The sequencer with fault 98 and the bank it drives match the original in every sequencer output, at every macro pin and at the bank's outputs. Only `bist_address` and the macro's address pins differ, and only while the macro is not enabled, because DRAIN loads the element with 0 before the March. The AXI status and the ready outputs are therefore unchanged. | The inversion moved onto the hold of the MARCH arm, which changes the March |
 | `normalizer_zero` | If a user's flag at the normaliser's input is set only for zero data, every bank flag after the write rotation is set only for a zero word. | The input flag ignores the top bit of a user |
 | `queue_zero` | If a pushed bank flag is set only for a zero word, so is the flag at the queue's head. | The pushed flag ignores the top bit of a word |
+| `normalizer_marker` | A miter of the original and the fault-90 normaliser, each followed by the write rotation and write queue wired as in `svm_slice`, shows by induction that every normaliser output matches, except `out_marker` while `out_valid` is low, and that every queue output but `head_data` matches, commit included. Both readers of `out_marker` in the slice qualify it with `out_valid`. | The queue takes a marker with no row without `out_valid`, and the fault's marker then commits a strobe |
 | `bank_zero` | If `traffic_zero` is set only for zero data, the bank with the stuck zero select matches the original at every macro pin, in the capture register, `busy` and `bank_fail`. The fault only adds clock edges that reload the zero the write-data register already holds. | `traffic_zero` is free |
 
 The three flag proofs chain from the ingest to the bank. They rest on these
@@ -240,6 +241,15 @@ assumptions:
 - The write queue's two marker assertions are removed by `chformal`,
   because they rest on the ingest's strobe rule. The wrapper states the
   queue's head flag assertion itself.
+- The `normalizer_marker` miter starts both sides in one state, with reset
+  and every input free from the first cycle, `scan_en` at 0 and
+  `NORM_LANES` at 16. It does not compare `head_data` (its entries load on
+  the push, pointers and flags that are compared; comparing it took the
+  solver about 9 minutes), and it does not prove that two different
+  power-up states converge (reset opens every clock gate and loads every
+  register from shared inputs within three cycles, which is argued only).
+  The slice beyond the queue is the same logic on both sides, fed equal
+  values.
 - Fault 98's difference first shows after a whole March of about 2,560
   cycles, beyond any bounded depth, so no cover run reaches it; that the
   proof is not vacuous rests on its bad task.
@@ -279,8 +289,9 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run signoff/svm_slice.toml --only lock,design,bench,coverage,mutants`
 on cores 12 to 14 while the flow runs through detailed placement on cores 0
 to 11 (12 threads, as in the layout runs) with the placed-design and
-floorplan checks, then `signoff run --early` on the placed database and `make prove-survivors`,
-and ends with a line `ci: N passed, N failed`.
+floorplan checks, then `signoff run --early` on the placed database. `make prove-survivors`
+follows the function checks on cores 12 to 14. It ends with a line
+`ci: N passed, N failed`.
 
 `make signoff` rebuilds the layout from a clean checkout (`make final`: clock
 tree, routing, the ECO stage on the routed database, fill and GDS), then runs
