@@ -89,9 +89,12 @@ Closed:
 - Congestion map after global routing (`make picture-congestion`,
   `doc/congestion.png`, run `base`): no overflow on any layer, M3 43.5%,
   M5 32.8%, M7 13.0%.
-- CI took 1,138 s (19 minutes) at the last landing, against an aim of 20.
-  `make prove-survivors` (about 2 minutes) now runs behind the function
-  checks on their three cores, within the flow's time.
+- CI took 1,138 s (19 minutes) at the previous landing, against an aim of
+  20. `make prove-survivors` (about 2 minutes) now runs behind the function
+  checks on their three cores, within the flow's time. `.ci/run` from a
+  clean clone of `8f8aa66` with no home folder passed all four steps in 40
+  minutes, with a detailed route running on cores 0 to 11 beside it; no
+  unloaded CI time was measured.
 
 Open:
 - Setup: -24.0 ps at SS on 57 endpoints, 56 of them from the normaliser's
