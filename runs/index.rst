@@ -127,10 +127,10 @@ unless the record says otherwise.
      - 42,307
    * - held (power_rtl.rst)
      - ``075dd45``
-     - Clock tree, power estimate (3 threads), then global route (12 threads)
-     - +30.5 (repair's view)
+     - Clock tree, power estimate (3 threads), then detailed routing (12 threads); the ECO not run
+     - +30.1 at global route (repair's view); not extracted
      - 0
-     - +10.0
-     - see record
-     - not routed
+     - +10.0 at global route
+     - 0
+     - 0 router violations
      - 42,307

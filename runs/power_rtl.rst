@@ -263,5 +263,8 @@ clock tree repeated the figures above exactly (+30.463 ps, 6,172 hold
 buffers). Global routing and its repair took 49 minutes (mostly on three
 cores): no overflow (M3 47.3%, M5 37.1%), 954,791 um of global wire, setup
 +30.1 ps and hold +10.0 ps in the repair's view after 438 hold buffers, as
-in run ``power``. Nothing of this RTL has been routed in detail or signed
-off.
+in run ``power``. Its detailed route (``make route``, 12 threads, beside two
+CI runs on the other cores) took 85 minutes and ended with 0 violations and
+825,881 um of wire, against 812,107 um in run ``power``. The saved stages
+carry stamps of ``a6f4741``, so ``make final`` resumes at the ECO. No
+extraction, ECO or sign-off of this RTL has run.

@@ -41,8 +41,8 @@ power report, against the two-user target (design review rows P1 to P9):
   buffers and ties, of 60,947), `equiv`, `rtl`, `structure` and `crossings`
   on its clock-tree netlist, and `check-xprop`. Run `held` built it through
   global routing with no overflow and +30.1 / +10.0 ps of setup and hold in
-  the repair's view, as run `power` did; it has not been routed in detail or
-  signed off.
+  the repair's view, as run `power` did, and through detailed routing with
+  0 violations (825,881 um); its extraction, ECO and sign-off have not run.
 
 Closed:
 - Full-size RTL of every unit (`NORM_LANES` = 16), each clock gate on the
@@ -128,7 +128,8 @@ Open:
   pipeline's registers, the output-register clocks and the clock root.
   Queueing rows in user order (about 0.2 mW) was not built, since it would
   lengthen the worst setup path (design review P8).
-- The RTL of this commit has not been routed or signed off.
+- The RTL of this commit has been routed (run `held`) but not extracted,
+  put through the ECO or signed off.
 - In run `release` the first sign-off pass ran in a clone outside the
   project's folder, where the locked limits are not found, so its `lock`
   check was not applicable. The same checkout, moved beside them, ran
