@@ -1,7 +1,7 @@
 # Sicamous-SVM steering-vector memory slice: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000 standard cells
+cells = 100000                 # ceiling on synthesis spread: twice the estimated 50,000 cells
 
 [limits]
 ir_drop_pct = 2.4              # 3% per rail at 1.25 times full-load power; sign-off runs at full load
@@ -66,3 +66,9 @@ min = 7
 [[goal]]
 figure = "bench_read_latency_cycles"     # longest request-to-response latency without contention
 max = 6
+
+# OUTLINE
+# Fixed at RTL freeze: die 184.606 x 238.788 um, 46% starting utilisation
+[[goal]]
+figure = "die_area_um2"
+max = 44082

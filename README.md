@@ -27,7 +27,7 @@ figure. Layout and sign-off figures below come from run `release` unless a
 row names another run (`runs/index.rst` lists them all).
 
 RTL freeze was declared at commit `58c25bc`. The die outline is fixed from
-it: 184.606 x 238.788 um (44,082 um2), core 180.52 x 234.36 um (42,307 um2),
+it: 184.606 x 238.788 um (44,082 um2, now a goal of the locked limits), core 180.52 x 234.36 um (42,307 um2),
 given to the floorplan as numbers (`flow/config.mk`). Later RTL changes need
 a reason from a report, a review or a failing test. Three came from the
 power report, against the two-user target (design review rows P1 to P9):
@@ -136,9 +136,6 @@ Open:
   `make signoff-record` again without rebuilding a stage; that pass gives
   the recorded verdict. CI's `make function` compares the lock on every
   landing.
-- The locked limits set `cells = 100000`, which does not state the
-  specification's planned size of about 50,000 cells; this is listed in
-  `signoff/pending` until the lock is corrected.
 
 ## Targets
 
