@@ -417,3 +417,103 @@ RTL and run on the bench, and each was caught.
        report of the next full run.
      - 48.2% on the clock-tree database (9.26 of 19.19 mW, against 58.4% for
        the RTL before the change); open
+
+Closure findings
+----------------
+
+The sign-off of run ``release``, its power records and the bench were read
+again against the specification before the closure runs. Each case below has
+its fix in the flow, the bench or the project's checks, and the run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - ``test=workload`` read all eight users only when two random bits
+       were 0 and drew a random mask otherwise, so about five of eight users
+       were read. Full load, both power ratios, sign-off's ``power`` figure
+       and the static drop at 2.4% were judged against that lighter load.
+     - Serious
+     - The workload reads every user on every read, rows and columns at
+       random, with rows of eight random users at the peak rate. Random
+       masks stay in the runs that test masking.
+     - ``test=workload`` (7 reads in every 8 cycles, latency 6), the power
+       report and sign-off's ``power`` and ``ir`` of the next full run.
+     - Bench passes; layout figures pending
+   * - C2
+     - Setup read 42 to 51 ps worse after detailed routing than at global
+       route (runs ``base`` and ``power``), and the flow answered with a 30 ps
+       repair margin that costs hold buffers, area and power. The clock-tree
+       stage report and the repair also read different views (-3.2 against
+       +30.5 ps setup in run ``held``).
+     - Medium
+     - Open: the cause is traced in the global route's parasitics against
+       extraction before the margin is lowered.
+     - Paths before and after detailed routing of the next run.
+     - Open
+   * - C3
+     - The ECO routed every signal net again, which moved the worst paths by
+       about 20 ps and undid its own hold repair (run ``release``).
+     - Serious
+     - Rounds on the extracted wires of the round before: clock edits, setup
+       and then hold repair at SS, TT and FF, a route of the changed nets
+       only, and extraction, until a round changes nothing. A route that
+       stops on a pin without access (DRT-1231) starts again with the wires
+       of that pin's cell removed.
+     - The ECO stage of the next full run.
+     - Pending
+   * - C4
+     - The ECO's clock edits moved a register onto its bank gate's output
+       net, 90 um away, and its clock pin read 69.8 ps at TT.
+     - Medium
+     - A register pin moves only onto a buffer's net within 40 um. Otherwise
+       a buffer beside it takes the clock from higher up the branch.
+       Registers over 52 ps at SS get a buffer of their own after the moves.
+     - Sign-off's ``clocks`` check of the next full run.
+     - Pending
+   * - C5
+     - The ``ctrl_clk`` root delay was set on placement estimates, and on the
+       final layout its mean latency was 57.2 ps ahead of the ``clk`` mean at
+       SS. The root buffers also stood at the west edge, 90 um from the
+       ``ctrl_clk`` port, because the port's location was read wrongly.
+     - Medium
+     - The root buffers are placed at the port. Each ECO round adds buffers
+       to the ``ctrl_clk`` delay chain, or takes them out, on extracted
+       wires. ``make check-latency`` reads both means at SS and FF on the
+       final database and fails past 30 ps (it fails on run ``release`` with
+       57.2 ps).
+     - ``make check-latency`` in ``make signoff``.
+     - Pending
+   * - C6
+     - About 7,000 hold buffers (5,146 at the tree, 1,305 at global route and
+       595 in the ECO of run ``release``) against about 60,000 logic cells.
+       Gated and ungated branches of the tree arrive up to 141 ps apart.
+     - Medium
+     - Open: the skew behind the worst hold paths is being traced before the
+       tree is changed.
+     - Hold buffer count and skew of the next run with a changed tree.
+     - Open
+   * - C7
+     - Five port registers of 2,284 were more than 47.05 ps from the mean
+       ``clk`` latency at SS, the worst 65.9 ps early (a scan chain end in
+       the normaliser), and the ECO moved only late registers.
+     - Medium
+     - Early port registers get delay buffers ahead of their clock pins,
+       late ones move up or get a buffer as in C4.
+     - Sign-off's ``clocks`` check of the next full run.
+     - Pending
+   * - C8
+     - Two-user power was 58.2% of full load on the final netlist of run
+       ``release``, and full load itself was understated (C1).
+     - Medium
+     - Measured again on the final netlist against the corrected full load.
+     - The power report of the next full run.
+     - Pending

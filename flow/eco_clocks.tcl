@@ -1,10 +1,12 @@
 # CLOCK TREE EDITS ON THE ROUTED DATABASE
 # These are plain database edits, after which the resizer stops on stale
 # parasitics (EST-0104), so they have a session of their own ahead of the
-# repair. Arrivals and slews are read at the slow corner.
+# repair. Arrivals and slews are read on the extracted wires of the last
+# round, at the slow corner unless stated.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SVM_ROOT)/flow/eco_common.tcl
-eco_load 5_2_route_pre_eco.odb
+set round $::env(ECO_ROUND)
+eco_load 5_2_eco_[expr { $round - 1 }].odb 5_2_eco_[expr { $round - 1 }].spef
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 
@@ -58,6 +60,135 @@ proc eco_clock_sinks { net } {
   return $sinks
 }
 
+# NEW CLOCK BUFFERS
+# A buffer is made in the database, with its input on a net and the given
+# pins behind it. insert_buffer crashed here when given a location (Opendp,
+# SIGFPE).
+set new_buffers 0
+
+proc eco_buffer { master input_net loads x y } {
+  global eco_block new_buffers round
+  set name clock_eco_${round}_$new_buffers
+  incr new_buffers
+  set buffer [odb::dbInst_create $eco_block [[ord::get_db] findMaster $master] $name]
+  set output_net [odb::dbNet_create $eco_block ${name}_net]
+  $output_net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output_net
+  }
+  [$buffer findITerm Y] connect $output_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc eco_distance { inst other } {
+  lassign [$inst getLocation] x y
+  lassign [$other getLocation] other_x other_y
+  return [expr { (abs($x - $other_x) + abs($y - $other_y)) / double([$::eco_block getDbUnitsPerMicron]) }]
+}
+
+# CTRL_CLK ROOT DELAY
+# The integration notes hold the two clocks' mean latencies at the registers
+# within 30 ps of each other at SS and FF. The root delay was set at the
+# tree on placement estimates, and the extracted wires lengthen the larger
+# clk tree more (57.2 ps at SS in run release), so buffers are added at the
+# ctrl_clk port, or taken from its delay chain, one at a time while the
+# worse of the two corners improves.
+proc latency_gaps {} {
+  return [list [expr { [mean_clock_arrival clk slow] - [mean_clock_arrival ctrl_clk slow] }] \
+               [expr { [mean_clock_arrival clk fast] - [mean_clock_arrival ctrl_clk fast] }]]
+}
+
+proc worst_gap { gaps } {
+  return [expr { max(abs([lindex $gaps 0]), abs([lindex $gaps 1])) }]
+}
+
+proc eco_remove_buffer { buffer } {
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if { [$iterm getInst] != $buffer } {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+}
+
+set root_port [$eco_block findBTerm ctrl_clk]
+lassign [$root_port getFirstPinLocation] found port_x port_y
+set clock_edits 0
+set gaps [latency_gaps]
+puts [format "eco: clk minus ctrl_clk mean latency %.1f ps at SS, %.1f ps at FF" {*}$gaps]
+# The chain's own short nets take a new buffer or lose one, since a net with
+# extracted wires that is split reads without them.
+proc eco_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc eco_is_root_buffer { inst } {
+  return [expr { [string match ctrl_clk_root_delay* [$inst getName]] || [string match clock_eco_* [$inst getName]] }]
+}
+
+proc eco_chain_net {} {
+  set loads [eco_loads [$::root_port getNet]]
+  if { [llength $loads] != 1 || ![eco_is_root_buffer [[lindex $loads 0] getInst]] } {
+    return ""
+  }
+  set next [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  set next_loads [eco_loads $next]
+  if { [llength $next_loads] != 1 || ![eco_is_root_buffer [[lindex $next_loads 0] getInst]] } {
+    return ""
+  }
+  return $next
+}
+
+proc eco_root_buffer {} {
+  set net [eco_chain_net]
+  if { $net == "" } {
+    return ""
+  }
+  return [eco_buffer BUFx4_ASAP7_75t_L $net [eco_loads $net] $::port_x $::port_y]
+}
+
+for { set step 0 } { $step < 12 && [worst_gap $gaps] > 10.0 } { incr step } {
+  set added ""
+  set chain_net [eco_chain_net]
+  if { $chain_net == "" } {
+    puts "eco: no ctrl_clk delay chain to change"
+    break
+  }
+  if { [lindex $gaps 0] > 0.0 } {
+    set added [eco_root_buffer]
+  } else {
+    eco_remove_buffer [[lindex [eco_loads $chain_net] 0] getInst]
+  }
+  set new_gaps [latency_gaps]
+  if { [worst_gap $new_gaps] >= [worst_gap $gaps] } {
+    puts [format "eco: a further root step gives %.1f / %.1f ps, so it is taken back" {*}$new_gaps]
+    if { $added != "" } {
+      eco_remove_buffer $added
+    } else {
+      eco_root_buffer
+    }
+    set gaps [latency_gaps]
+    break
+  }
+  set gaps $new_gaps
+  incr clock_edits
+  puts [format "eco: ctrl_clk root step %d, clk minus ctrl_clk %.1f ps at SS, %.1f ps at FF" $clock_edits {*}$gaps]
+}
+
 # OUTPUT LANE GATES
 # The read-data registers sit behind their lane gates, and the tree builder
 # placed some lanes up to 94 ps after the mean clk latency, while port
@@ -66,6 +197,39 @@ proc eco_clock_sinks { net } {
 # 10 ps of the mean. A buffer left without loads is removed.
 set clock_mean [mean_clock_arrival clk slow]
 set moves {}
+
+# Nets up a pin's branch of the tree, through buffers only, each with the
+# pin's predicted arrival there and the buffer that drives it.
+proc eco_up_nets { clock_pin arrival } {
+  set found {}
+  set net [$clock_pin getNet]
+  set pin_arrival [eco_arrival $clock_pin]
+  while { 1 } {
+    set driver [eco_driver $net]
+    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    set net [$input getNet]
+    set upper [eco_driver $net]
+    lappend found [list $net [expr { $arrival - $pin_arrival + [eco_arrival $input] }] \
+      [expr { $upper == "NULL" ? "NULL" : [$upper getInst] }]]
+  }
+  return $found
+}
+
+proc eco_move_target { clock_pin arrival predicted_limit } {
+  set target [$clock_pin getNet]
+  set predicted $arrival
+  foreach candidate [eco_up_nets $clock_pin $arrival] {
+    if { $predicted <= $predicted_limit } {
+      break
+    }
+    lassign $candidate target predicted
+  }
+  return [list $target $predicted]
+}
+
 foreach gate [$eco_block getInsts] {
   if { ![string match {g_output*u_output_gate/u_icg} [$gate getName]] } {
     continue
@@ -77,21 +241,7 @@ foreach gate [$eco_block getInsts] {
   }
   set lane_mean [expr { $total / [llength $sinks] }]
   set clock_pin [$gate findITerm CLK]
-  set gate_arrival [eco_arrival $clock_pin]
-
-  set net [$clock_pin getNet]
-  set target $net
-  set predicted $lane_mean
-  for { set level 0 } { $level < 3 && $predicted > $clock_mean + 10.0 } { incr level } {
-    set driver [eco_driver $net]
-    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
-      break
-    }
-    set input [[$driver getInst] findITerm A]
-    set net [$input getNet]
-    set target $net
-    set predicted [expr { $lane_mean - $gate_arrival + [eco_arrival $input] }]
-  }
+  lassign [eco_move_target $clock_pin $lane_mean [expr { $clock_mean + 10.0 }]] target predicted
   puts [format "eco: %s registers %.1f ps after the mean, %.1f ps predicted from %s" \
     [$gate getName] [expr { $lane_mean - $clock_mean }] [expr { $predicted - $clock_mean }] [$target getName]]
   if { $target != [$clock_pin getNet] } {
@@ -100,11 +250,12 @@ foreach gate [$eco_block getInsts] {
 }
 
 # PORT REGISTERS
-# Registers at the ports must also be clocked within 47 ps of the mean. The
-# first and last flops of some scan chains stayed up to 93 ps late after the
-# lane gates moved (run eco). A late port register's clock pin moves up its
-# own branch of the tree, one buffer at a time, but never above its clock
-# gate. The read-data registers move with their lane gates above.
+# Registers at the ports must also be clocked within 47 ps of the mean. A
+# late port register's clock pin moves up its own branch of the tree, as the
+# lane gates do, but never above its clock gate. An early one gets delay
+# buffers of its own ahead of its clock pin (the scan chain ends in run
+# release, up to 65.9 ps early). The read-data registers move with their
+# lane gates above.
 proc eco_is_buffer { inst } {
   set master [[$inst getMaster] getName]
   return [expr { [string match BUF* $master] || [string match HB* $master] }]
@@ -162,81 +313,67 @@ proc eco_port_clock_pins { block } {
 
 set port_clock_pins [eco_port_clock_pins $eco_block]
 puts "eco: [llength $port_clock_pins] port registers"
-foreach clock_pin [lsort -unique $port_clock_pins] {
+set early_pins {}
+set late_buffers {}
+foreach clock_pin $port_clock_pins {
   set register [$clock_pin getInst]
   if { [string match g_output* [$register getName]] } {
     continue
   }
   set arrival [eco_arrival $clock_pin]
-  if { $arrival == "" || $arrival < $clock_mean + 35.0 } {
+  if { $arrival == "" } {
     continue
   }
-  set net [$clock_pin getNet]
-  set target $net
-  set predicted $arrival
-  while { $predicted > $clock_mean + 10.0 } {
-    set driver [eco_driver $net]
-    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+  if { $arrival < $clock_mean - 35.0 } {
+    lappend early_pins [list $clock_pin $arrival]
+    continue
+  }
+  if { $arrival < $clock_mean + 35.0 } {
+    continue
+  }
+
+  # A register pin moves only onto a buffer's net within 40 um, so that its
+  # new wire keeps the clock-pin slew. Run release moved one onto its bank
+  # gate's output net, 90 um away, and read 69.8 ps there. Where no such net
+  # is early enough, a buffer beside the register takes its clock from the
+  # first net up the branch that is 5 ps ahead of the mean.
+  set target ""
+  set feed ""
+  foreach candidate [eco_up_nets $clock_pin $arrival] {
+    lassign $candidate net predicted upper
+    if { $upper != "NULL" && [string match BUF* [[$upper getMaster] getName]]
+         && [eco_distance $upper $register] <= 40.0 && $predicted <= $clock_mean + 25.0 } {
+      set target $net
       break
     }
-    set input [[$driver getInst] findITerm A]
-    set net [$input getNet]
-    set target $net
-    set predicted [eco_arrival $input]
+    if { $feed == "" && $predicted <= $clock_mean - 5.0 } {
+      set feed $net
+    }
+    set last $net
   }
-  puts [format "eco: port register %s %.1f ps after the mean, %.1f ps predicted from %s" \
-    [$register getName] [expr { $arrival - $clock_mean }] [expr { $predicted - $clock_mean }] [$target getName]]
-  if { $target != [$clock_pin getNet] } {
+  if { $target != "" } {
+    puts [format "eco: port register %s %.1f ps after the mean, %.1f ps predicted from %s" \
+      [$register getName] [expr { $arrival - $clock_mean }] [expr { $predicted - $clock_mean }] [$target getName]]
     lappend moves $clock_pin $target
+    continue
   }
+  if { $feed == "" && [info exists last] } {
+    set feed $last
+  }
+  if { $feed != "" } {
+    lappend late_buffers $clock_pin $feed
+    puts [format "eco: port register %s %.1f ps after the mean, a buffer beside it from %s" \
+      [$register getName] [expr { $arrival - $clock_mean }] [$feed getName]]
+  }
+  unset -nocomplain last
 }
 
-# CLOCK PIN SLEW
-# Sign-off holds clock pins to 60 ps at the typical corner. Registers over
-# 52 ps at the slow corner get a buffer of their own beside them, one for
-# each net, so that the far end of a long leaf wire is driven afresh. The
-# macros keep their clock as the tree stage joined it. insert_buffer crashed
-# here when given a location (Opendp, SIGFPE), so the buffers are made in
-# the database.
-set slow_pins [dict create]
-foreach pin [all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if { [get_property $pin slew_max] > 52.0 && ![[[$iterm getInst] getMaster] isBlock] } {
-    dict lappend slow_pins [[$iterm getNet] getName] $iterm
-  }
-}
-set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set slew_buffers 0
-dict for {net_name iterms} $slow_pins {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
-  }
-  set count [llength $iterms]
-  set buffer [odb::dbInst_create $eco_block $buffer_master clock_slew_$slew_buffers]
-  set buffer_net [odb::dbNet_create $eco_block clock_slew_net_$slew_buffers]
-  $buffer_net setSigType CLOCK
-  [$buffer findITerm A] connect [$eco_block findNet $net_name]
-  [$buffer findITerm Y] connect $buffer_net
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $buffer_net
-  }
-  $buffer setLocation [expr { $x / $count }] [expr { $y / $count }]
-  $buffer setPlacementStatus PLACED
-  puts "eco: clock_slew_$slew_buffers drives $count pins of $net_name"
-  incr slew_buffers
-}
-
-# LANE GATE AND PORT REGISTER MOVES
 set emptied {}
 foreach {clock_pin target} $moves {
   lappend emptied [[eco_driver [$clock_pin getNet]] getInst]
   $clock_pin disconnect
   $clock_pin connect $target
+  incr clock_edits
 }
 foreach buffer [lsort -unique $emptied] {
   set output_net [[$buffer findITerm Y] getNet]
@@ -247,11 +384,64 @@ foreach buffer [lsort -unique $emptied] {
   }
 }
 
+foreach {clock_pin feed} $late_buffers {
+  set register [$clock_pin getInst]
+  lassign [$register getLocation] x y
+  eco_buffer BUFx4_ASAP7_75t_L $feed [list $clock_pin] $x $y
+  incr clock_edits
+}
+
+# A net split by a new buffer reads without its extracted wires in this
+# session, so the count of delay buffers comes from their delay at SS,
+# about 15 ps each, rather than from the timer.
+foreach early $early_pins {
+  lassign $early clock_pin arrival
+  set register [$clock_pin getInst]
+  lassign [$register getLocation] x y
+  set count [expr { min(4, max(1, int(ceil(($clock_mean - $arrival - 10.0) / 15.0)))) }]
+  for { set index 0 } { $index < $count } { incr index } {
+    eco_buffer BUFx2_ASAP7_75t_L [$clock_pin getNet] [list $clock_pin] $x $y
+    incr clock_edits
+  }
+  puts [format "eco: port register %s %.1f ps before the mean, %d delay buffers" \
+    [$register getName] [expr { $clock_mean - $arrival }] $count]
+}
+
+# CLOCK PIN SLEW
+# Sign-off holds clock pins to 60 ps at the typical corner. Registers over
+# 52 ps at the slow corner get a buffer of their own beside them, one for
+# each net, so that the far end of a long leaf wire is driven afresh. The
+# macros keep their clock as the tree stage joined it. This follows the
+# moves above, so that a net that gained a pin is read with it.
+set slow_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if { [get_property $pin slew_max] > 52.0 && ![[[$iterm getInst] getMaster] isBlock] } {
+    dict lappend slow_pins [[$iterm getNet] getName] $iterm
+  }
+}
+dict for {net_name iterms} $slow_pins {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set count [llength $iterms]
+  set buffer [eco_buffer BUFx8_ASAP7_75t_L [$eco_block findNet $net_name] $iterms \
+    [expr { $x / $count }] [expr { $y / $count }]]
+  puts "eco: [$buffer getName] drives $count pins of $net_name for slew"
+  incr clock_edits
+}
+
 # LEGALISATION AND GLOBAL ROUTES
 global_connect
 eco_legalise $eco_block $cells_before
 eco_clear_wires $eco_block $cells_before $pins_before
 
 global_route -end_incremental
-orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco_clocks.odb
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_${round}_clocks.odb
+exec echo $clock_edits > $::env(RESULTS_DIR)/5_2_eco_${round}_clock_edits
+puts "eco: round $round, $clock_edits clock tree edits"
 exit

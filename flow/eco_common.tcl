@@ -3,15 +3,24 @@
 # timing is read from the SPEF extracted from the routed database. The flow's
 # dont-use list is set as in every stage before, since run eco, which had
 # none, took HB4xp67 delay cells for hold.
-proc eco_load { odb } {
+proc eco_load { odb spef } {
   load_design $odb 5_1_grt.sdc
   set_dont_use $::env(DONT_USE_CELLS)
   global_route -start_incremental
   estimate_parasitics -global_routing
   foreach scene [sta::scenes] {
-    read_spef -corner $scene $::env(RESULTS_DIR)/5_2_route_pre_eco.spef
+    read_spef -corner $scene $::env(RESULTS_DIR)/$spef
   }
   set_propagated_clock [all_clocks]
+}
+
+proc eco_worst { side } {
+  set worst 1e9
+  foreach scene [sta::scenes] {
+    set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
+    set worst [expr { min($worst, $slack) }]
+  }
+  return $worst
 }
 
 # CELLS AND PINS AS ROUTED
@@ -65,8 +74,10 @@ proc eco_legalise { block cells_before } {
 # WIRES TO ROUTE AGAIN
 # The resizer itself removes the wires of the nets that it rewires and of
 # the cells that it resizes. The nets of moved cells, and nets rewired by
-# plain database edits, are cleared here.
+# plain database edits, are cleared here. The count of changed cells and
+# nets is returned.
 proc eco_clear_wires { block cells_before pins_before } {
+  set changed 0
   set destroyed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -74,6 +85,7 @@ proc eco_clear_wires { block cells_before pins_before } {
          && [dict get $cells_before $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
       continue
     }
+    incr changed
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
@@ -94,5 +106,6 @@ proc eco_clear_wires { block cells_before pins_before } {
       incr destroyed
     }
   }
-  puts "eco: $rewired nets rewired, $destroyed more wires removed for routing again"
+  puts "eco: $changed cells new, moved or resized, $rewired nets rewired, $destroyed wires removed for routing again"
+  return [expr { $changed + $rewired }]
 }

@@ -20,4 +20,7 @@ foreach side {max min} {
       [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]]
   }
 }
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
 exit

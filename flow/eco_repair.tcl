@@ -1,27 +1,42 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SVM_ROOT)/flow/eco_common.tcl
-eco_load 5_2_route_eco_clocks.odb
-
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco: before repair setup %.1f ps, hold %.1f ps" $setup $hold]
+set round $::env(ECO_ROUND)
+eco_load 5_2_eco_${round}_clocks.odb 5_2_eco_[expr { $round - 1 }].spef
 
 set block [ord::get_db_block]
 set cells_before [eco_cells $block]
 set pins_before [eco_net_pins $block]
 
+set setup [eco_worst max]
+set hold [eco_worst min]
+puts [format "eco: round %d before repair, setup %.1f ps, hold %.1f ps" $round $setup $hold]
+
 # REPAIR
-# Sign-off reads slew at the typical corner too, which this session does not
-# load, hence the slew margin. The route of every net that follows moved the
-# worst paths by up to 27 ps against this session's view in run eco, so the
-# setup and hold margins cover most of that. Gate cloning is left out, since
-# it rewires nets far from the path.
+# Slack here is read on the extracted wires at SS, TT and FF, and only the
+# nets that a round changes are routed again, so small margins suffice. New
+# nets are timed on their global routes, which read up to 40 ps optimistic
+# on long nets, hence the larger setup margin. Hold comes last, so that a
+# setup repair cannot undo it, and covers the shift paths too, since the
+# flow's constraints leave scan_en free. Gate cloning is left out, since it
+# rewires nets far from the path.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -hold -setup_margin 20 -hold_margin 15 -skip_last_gasp -skip_gate_cloning
+if { $setup < 0.0 } {
+  repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_gate_cloning
+}
+if { [eco_worst min] < 0.0 } {
+  repair_timing -hold -hold_margin 5 -skip_last_gasp -skip_gate_cloning
+}
+puts [format "eco: round %d after repair, setup %.1f ps, hold %.1f ps on the global routes of new nets" \
+  $round [eco_worst max] [eco_worst min]]
 
 eco_legalise $block $cells_before
-eco_clear_wires $block $cells_before $pins_before
+set changes [eco_clear_wires $block $cells_before $pins_before]
 
+set clock_edits [string trim [exec cat $::env(RESULTS_DIR)/5_2_eco_${round}_clock_edits]]
+if { $changes == 0 && $clock_edits == 0 } {
+  puts "eco: round $round changes nothing"
+  exit
+}
 global_route -end_incremental -allow_congestion
-orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco_placed.odb
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_${round}_placed.odb
 exit

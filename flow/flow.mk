@@ -17,7 +17,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts grt route final eco stage-report flow-ci check-placed check-floorplan check-final check-sources check-m7 early
+.PHONY: synth floorplan place cts grt route final eco stage-report flow-ci check-placed check-floorplan check-final check-latency check-sources check-m7 early
 
 # SAVED STAGES
 # Stages are judged current by the content of their inputs (scripts/flow_stamps.py),
@@ -67,22 +67,46 @@ final:
 		$(ORFS) finish && $(STAMPS) record finish && exit $$status
 
 # ECO ON THE ROUTED DATABASE
-# Extraction, clock tree edits, timing repair, detailed routing of every
-# signal net and extraction again, each in a session of its own. The result
-# replaces the routed database.
-ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl
+# Rounds on the extracted wires of the one before: clock tree edits, then
+# setup and hold repair at SS, TT and FF, then a detailed route of the
+# changed nets only and extraction, each session on a saved database of its
+# own, until a round changes nothing. The result replaces the routed
+# database. A route that stops on a pin without access (DRT-1231) starts
+# again with the wires of that pin's cell removed.
+ECO_ROUNDS ?= 4
+ECO_RUN = $(ORFS) CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' run
+ECO_SCRIPTS = flow/eco_common.tcl flow/eco_extract.tcl flow/eco_clocks.tcl flow/eco_repair.tcl \
+	flow/eco_route.tcl flow/eco_unroute.tcl
 
 eco: $(FLOW_RESULTS)/5_2_route_eco.odb
 
-$(FLOW_RESULTS)/5_2_route_eco.odb: $(FLOW_RESULTS)/5_2_route_pre_eco.odb flow/eco_extract.tcl flow/eco_common.tcl \
-		flow/eco_clocks.tcl flow/eco_repair.tcl flow/eco_route.tcl
-	rm -f $@
-	ECO_ODB=5_2_route_pre_eco.odb ECO_SPEF=5_2_route_pre_eco.spef $(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_extract
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clocks.tcl RUN_LOG_NAME_STEM=5_2_eco_clocks
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_repair
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
-	test -f $@
-	ECO_ODB=5_2_route_eco.odb ECO_SPEF=5_2_route_eco.spef $(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_check
+$(FLOW_RESULTS)/5_2_route_eco.odb: $(FLOW_RESULTS)/5_2_route_pre_eco.odb $(ECO_SCRIPTS)
+	rm -f $@ $(FLOW_RESULTS)/5_2_eco_*
+	cp $(FLOW_RESULTS)/5_2_route_pre_eco.odb $(FLOW_RESULTS)/5_2_eco_0.odb
+	ECO_ODB=5_2_eco_0.odb ECO_SPEF=5_2_eco_0.spef $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+		RUN_LOG_NAME_STEM=5_2_eco_0_extract
+	set -e; last=0; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+		export ECO_ROUND=$$round; \
+		$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_clocks.tcl RUN_LOG_NAME_STEM=5_2_eco_$${round}_clocks; \
+		$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_$${round}_repair; \
+		test -f $(FLOW_RESULTS)/5_2_eco_$${round}_placed.odb || break; \
+		for attempt in 1 2 3 4; do \
+			log=$(FLOW_LOGS)/5_2_eco_$${round}_route_$$attempt.log; \
+			if $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_$${round}_route_$$attempt; then break; fi; \
+			grep -o 'Pin .* does not have access point' $$log | sed 's/^Pin //; s/ does not have access point$$//' \
+				> $(FLOW_RESULTS)/5_2_eco_$${round}_no_access; \
+			if ! test -s $(FLOW_RESULTS)/5_2_eco_$${round}_no_access || test $$attempt -eq 4; then \
+				echo "eco: the route of round $$round failed"; exit 1; \
+			fi; \
+			$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_unroute.tcl RUN_LOG_NAME_STEM=5_2_eco_$${round}_unroute_$$attempt; \
+		done; \
+		ECO_ODB=5_2_eco_$$round.odb ECO_SPEF=5_2_eco_$$round.spef $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+			RUN_LOG_NAME_STEM=5_2_eco_$${round}_extract; \
+		last=$$round; \
+	done; \
+	test -f $(FLOW_RESULTS)/5_2_eco_$${ECO_ROUND}_placed.odb && echo "eco: round $(ECO_ROUNDS) still changed the design"; \
+	cp $(FLOW_RESULTS)/5_2_eco_$$last.odb $@
 	cp $@ $(FLOW_RESULTS)/5_2_route.odb
 
 # Slack of a saved stage, such as STAGE=4_cts or STAGE=5_1_grt.
@@ -98,6 +122,13 @@ check-final:
 		openroad -exit -no_splash -threads 8 flow/check_placed.tcl
 	SVM_ODB=$(FLOW_RESULTS)/6_final.odb SVM_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb SVM_CONFIG=$(FLOW_CONFIG) \
 		openroad -exit -no_splash -threads 8 scripts/check_floorplan.tcl
+
+# Mean clk and ctrl_clk latencies of the final database at SS and FF.
+check-latency:
+	SVM_ODB=$(FLOW_RESULTS)/6_final.odb SVM_SPEF=$(FLOW_RESULTS)/6_final.spef SVM_SDC=constraints/svm_slice_func.sdc \
+	SVM_SLOW_LIBS="$$($(ORFS) print-WC_NLDM_LIB_FILES print-ADDITIONAL_LIBS | sed -n 's/^[A-Z_]*: //p' | tr '\n' ' ')" \
+	SVM_FAST_LIBS="$$($(ORFS) print-BC_NLDM_LIB_FILES print-ADDITIONAL_LIBS | sed -n 's/^[A-Z_]*: //p' | tr '\n' ' ')" \
+		openroad -exit -no_splash -threads 4 scripts/check_clock_latency.tcl
 
 check-sources:
 	python3 scripts/check_sources.py $(CONFIG) $(FLOW_REPORTS)/power_sources.toml

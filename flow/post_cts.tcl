@@ -35,7 +35,7 @@ set root_buffer BUFx4_ASAP7_75t_L
 set root_net [[[ord::get_db_block] findBTerm ctrl_clk] getNet]
 set port_location [[[ord::get_db_block] findBTerm ctrl_clk] getFirstPinLocation]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-lassign $port_location x y
+lassign $port_location found x y
 set location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
 set delay_buffers 0
 set step 0.0

@@ -42,6 +42,7 @@ signoff_result() {
 # HAND-OFF VIEWS AND OWN CHECKS
 step views make views
 step check-final make check-final
+step check-latency make check-latency
 step check-sources make check-sources
 step check-m7 make check-m7
 step check-xprop make check-xprop

@@ -3,6 +3,8 @@ module svm_slice_tb;
   // CONSTANTS
   localparam int LATENCY = 6;
   localparam int MARCH_CYCLES = 2560;
+  // March C- has six elements. No port shows them, so the bench prints the specified count.
+  localparam int MARCH_ELEMENTS = 6;
   localparam int BIST_TIMEOUT_CYCLES = 4000;
   // A START write whose later address or data handshake is in cycle n holds in_ready and
   // rd_req_ready low from cycle n+7, and not before.
@@ -52,6 +54,7 @@ module svm_slice_tb;
   localparam int MIX_FOCUS = 2;
   localparam int MIX_DIRECT = 3;
   localparam int MIX_ZERO_USERS = 4;
+  localparam int MIX_EVERY_USER = 5;
   localparam int DATA_RANDOM = 0;
   localparam int DATA_TWO_USER = 1;
   localparam int DATA_ZERO_USERS = 2;
@@ -651,6 +654,7 @@ module svm_slice_tb;
   bit bist_guard = 1'b0;
   int bist_guard_start = 0;
   int bist_reference = 0;
+  int bist_end_cycle = -1;
   bit start_watch = 1'b0;
   bit start_quiet = 1'b0;
   int start_address_cycle = -1;
@@ -740,6 +744,11 @@ module svm_slice_tb;
       else if (core_edges_after_release == CORE_RECOVERY_CYCLES + 1)
         fail("in_ready and rd_req_ready not both high within 6 cycles after rst_n rose");
     end
+
+    // BIST end at the ports
+    // The test is timed to the cycle in which both ready outputs are high again, since the
+    // 64-cycle poll of BIST_STATUS is too coarse to time it.
+    if (bist_guard && cycle >= bist_guard_start && bist_end_cycle < 0 && in_ready && rd_req_ready) bist_end_cycle = cycle;
 
     // BIST interlock
     if (bist_guard && cycle >= bist_guard_start && (monitor_in_taken || monitor_request_taken)) begin
@@ -1043,6 +1052,13 @@ module svm_slice_tb;
         end
         rd_req_user_mask = random_mask();
         previous_mask = rd_req_user_mask;
+      end
+      // Full load: rows and columns at random, every user read.
+      MIX_EVERY_USER: begin
+        rd_req_column = word[0];
+        rd_req_index = word[4:1];
+        rd_req_quad = word[7:5];
+        rd_req_user_mask = 8'hFF;
       end
       default: begin
         rd_req_column = word[0];
@@ -1706,6 +1722,7 @@ module svm_slice_tb;
       return;
     end
     bist_reference = start_write_cycle;
+    bist_end_cycle = -1;
     bist_guard_start = cycle + BIST_GUARD_CYCLES;
     bist_guard = 1'b1;
     bist_status_expected = STATUS_BUSY;
@@ -1733,6 +1750,14 @@ module svm_slice_tb;
     end
     done_cycle = cycle;
     if (data != expected_end) fail($sformatf("BIST_STATUS %08h at the end of the test, expected %08h", data, expected_end));
+
+    // record of the test
+    $display("BIST_STATUS %08h read %0d cycles after the START write", data, done_cycle - bist_reference);
+    for (int bank = 0; bank < 8; bank++) $display("BIST bank %0d %s", bank, data[8 + bank] ? "fail" : "pass");
+    $display("BIST failed banks %s", bank_list(data[15:8]));
+    if (bist_end_cycle >= 0) $display("FIGURE bist_cycles %0d", bist_end_cycle - bist_reference);
+    $display("FIGURE bist_elements %0d", MARCH_ELEMENTS);
+
     if (bist_guard) finish_bist_model();
     bist_status_expected = expected_end;
   endtask
@@ -1743,7 +1768,7 @@ module svm_slice_tb;
     real to_ns;
     start_run();
     check_normaliser_rule();
-    request_mix = MIX_ALL;
+    request_mix = MIX_EVERY_USER;
     request_mode = REQUESTS_EVERY;
     wait_cycles(16);
     rows_expect_ready = 1'b1;
@@ -2713,6 +2738,13 @@ module svm_slice_tb;
     final_sweep();
   endtask
 
+  function automatic string bank_list(logic [7:0] banks);
+    string text;
+    text = "";
+    for (int bank = 0; bank < 8; bank++) if (banks[bank]) text = (text == "") ? $sformatf("%0d", bank) : $sformatf("%s %0d", text, bank);
+    return (text == "") ? "none" : text;
+  endfunction
+
   // Banks whose macro path contains the text given to the macro model, all eight for none.
   function automatic logic [7:0] banks_of_path(string path);
     for (int i = 0; i + 7 < path.len(); i++) if (path.substr(i, i + 6) == "g_bank[") return 8'(1) << (path.getc(i + 7) - "0");
@@ -2732,6 +2764,7 @@ module svm_slice_tb;
     int aggressor;
     int victim;
     int coupling_bit;
+    int coupling_value;
     logic [7:0] expected_banks;
     bit started;
     int done_cycle;
@@ -2742,6 +2775,7 @@ module svm_slice_tb;
     aggressor = -1;
     victim = -1;
     coupling_bit = -1;
+    coupling_value = 1;
     void'($value$plusargs("sram_stuck_bit=%d", stuck_bit));
     void'($value$plusargs("sram_stuck_value=%d", stuck_value));
     void'($value$plusargs("sram_stuck_path=%s", path));
@@ -2749,13 +2783,17 @@ module svm_slice_tb;
     void'($value$plusargs("sram_coupling_victim=%d", victim));
     void'($value$plusargs("sram_coupling_bit=%d", coupling_bit));
     void'($value$plusargs("sram_coupling_path=%s", coupling_path));
+    void'($value$plusargs("sram_coupling_value=%d", coupling_value));
     if (stuck_bit < 0) fail("bench: test=bist_fault needs +sram_stuck_bit");
     expected_banks = banks_of_path(path);
+    $display("BIST fault stuck bit: banks %s, every word, bit %0d, value %0d", bank_list(expected_banks), stuck_bit, stuck_value & 1);
     if (aggressor >= 0 || victim >= 0 || coupling_bit >= 0) begin
       if (aggressor < 0 || aggressor > 255 || victim < 0 || victim > 255 || aggressor == victim || coupling_bit < 0 || coupling_bit > 127)
         fail("bench: a coupling fault needs +sram_coupling_aggressor, +sram_coupling_victim and +sram_coupling_bit");
       expected_banks = expected_banks | banks_of_path(coupling_path);
       $display("bist_fault: coupling fault from word %0d to word %0d, expected BANK_FAIL %02h", aggressor, victim, expected_banks);
+      $display("BIST fault coupling: banks %s, word %0d, bit %0d, value %0d, when the bit rises in word %0d",
+               bank_list(banks_of_path(coupling_path)), victim, coupling_bit, coupling_value & 1, aggressor);
     end
     start_run();
 
