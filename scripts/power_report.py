@@ -32,6 +32,19 @@ FULL_LOAD = "workload"
 BOUNDS = {"idle": 0.15, "two_user": 0.40}
 MIN_ANNOTATED = 0.95
 
+# Unit rows must add up to the standard-cell total within this share.
+UNIT_TOLERANCE = 0.001
+CLOCK_TREE = "clock tree"
+BUFFERS = "hold and repair buffers"
+TOP_LOGIC = "top-level logic"
+OTHER = "other flat cells"
+FLAT_ROWS = (TOP_LOGIC, CLOCK_TREE, BUFFERS, OTHER)
+CLOCK_NAME = re.compile(r"(clkbuf_|clknet_|clkload\d|clock_slew_|clock_eco_|ctrl_clk_root_delay|delaybuf_)")
+BUFFER_NAME = re.compile(r"((hold|rebuffer|split|wire|input|output|place|load_slew)\d+|scan_(in|out)_buffer_\d+)$")
+
+# Yosys names the registers of the output lanes after the ports they drive.
+PORT_REGISTERS = {"rd_rsp_data": "g_output[*]", "rd_rsp_exponent": "g_output[*]"}
+
 BUILD_SECONDS = 7200
 RUN_SECONDS = 1800
 STA_SECONDS = 1800
@@ -334,12 +347,16 @@ def escaped_names(args, folder):
 
 def analyse(name, dump, args, folder):
     result = folder / f"{name}.json"
-    result.unlink(missing_ok=True)
+    instances = folder / f"{name}.instances.txt"
+    clock_instances = folder / f"{name}.clock_instances.txt"
+    for path in (result, instances, clock_instances):
+        path.unlink(missing_ok=True)
     env = {
         "POWER_STEP": "power", "POWER_ODB": str(args.odb), "POWER_LIBS": " ".join(str(lib) for lib in args.libs), "POWER_SDC": str(SDC),
         "POWER_SPEF": "estimate" if args.spef == "estimate" else str(args.spef), "POWER_RC": str(PLATFORM_RC),
         "POWER_VCD": str(dump), "POWER_SCOPE": SCOPE, "POWER_JSON": str(result), "POWER_MACRO": MACRO,
-        "POWER_MACRO_ENABLE": MACRO_ENABLE,
+        "POWER_MACRO_ENABLE": MACRO_ENABLE, "POWER_INSTANCES": str(instances),
+        "POWER_CLOCK_INSTANCES": str(clock_instances),
     }
     log_path = folder / f"{name}.sta.log"
     code, log, seconds = run(["openroad", "-no_splash", "-exit", str(ROOT / "scripts/power_report.tcl")],
@@ -372,7 +389,16 @@ def analyse(name, dump, args, folder):
     expected = "estimate" if args.spef == "estimate" else "spef"
     if f"power_report: parasitics {expected}" not in log:
         fail(f"{name}: parasitics not read, log {log_path}")
-    return {"power": power, "annotated": share, "enabled": enabled, "seconds": seconds}
+
+    counts = re.search(r"^power_report: instances (\d+) clock (\d+) seconds (\S+)$", log, re.M)
+    if not counts:
+        fail(f"{name}: no power by instance, log {log_path}")
+    return {"power": power, "annotated": share, "enabled": enabled, "seconds": seconds,
+            "macro_names": [macro for macro, *_ in enables],
+            "supplies": re.findall(r"^power_report: supply (POWER|GROUND) (\S+)$", log, re.M),
+            "instances": instances, "instance_count": int(counts.group(1)),
+            "clock_instances": clock_instances, "clock_count": int(counts.group(2)),
+            "instance_seconds": float(counts.group(3))}
 
 
 # REPORT
@@ -421,6 +447,162 @@ def report(results, windows, parasitics, reused):
     return failures
 
 
+# UNITS
+def read_instance_power(path, count):
+    """Reads report_power -instances: internal, switching, leakage and total in W, then the name."""
+    need_file(path, "power by instance")
+    lines = path.read_text().splitlines()
+    if len(lines) < 3 or lines[0].split()[:3] != ["Internal", "Switching", "Leakage"] or not lines[2].startswith("---"):
+        fail(f"no report_power -instances header in {path}")
+    powers = {}
+    for number, line in enumerate(lines[3:], 4):
+        fields = line.split()
+        try:
+            if len(fields) != 5:
+                raise ValueError
+            values = [float(field) * 1e3 for field in fields[:4]]
+            if not all(math.isfinite(value) for value in values):
+                raise ValueError
+        except ValueError:
+            fail(f"instance power line {number} of {path} not read: {line.strip()!r}")
+        if fields[4] in powers:
+            fail(f"instance {fields[4]} twice in {path}")
+        powers[fields[4]] = values
+    if len(powers) != count:
+        fail(f"{path} holds {len(powers)} instances, the analysis reported {count}")
+    return powers
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def unit_of(name, clock):
+    """Row of one instance, by the hierarchy that its name keeps.
+
+    A '/' escaped in the name belongs to a flat name, such as a clock
+    buffer named after the gated net that it drives.
+    """
+    parts = re.split(r"(?<!\\)/", name, maxsplit=1)
+    top = unescape(parts[0])
+    scope = re.match(r"(g_\w+)\[\d+\]\.", top)
+    if len(parts) > 1:
+        return f"{scope.group(1)}[*]" if scope else top
+    if clock or CLOCK_NAME.match(top):
+        return CLOCK_TREE
+    if BUFFER_NAME.match(top):
+        return BUFFERS
+    if scope:
+        return f"{scope.group(1)}[*]"
+    port = re.match(r"(\w+)\[\d+\]\$", top)
+    if port and port.group(1) in PORT_REGISTERS:
+        return PORT_REGISTERS[port.group(1)]
+    if re.fullmatch(r"_\d+_", top) or "$" in top:
+        return TOP_LOGIC
+    return OTHER
+
+
+def unit_power(name, entry):
+    powers = read_instance_power(entry["instances"], entry["instance_count"])
+    clock = read_instance_power(entry["clock_instances"], entry["clock_count"])
+    if not clock.keys() <= powers.keys():
+        fail(f"{name}: clock-network instances missing from {entry['instances']}")
+
+    macros = set(entry["macro_names"])
+    rows = {}
+    macro_total = 0.0
+    for instance, (internal, switching, leakage, total) in powers.items():
+        if unescape(instance) in macros:
+            macros.discard(unescape(instance))
+            macro_total += total
+            continue
+        row = rows.setdefault(unit_of(instance, instance in clock),
+                              {"internal": 0.0, "switching": 0.0, "leakage": 0.0, "total": 0.0, "clock": 0.0,
+                               "instances": 0})
+        row["internal"] += internal
+        row["switching"] += switching
+        row["leakage"] += leakage
+        row["total"] += total
+        row["instances"] += 1
+        if instance in clock:
+            row["clock"] += total
+    if macros:
+        fail(f"{name}: macros {' '.join(sorted(macros))} not in {entry['instances']}")
+
+    clock_total = sum(values[3] for values in clock.values())
+    checks = (("macro instances", macro_total, entry["power"]["Macro"]["total"]),
+              ("clock-network instances", clock_total, entry["power"]["Clock"]["total"]))
+    for what, measured, group in checks:
+        if abs(measured - group) > UNIT_TOLERANCE * abs(group):
+            fail(f"{name}: {what} add up to {measured:.4f} mW, report_power's group {group:.4f} mW")
+    return rows
+
+
+def unit_report(results, analysis):
+    supplies = results[FULL_LOAD]["supplies"]
+    power_nets = [net for kind, net in supplies if kind == "POWER"]
+    ground_nets = [net for kind, net in supplies if kind == "GROUND"]
+    if len(power_nets) != 1 or len(ground_nets) != 1:
+        fail(f"expected one supply pair, the database has power nets {power_nets} and ground nets {ground_nets}")
+
+    rows = {name: unit_power(name, results[name]) for name in WORKLOADS}
+    for name in WORKLOADS:
+        summed = sum(row["total"] for row in rows[name].values())
+        cells = results[name]["cells"]
+        if abs(summed - cells) > UNIT_TOLERANCE * abs(cells):
+            fail(f"{name}: unit rows add up to {summed:.4f} mW, standard cells {cells:.4f} mW "
+                 f"(more than {UNIT_TOLERANCE:.1%} apart)")
+
+    names = set().union(*(rows[name] for name in WORKLOADS))
+    empty = {"internal": 0.0, "switching": 0.0, "leakage": 0.0, "total": 0.0, "clock": 0.0, "instances": 0}
+    units = sorted((unit for unit in names if unit not in FLAT_ROWS),
+                   key=lambda unit: -rows[FULL_LOAD].get(unit, empty)["total"])
+    order = units + [unit for unit in FLAT_ROWS if unit in names]
+
+    print()
+    print("standard-cell power by unit at TT, mW, from report_power -instances on every instance")
+    header = f"{'unit':<24} {'idle':>9} {'two_user':>9} {'workload':>9}   {'clock share of the row':>22}"
+    print(header)
+    print(f"{'':<24} {'mW':>9} {'mW':>9} {'mW':>9}   {'idle':>6} {'two_user':>8} {'workload':>8}")
+    print("-" * len(header))
+    for unit in order:
+        entries = [rows[name].get(unit, empty) for name in WORKLOADS]
+        shares = [entry["clock"] / entry["total"] if entry["total"] > 0 else 0.0 for entry in entries]
+        print(f"{unit:<24} {entries[0]['total']:>9.3f} {entries[1]['total']:>9.3f} {entries[2]['total']:>9.3f}   "
+              f"{shares[0]:>6.1%} {shares[1]:>8.1%} {shares[2]:>8.1%}")
+    print("-" * len(header))
+    sums = [sum(row["total"] for row in rows[name].values()) for name in WORKLOADS]
+    cells = [results[name]["cells"] for name in WORKLOADS]
+    print(f"{'sum of rows':<24} {sums[0]:>9.3f} {sums[1]:>9.3f} {sums[2]:>9.3f}")
+    print(f"{'standard cells':<24} {cells[0]:>9.3f} {cells[1]:>9.3f} {cells[2]:>9.3f}")
+    print()
+    print("g_bank[*] without the macros. Clock share: cells of the row in a clock network (gates, clock buffers),")
+    print("as in report_power's clock group. The clock pins of flops are part of the flops' internal power and")
+    print("are not separated. Buffers on a unit's gated clock have flat names and count in the clock tree row.")
+    print(f"top-level logic: cells of svm_slice itself, outside every instance. Rows add up to the standard-cell")
+    print(f"total within {UNIT_TOLERANCE:.1%} in every workload.")
+    print()
+    print(f"supply: {power_nets[0]} and {ground_nets[0]} are the only supply nets, so all standard-cell and macro "
+          f"power is drawn from {power_nets[0]}")
+
+    summary = {
+        "unit": "mW",
+        "corner": "TT",
+        "supply": {"power": power_nets[0], "ground": ground_nets[0]},
+        "rows": order,
+        "workloads": {
+            name: {
+                "standard_cells": round(results[name]["cells"], 6),
+                "sum_of_rows": round(sum(row["total"] for row in rows[name].values()), 6),
+                "instance_report_seconds": results[name]["instance_seconds"],
+                "units": {unit: {key: round(value, 6) if isinstance(value, float) else value
+                                 for key, value in rows[name].get(unit, empty).items()} for unit in order},
+            } for name in WORKLOADS
+        },
+    }
+    (analysis / "units.json").write_text(json.dumps(summary, indent=2) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Power of svm_slice on the testbench's workloads")
     parser.add_argument("--netlist", required=True, type=Path, help="netlist of the database (6_final.v)")
@@ -456,6 +638,7 @@ def main():
         analysis = args.out / "analysis"
         activity.mkdir(parents=True, exist_ok=True)
         analysis.mkdir(parents=True, exist_ok=True)
+        (analysis / "units.json").unlink(missing_ok=True)
 
         binary = None
         if not args.reuse_activity:
@@ -491,6 +674,7 @@ def main():
 
         parasitics = "extracted (SPEF)" if args.spef != "estimate" else "estimated from placement"
         failures = report(results, windows, parasitics, args.reuse_activity)
+        unit_report(results, analysis)
     except CheckFailed as error:
         print(f"POWER FAIL: {error}")
         return 1

@@ -47,7 +47,40 @@ foreach macro [get_cells -hierarchical -filter "ref_name == $::env(POWER_MACRO)"
   puts "power_report: macro_enable [get_full_name $macro] [get_property $enable_pin activity]"
 }
 
+# SUPPLIES
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    puts "power_report: supply [$net getSigType] [$net getName]"
+  }
+}
+
 # POWER
 report_power
 report_power -format json -digits 6 > $::env(POWER_JSON)
+
+# POWER BY INSTANCE
+# report_power puts a cell in its clock group when every output pin of the
+# cell is in a clock network. The second list holds those cells, leaving out
+# cells without outputs (fill, taps).
+set start [clock milliseconds]
+set clock_cells {}
+set data_cells {}
+foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+  set cell [get_cells -of_objects $pin]
+  if {[sta::is_clock $pin]} {
+    dict set clock_cells $cell 1
+  } else {
+    dict set data_cells $cell 1
+  }
+}
+set clock_cells [lmap cell [dict keys $clock_cells] {
+  if {[dict exists $data_cells $cell]} continue
+  set cell
+}]
+
+set cells [get_cells *]
+report_power -instances $cells -digits 6 > $::env(POWER_INSTANCES)
+report_power -instances $clock_cells -digits 6 > $::env(POWER_CLOCK_INSTANCES)
+set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+puts "power_report: instances [llength $cells] clock [llength $clock_cells] seconds [format %.1f $seconds]"
 puts "power_report: done"

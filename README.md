@@ -74,7 +74,7 @@ Closed:
   from 535 in run `base` to 5, at SS only.
 - The surviving faults of sign-off's `mutants` check that no test at the
   ports can catch are proved equivalent at the ports (`make
-  prove-survivors`, section Proofs of the surviving faults).
+  prove-survivors`, `doc/proofs.rst`).
 - Saved stages are judged by the content of their inputs
   (`scripts/flow_stamps.py`), so a fresh checkout with the build folder of
   an earlier run builds only what its sources change.
@@ -181,7 +181,7 @@ a missing activity file, a moved feed point, a shape on a reserved track).
 | `make check-final` | The final database against the floorplan and scan targets: SLVT share of at most 25% (taps, fill and decaps not counted), outline utilisation and aspect, macro rows and orientation, halos and taps, pin sides and order, routing layers, reserved M7 tracks against the grid, and the 16 chains by clock. |
 | `make check-m7` | No shape of any net on a reserved M7 track, and no signal shape on M8 or M9, in the final DEF. |
 | `make check-sources` | The feed points in `signoff/svm_slice.toml` equal those that the flow wrote for the grid it built. |
-| `make prove-survivors` | SymbiYosys k-induction proofs that the surviving faults of sign-off's `mutants` check cannot be seen at the ports (section Proofs of the surviving faults). Each proof has a bad task that must fail with a counterexample, and the driver fails on any other outcome, a time-out or a missing tool. |
+| `make prove-survivors` | SymbiYosys k-induction proofs that the surviving faults of sign-off's `mutants` check cannot be seen at the ports (`doc/proofs.rst`). Each proof has a bad task that must fail with a counterexample, and the driver fails on any other outcome, a time-out or a missing tool. |
 
 The static drop is sign-off's own `ir` check at full-load power against
 2.4% per rail, which is the statement of work's 3% at 1.25 times full load
@@ -189,71 +189,6 @@ The static drop is sign-off's own `ir` check at full-load power against
 one level, so there is no flat-timing script: there is no partition to join.
 The SDC sets no clock-path slew limit, so there is no clock slew script;
 sign-off's `clocks` check holds clock pins to 60 ps at typical.
-
-## Proofs of the surviving faults
-
-Three control faults of sign-off's `mutants` check survive every bench run.
-Control 98 inverts bit 1 of the MBIST element register on the hold arm of
-its multiplexer, which acts in every state but DRAIN and MARCH. Another
-(drawn as 102 in run `release` and 103 at this commit) holds bank 3's
-`traffic_zero` at 0 in its zero select. Control 90 holds `take` at 1 in the
-normaliser's marker register, so the marker follows `in_marker` in cycles
-without a transfer. Sign-off set fault 90 aside by its own rule in the
-second pass of run `release` and counted it as a survivor in the first pass
-and at this commit, on the same RTL. `make prove-survivors` proves with
-SymbiYosys (smtbmc and z3) that none of the three can be seen at the ports
-of `svm_slice`. It takes about 2 minutes on three cores, and CI runs it.
-
-The proofs read the RTL from `rtl/` with `read_slang`. For each run,
-`formal/mutate.py` writes a renamed copy of the faulty module into the run
-folder, and stops the run when the text it edits does not occur exactly
-once. Clock gates become clock enables (`formalff -declockgate`), and the
-script fails if a latch or a flop on another clock remains. Each proof is a
-k-induction from reset with every other input free. Each also has a bad task
-with a broken input, which must fail with a counterexample to one of the
-wrapper's own assertions. The driver (`formal/prove.py`) prints one line per
-run and fails on any other outcome, a time-out or a missing tool.
-
-| Proof | What it shows | Bad task |
-|---|---|---|
-| `mbist_element` | The sequencer with fault 98 and the bank it drives match the original in every sequencer output, at every macro pin and at the bank's outputs. Only `bist_address` and the macro's address pins differ, and only while the macro is not enabled, because DRAIN loads the element with 0 before the March. The AXI status and the ready outputs are therefore unchanged. | The inversion moved onto the hold of the MARCH arm, which changes the March |
-| `normalizer_zero` | If a user's flag at the normaliser's input is set only for zero data, every bank flag after the write rotation is set only for a zero word. | The input flag ignores the top bit of a user |
-| `queue_zero` | If a pushed bank flag is set only for a zero word, so is the flag at the queue's head. | The pushed flag ignores the top bit of a word |
-| `normalizer_marker` | A miter of the original and the fault-90 normaliser, each followed by the write rotation and write queue wired as in `svm_slice`, shows by induction that every normaliser output matches, except `out_marker` while `out_valid` is low, and that every queue output but `head_data` matches, commit included. Both readers of `out_marker` in the slice qualify it with `out_valid`. | The queue takes a marker with no row without `out_valid`, and the fault's marker then commits a strobe |
-| `bank_zero` | If `traffic_zero` is set only for zero data, the bank with the stuck zero select matches the original at every macro pin, in the capture register, `busy` and `bank_fail`. The fault only adds clock edges that reload the zero the write-data register already holds. | `traffic_zero` is free |
-
-The three flag proofs chain from the ingest to the bank. They rest on these
-assumptions:
-
-- Each proof covers one module or a short chain (the normaliser and the
-  write rotation), and free inputs stand for the rest of the slice. The
-  normaliser is proved at `NORM_LANES` = 16, the slice's value.
-- The ingest's flag is argued by reading only. It is the NOR of the user's
-  144 input bits, loaded through the same clock gate as the row's data.
-- The MBIST miter has one bank on each side, and the other seven banks'
-  fail bits are shared free inputs. Every bank is the same module and its
-  fail bit is a register, so equal banks under equal inputs hold for all
-  eight.
-- Both sides of a miter use a stand-in for the macro that returns a fixed
-  function of the address, because the proofs show that both macros take
-  the same accesses.
-- Reset is held for the first cycles (three in the miters, one in the flag
-  proofs) and is free afterwards.
-- The write queue's two marker assertions are removed by `chformal`,
-  because they rest on the ingest's strobe rule. The wrapper states the
-  queue's head flag assertion itself.
-- The `normalizer_marker` miter starts both sides in one state, with reset
-  and every input free from the first cycle, `scan_en` at 0 and
-  `NORM_LANES` at 16. It does not compare `head_data` (its entries load on
-  the push, pointers and flags that are compared; comparing it took the
-  solver about 9 minutes), and it does not prove that two different
-  power-up states converge (reset opens every clock gate and loads every
-  register from shared inputs within three cycles, which is argued only).
-  The slice beyond the queue is the same logic on both sides, fed equal
-  values.
-- Fault 98's difference first shows after a whole March of about 2,560
-  cycles, beyond any bounded depth, so no cover run reaches it; that the
-  proof is not vacuous rests on its bad task.
 
 ## Layout
 
