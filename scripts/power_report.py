@@ -33,6 +33,8 @@ BOUNDS = {"idle": 0.15, "two_user": 0.40}
 MIN_ANNOTATED = 0.95
 
 # Unit rows must add up to the standard-cell total within this share.
+# report_power sums its groups in single precision, which puts them up to
+# about 0.01% from the sum of the instances.
 UNIT_TOLERANCE = 0.001
 CLOCK_TREE = "clock tree"
 BUFFERS = "hold and repair buffers"
@@ -561,7 +563,7 @@ def unit_report(results, analysis):
 
     print()
     print("standard-cell power by unit at TT, mW, from report_power -instances on every instance")
-    header = f"{'unit':<24} {'idle':>9} {'two_user':>9} {'workload':>9}   {'clock share of the row':>22}"
+    header = f"{'unit':<24} {'idle':>9} {'two_user':>9} {'workload':>9}   {'clock share of the row':>24}"
     print(header)
     print(f"{'':<24} {'mW':>9} {'mW':>9} {'mW':>9}   {'idle':>6} {'two_user':>8} {'workload':>8}")
     print("-" * len(header))
@@ -579,7 +581,7 @@ def unit_report(results, analysis):
     print("g_bank[*] without the macros. Clock share: cells of the row in a clock network (gates, clock buffers),")
     print("as in report_power's clock group. The clock pins of flops are part of the flops' internal power and")
     print("are not separated. Buffers on a unit's gated clock have flat names and count in the clock tree row.")
-    print(f"top-level logic: cells of svm_slice itself, outside every instance. Rows add up to the standard-cell")
+    print("top-level logic: cells of svm_slice itself, outside every instance. Rows add up to the standard-cell")
     print(f"total within {UNIT_TOLERANCE:.1%} in every workload.")
     print()
     print(f"supply: {power_nets[0]} and {ground_nets[0]} are the only supply nets, so all standard-cell and macro "
