@@ -65,6 +65,11 @@ export PRE_RESIZE_TCL = $(SVM_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(SVM_ROOT)/flow/place_vt.tcl
 export POST_DETAIL_PLACE_TCL = $(SVM_ROOT)/flow/detail_place.tcl
 
+# PARASITIC ESTIMATES
+# Every session reads the project's wire and layer RC in place of the
+# platform's, so a stage report sees what the repair saw.
+export LAYER_PARASITICS_FILE = $(SVM_ROOT)/flow/parasitics.tcl
+
 # CLOCK TREE AND REPAIR
 # The tree is built from large LVT buffers, sized against M5 wires. Timing is
 # repaired after the tree, once the SDC has been read against it.

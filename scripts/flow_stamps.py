@@ -26,7 +26,7 @@ def rtl_files():
 STAGES = [
     ("synth", rtl_files() + ["flow/config.mk", "flow/synth.tcl", "constraints/svm_slice_flow.sdc"],
      ["clock_period.txt", "1_1_*", "1_2_*", "1_synth.*"]),
-    ("floorplan", ["flow/floorplan.tcl", "flow/scan_swap.tcl", "flow/pins.tcl", "flow/tapcell.tcl",
+    ("floorplan", ["flow/parasitics.tcl", "flow/floorplan.tcl", "flow/scan_swap.tcl", "flow/pins.tcl", "flow/tapcell.tcl",
                    "flow/pdn.tcl", "flow/post_pdn.tcl"],
      ["2_1_*", "2_2_*", "2_3_*", "2_4_*", "2_floorplan.*"]),
     ("place", ["flow/scan_stitch.tcl", "flow/place_vt.tcl", "flow/detail_place.tcl"],
