@@ -6,6 +6,20 @@ set round $::env(ECO_ROUND)
 load_design 5_2_eco_${round}_placed.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 
+# EVERY NET
+# The last attempt of a round routes every signal net again along its global
+# route, since the router also stopped on pins of nets whose wires it had
+# kept and then ripped up (DRT-1231 in the second optimisation pass of run
+# close).
+if { $::env(ECO_ROUTE_ALL) } {
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: every signal net is routed again"
+}
+
 # PIN ACCESS ON KEPT CELLS
 # A pin of an unchanged cell on a net routed again found no access point
 # when the wires of the cell's other nets were kept (DRT-1231, on scan
