@@ -446,8 +446,11 @@ covers it.
        random, with rows of eight random users at the peak rate. Random
        masks stay in the runs that test masking.
      - ``test=workload`` (7 reads in every 8 cycles, latency 6), the power
-       report and sign-off's ``power`` and ``ir`` of the next full run.
-     - Bench passes; layout figures pending
+       report, and sign-off's ``power`` and ``ir`` on the layout of run
+       ``release``.
+     - Bench passes. On run ``release`` two users read 49.8% of full load
+       (58.2% before) and the drop 2.44% / 2.49% at 89.7 mW, over 2.4%: the
+       grid is to be strengthened
    * - C2
      - Setup read 42 to 51 ps worse after detailed routing than at global
        route (runs ``base`` and ``power``), and the flow answered with a 30 ps
@@ -455,10 +458,16 @@ covers it.
        stage report and the repair also read different views (-3.2 against
        +30.5 ps setup in run ``held``).
      - Medium
-     - Open: the cause is traced in the global route's parasitics against
-       extraction before the margin is lowered.
-     - Paths before and after detailed routing of the next run.
-     - Open
+     - Traced on run ``release``: routed wires are shorter than their guides,
+       but extraction puts each wire's capacitance at its far end, routed
+       select nets climb through chains of vias, and the kit's per-unit RC
+       differs from extraction. The stage report left out the M5 clock
+       wires that the repair used (all of the -3.2 against +30.5 ps).
+       ``flow/parasitics.tcl`` sets the extracted capacitance per layer, a
+       higher M3 resistance and the M5 clock wires for every session.
+     - Re-reading run ``release``: the estimate of the 200 worst endpoints
+       is 7.0 ps optimistic on average (32.8 ps before).
+     - Fixed in the flow; no run has built with it yet
    * - C3
      - The ECO routed every signal net again, which moved the worst paths by
        about 20 ps and undid its own hold repair (run ``release``).
@@ -490,17 +499,27 @@ covers it.
        wires. ``make check-latency`` reads both means at SS and FF on the
        final database and fails past 30 ps (it fails on run ``release`` with
        57.2 ps).
-     - ``make check-latency`` in ``make signoff``.
-     - Pending
+     - ``make check-latency`` in ``make signoff``; the ECO log of run
+       ``close``.
+     - Run ``close``: 4.5 / 7.7 ps at SS / FF on the extracted wires of its
+       routed database, with the root at the port; no final database yet
    * - C6
      - About 7,000 hold buffers (5,146 at the tree, 1,305 at global route and
        595 in the ECO of run ``release``) against about 60,000 logic cells.
        Gated and ungated branches of the tree arrive up to 141 ps apart.
      - Medium
-     - Open: the skew behind the worst hold paths is being traced before the
-       tree is changed.
-     - Hold buffer count and skew of the next run with a changed tree.
-     - Open
+     - Traced on run ``held``'s tree: 59% of the hold buffers pad input-port
+       paths into the ingest registers, where the 5% derate on about 260 ps
+       of latency has no common path against the mean arrival. About 1,800
+       follow skew between gate subtrees (write-queue slice gates to bank
+       write-data gates, +73 ps at FF) and the SRAM rejoin. The 141 ps case
+       did not reproduce (19 ps). A trial that delayed early subtrees to the
+       90th percentile removed 1,460 buffers and added 930 on port paths,
+       because the mean latency rose by 24.5 ps.
+     - Trial of the clock-tree stage from run ``held``'s placement (3
+       threads).
+     - Open: the subtrees are to be balanced down, with the ingest subtree
+       kept early within the port rule
    * - C7
      - Five port registers of 2,284 were more than 47.05 ps from the mean
        ``clk`` latency at SS, the worst 65.9 ps early (a scan chain end in
@@ -514,6 +533,8 @@ covers it.
      - Two-user power was 58.2% of full load on the final netlist of run
        ``release``, and full load itself was understated (C1).
      - Medium
-     - Measured again on the final netlist against the corrected full load.
-     - The power report of the next full run.
-     - Pending
+     - Measured again against the corrected full load.
+     - ``make power-estimate`` on the clock-tree database of run ``close``,
+       then the power report of the next full run.
+     - 39.2% on the clock-tree database of the current RTL (estimate); the
+       final netlist is still to be measured
