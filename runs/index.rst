@@ -134,3 +134,12 @@ unless the record says otherwise.
      - 0
      - 0 router violations
      - 42,307
+   * - close (close.rst, estimates.rst, hold_buffers.rst)
+     - ``075dd45`` RTL, flow of ``0d55465`` to ``fb9b78c``
+     - Detailed routing, then the ECO in rounds (see the record)
+     - -42.6 after detailed routing (extracted); +29.2 at global route (repair's view)
+     - not read
+     - -22.6 (SS), -20.8 (TT), -21.5 (FF) after detailed routing
+     - 0
+     - 0 router violations before the ECO
+     - 42,307
