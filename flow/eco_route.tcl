@@ -7,10 +7,11 @@ load_design 5_2_eco_${round}_placed.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 
 # EVERY NET
-# The last attempt of a round routes every signal net again along its global
-# route, since the router also stopped on pins of nets whose wires it had
-# kept and then ripped up (DRT-1231 in the second optimisation pass of run
-# close).
+# When the route of the changed nets fails, every signal net is routed again
+# along its global route. The router stopped on pins without access
+# (DRT-1231) in all four routes of changed nets in run close, in the first
+# pass and in the second optimisation pass, on pins of nets that it had
+# ripped up.
 if { $::env(ECO_ROUTE_ALL) } {
   foreach net [$block getNets] {
     if { ![$net isSpecial] && [$net getWire] != "NULL" } {

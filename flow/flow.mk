@@ -71,13 +71,13 @@ final:
 # setup and hold repair at SS, TT and FF, then a detailed route of the
 # changed nets only and extraction, each session on a saved database of its
 # own, until a round changes nothing. The result replaces the routed
-# database. A route that stops on a pin without access (DRT-1231) starts
-# again with the wires around that pin's cell removed, and a third attempt
-# routes every signal net along the kept global routes.
+# database. The router stopped on pins without access (DRT-1231) in every
+# route of changed nets in run close, so a round whose route fails routes
+# every signal net again along the kept global routes.
 ECO_ROUNDS ?= 4
 ECO_RUN = $(ORFS) CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' run
 ECO_SCRIPTS = flow/eco_common.tcl flow/eco_extract.tcl flow/eco_clocks.tcl flow/eco_repair.tcl \
-	flow/eco_route.tcl flow/eco_unroute.tcl
+	flow/eco_route.tcl
 
 eco: $(FLOW_RESULTS)/5_2_route_eco.odb
 
@@ -92,17 +92,8 @@ $(FLOW_RESULTS)/5_2_route_eco.odb: $(FLOW_RESULTS)/5_2_route_pre_eco.odb $(ECO_S
 		$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_clocks.tcl RUN_LOG_NAME_STEM=5_2_eco_$${round}_clocks; \
 		$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_$${round}_repair; \
 		test -f $(FLOW_RESULTS)/5_2_eco_$${round}_placed.odb || break; \
-		for attempt in 1 2 3; do \
-			log=$(FLOW_LOGS)/5_2_eco_$${round}_route_$$attempt.log; \
-			if ECO_ROUTE_ALL=$$((attempt == 3)) $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
-				RUN_LOG_NAME_STEM=5_2_eco_$${round}_route_$$attempt; then break; fi; \
-			grep -o 'Pin .* does not have access point' $$log | sed 's/^Pin //; s/ does not have access point$$//' \
-				> $(FLOW_RESULTS)/5_2_eco_$${round}_no_access; \
-			if ! test -s $(FLOW_RESULTS)/5_2_eco_$${round}_no_access || test $$attempt -eq 3; then \
-				echo "eco: the route of round $$round failed"; exit 1; \
-			fi; \
-			$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_unroute.tcl RUN_LOG_NAME_STEM=5_2_eco_$${round}_unroute_$$attempt; \
-		done; \
+		ECO_ROUTE_ALL=0 $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_$${round}_route \
+			|| ECO_ROUTE_ALL=1 $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_$${round}_route_all; \
 		ECO_ODB=5_2_eco_$$round.odb ECO_SPEF=5_2_eco_$$round.spef $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
 			RUN_LOG_NAME_STEM=5_2_eco_$${round}_extract; \
 		last=$$round; \
