@@ -449,8 +449,9 @@ covers it.
        report, and sign-off's ``power`` and ``ir`` on the layout of run
        ``release``.
      - Bench passes. On run ``release`` two users read 49.8% of full load
-       (58.2% before) and the drop 2.44% / 2.49% at 89.7 mW, over 2.4%: the
-       grid is to be strengthened
+       (58.2% before) and the drop 2.44% / 2.49% at 89.7 mW; run ``close``
+       drops 2.48% on VDD at 88.9 mW. Both are over 2.4%, so the grid is to
+       be strengthened
    * - C2
      - Setup read 42 to 51 ps worse after detailed routing than at global
        route (runs ``base`` and ``power``), and the flow answered with a 30 ps
@@ -477,8 +478,10 @@ covers it.
        only, and extraction, until a round changes nothing. A route that
        stops on a pin without access (DRT-1231) starts again with the wires
        of that pin's cell removed.
-     - The ECO stage of the next full run.
-     - Pending
+     - The ECO stage of run ``close``.
+     - Open: every route of the changed nets in run ``close`` stopped on a
+       scan pin without access (DRT-1231), so a failed route now falls back
+       to routing every net
    * - C4
      - The ECO's clock edits moved a register onto its bank gate's output
        net, 90 um away, and its clock pin read 69.8 ps at TT.
@@ -536,5 +539,5 @@ covers it.
      - Measured again against the corrected full load.
      - ``make power-estimate`` on the clock-tree database of run ``close``,
        then the power report of the next full run.
-     - 39.2% on the clock-tree database of the current RTL (estimate); the
-       final netlist is still to be measured
+     - 39.0% on the final netlist of run ``close`` (before its ECO), idle
+       6.9%; 39.2% estimated on its clock tree

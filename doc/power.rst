@@ -24,51 +24,52 @@ its ``ce_in`` is high. Every figure that includes it is an estimate.
 Figures
 -------
 
-No final netlist of the current RTL (``075dd45``) exists yet. The table gives
-the final netlist of run ``release`` (RTL of ``59133c1``), measured again with
-the full-load workload above, and the current RTL on the clock-tree database
-of run ``close`` with placement estimates.
+The table gives the current RTL (``075dd45``) on the final netlist of run
+``close``, whose ECO failed, so the netlist is the routed one before the
+ECO, and the final netlist of run ``release`` (RTL of ``59133c1``), both
+measured with the full-load workload above.
 
 .. list-table::
    :header-rows: 1
 
    * - Workload
-     - Final netlist, run ``release`` (mW)
-     - Clock tree, run ``close``, current RTL (mW)
+     - Run ``close``, current RTL (mW)
+     - Run ``release`` (mW)
      - Macros on per cycle
    * - Idle, standard cells
      - 1.68
-     - 1.64
+     - 1.68
      - 0
    * - Two users, standard cells
+     - 9.51
      - 12.63
-     - 9.26
      - 2.31
    * - Full load, standard cells
+     - 24.39
      - 25.34
-     - 23.61
      - 6.38
    * - Full load with macros (estimate)
+     - 56.3
      - 57.2
-     - 55.5
      -
    * - Idle / full load
-     - 6.6% (at most 15%)
-     - 6.9%
+     - 6.9% (at most 15%)
+     - 6.6%
      -
    * - Two users / full load
-     - 49.8% (at most 40%)
-     - 39.2%
+     - 39.0% (at most 40%)
+     - 49.8%
      -
 
 Sign-off's ``power`` check reads the same full-load workload on the final
-layout and gives 89.7 mW for run ``release`` (estimate, macros included),
-and its ``ir`` check holds the static drop at that power to 2.4% per rail
-(3% at 1.25 times full load). With the corrected workload the release layout
-drops 2.44% on VDD and 2.49% on VSS, both over the limit, at points in the
-east region (``signoff run --only power,ir`` on run ``release``). Before the
-correction the workload read about five of eight users and gave 86.2 mW,
-2.29% and 2.26%.
+layout: 88.9 mW for run ``close`` and 89.7 mW for run ``release``
+(estimates, macros included). Its ``ir`` check holds the static drop at that
+power to 2.4% per rail (3% at 1.25 times full load). Run ``close`` drops
+2.48% on VDD, at a bank's capture clock buffer in the macro rows, and the
+release layout 2.44% on VDD and 2.49% on VSS, so the grid must be
+strengthened (``signoff run --only power,ir``). Before the correction the
+workload read about five of eight users and gave 86.2 mW, 2.29% and 2.26%
+on the release layout.
 
 The full-load workload reads 6.38 macros per cycle rather than eight,
 because forced write slots, strobes and reads of quads that have not yet
@@ -89,89 +90,89 @@ clock pins of flops are part of each flop's internal power.
      - Idle, release
      - Two users, release
      - Full load, release
-     - Two users, close (estimate)
-     - Full load, close (estimate)
+     - Two users, close
+     - Full load, close
    * - Banks (registers beside the macros)
      - 0.146
      - 1.154
      - 3.192
-     - 1.030
-     - 2.930
+     - 1.066
+     - 3.065
    * - East rotation
      - 0.042
      - 2.638
      - 2.935
-     - 0.996
-     - 2.577
+     - 1.061
+     - 2.775
    * - Normaliser
      - 0.095
      - 1.093
      - 2.116
-     - 0.664
-     - 1.959
+     - 0.695
+     - 2.039
    * - Output registers
      - 0.006
      - 0.401
      - 1.665
      - 0.401
-     - 1.667
+     - 1.668
    * - Carry registers
      - 0.006
      - 0.457
      - 1.596
-     - 0.391
-     - 1.568
+     - 0.400
+     - 1.602
    * - Write queue
      - 0.095
      - 0.698
      - 1.090
-     - 0.717
-     - 1.072
+     - 0.728
+     - 1.090
    * - Channel rotation
      - 0.007
      - 0.574
      - 0.767
-     - 0.166
-     - 0.665
+     - 0.177
+     - 0.713
    * - Exponent store
      - 0.052
      - 0.675
      - 0.740
-     - 0.260
-     - 0.519
+     - 0.262
+     - 0.526
    * - Ingest
      - 0.023
      - 0.301
      - 0.510
-     - 0.301
-     - 0.502
+     - 0.304
+     - 0.525
    * - Write rotation
      - 0.037
      - 0.318
      - 0.468
-     - 0.249
-     - 0.433
+     - 0.261
+     - 0.455
    * - Clock tree
      - 1.084
      - 2.914
      - 6.609
-     - 2.908
-     - 6.486
+     - 2.953
+     - 6.560
    * - Hold and repair buffers
      - 0.007
      - 0.852
      - 2.262
-     - 0.567
-     - 1.748
+     - 0.585
+     - 1.831
    * - Other units and top-level logic
      - 0.076
      - 0.555
      - 1.387
-     - 0.612
-     - 1.486
+     - 0.622
+     - 1.546
 
 The current RTL's held selects (design review P4 to P7) take most of the east
-and channel rotations' two-user power away. The clock-tree estimate of run
-``release``'s RTL was 58.4% against 58.2% on its final netlist with the old
-workload, so estimates at the tree have tracked the final figure. The final
-figure of the current RTL comes from the next full run.
+and channel rotations' two-user power away. Its clock-tree database read
+39.2% (``make power-estimate``, placement estimates) against 39.0% on the
+final netlist. The ECO adds buffers, so the figure is to be read again on
+the netlist after a completed ECO.
