@@ -136,7 +136,7 @@ unless the record says otherwise.
      - 42,307
    * - close (close.rst, estimates.rst, hold_buffers.rst)
      - ``075dd45`` RTL, flow of ``0d55465`` to ``fb9b78c``
-     - Detailed routing, then the ECO in rounds (see the record)
+     - GDS of the routed database: the ECO's route of changed nets stopped on DRT-1231 four times; power, drop and latency checks on the final database
      - -42.6 after detailed routing (extracted); +29.2 at global route (repair's view)
      - not read
      - -22.6 (SS), -20.8 (TT), -21.5 (FF) after detailed routing
