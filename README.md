@@ -50,10 +50,10 @@ Closed:
 - The full-load workload reads every user on every read (design review C1),
   and the two power ratios, sign-off's `power` figure and the static drop
   have been measured against it again.
-- The ECO stage works in rounds on extracted wires (design review C3 to
-  C5 and C7): clock edits with slew guards, delay buffers for early port
-  registers and a `ctrl_clk` root balanced again, then setup and hold
-  repair at SS, TT and FF.
+- The ECO's clock edits and repair work in rounds on extracted wires
+  (design review C3 to C5 and C7, round 1 of run `close`): clock edits with
+  slew guards, delay buffers for early port registers and a `ctrl_clk` root
+  balanced again, then setup and hold repair at SS, TT and FF.
 - The `ctrl_clk` root buffers stand at the `ctrl_clk` port, and `make
   check-latency` reads the two mean latencies on the final database at SS
   and FF: 4.5 / 7.7 ps in run `close` (it fails on run `release`, 57.2 ps).
@@ -83,7 +83,8 @@ Open:
   2.48% on VDD at 88.9 mW, and run `release`'s 2.44% on VDD and 2.49% on
   VSS, against 2.4%. The grid must be strengthened.
 - Clock-pin slew (69.8 ps on 2 pins) and port registers (5 over at SS) in
-  run `release`, fixed in the ECO's clock edits but not yet signed off.
+  run `release`, addressed by the ECO's clock edits, with no routed result
+  yet.
 - Two-user power after the ECO, which adds buffers: 39.0% leaves 1% of
   margin.
 - The hand-off views, the BIST record on a final netlist and the integration
