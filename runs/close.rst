@@ -94,13 +94,12 @@ voltage, and 4 buffers) and 67 hold endpoints (35 buffers), and read +10.0 /
        ``SI`` of write-queue registers
 
 Every stop was on the scan enable or scan input pin of a flop. The flop in
-the first attempt had not moved and had no new neighbour; its scan enable
-net had lost its wires because a flop on it was resized to another threshold
-voltage, which makes the resizer clear every net of the cell. Removing more
-wires only moved the stop to a later pass, where the router rips up nets of
-its own choosing. The flow now routes every signal net when the route of the
-changed nets fails. A repair that left flops at their threshold voltage
-would keep their scan nets' wires; that is not yet in the flow.
+the first attempt had not moved and had no new neighbour. Its scan enable
+net (67 pins) had lost its wires in the repair session, although no cell on
+it had changed master or place; why it was cleared was not found. Removing
+more wires only moved the stop to a later pass, where the router rips up
+nets of its own choosing. The flow now routes every signal net when the
+route of the changed nets fails.
 
 What this run gives
 -------------------
