@@ -43,10 +43,10 @@ Closed:
   GDS at 12 threads, and 22 minutes of checks). Stages are judged by the
   content of their inputs, so an earlier build folder is reused where it
   still holds.
-- Sign-off of run `release` passes `drc`, `lvs`, `routing`, `antenna`,
-  `electrical`, `gatesim` (BIST included), `equiv`, `rtl`, `structure`,
-  `crossings`, `mutants`, `coverage`, `bench` and the rest, and the
-  project's checks but `power-report` pass on it.
+- Sign-off of run `release` passes `drc`, `lvs`, `routing`, `electrical`,
+  `gatesim` (BIST included), `equiv`, `rtl`, `structure`, `crossings`,
+  `mutants`, `coverage`, `bench` and the rest (`antenna` not applicable),
+  and the project's checks but `power-report` pass on it.
 - The full-load workload reads every user on every read (design review C1),
   and the two power ratios, sign-off's `power` figure and the static drop
   have been measured against it again.
