@@ -102,3 +102,17 @@ buffers at the port. Placement at 3 threads with the new file passes the
 placed-design and floorplan checks. No flow run has yet been built with it,
 so the repair margin stays at 30 ps until a run shows the global route's
 view at global route.
+
+First build with the new estimates
+----------------------------------
+
+Run ``next`` built this commit's flow from synthesis with 12 threads. Its
+placement and clock tree came out as run ``close``'s (the new file changes
+only the layer values that the global route's estimate reads), so the two
+global routes start from the same database. Before repair, the global
+route's view read -41.1 ps at SS on 1,262 endpoints under the 30 ps margin,
+where run ``close`` read -19.3 ps on 749 with the kit values. Run ``close``
+then repaired to +29.2 ps in the kit's view and read -42.6 ps once routed
+and extracted. Run ``next`` was stopped during its global-route repair at the
+end of the session, so whether its routed result now agrees with the global
+route within 10 ps is still to be seen.

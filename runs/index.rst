@@ -143,3 +143,12 @@ unless the record says otherwise.
      - 0
      - 0 router violations before the ECO
      - 42,307
+   * - next (estimates.rst)
+     - flow of ``0471fa6`` (``flow/parasitics.tcl``)
+     - Global-route repair, stopped at the end of the session
+     - -41.1 at global route before repair (new estimates), against -19.3 with the kit's on the same placement
+     - -0.380
+     - not read
+     - 0
+     - not routed
+     - 42,307
