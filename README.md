@@ -68,8 +68,10 @@ Open:
   estimate (design review C2): per-unit RC, the extractor's far-end
   capacitance and via chains on wide select nets. `flow/parasitics.tcl`
   brings the estimate to within 7 ps of extraction on the 200 worst
-  endpoints of run `release` (mean), and the next run judges it at global
-  route before the 30 ps repair margin is lowered.
+  endpoints of run `release` (mean). On the same placement and tree as run
+  `close`, the global route now reads -41.1 ps before repair, against
+  -19.3 ps with the kit's values (run `next`, stopped in its repair); the
+  30 ps repair margin stays until a routed run confirms the agreement.
 - The ECO's route of the changed nets stopped on scan pins of flops in all
   four attempts of run `close` (DRT-1231), in the first pass and in the
   second optimisation pass. The stage now routes every net when that
