@@ -79,10 +79,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SVM_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
-# The routed database read 42 ps less setup slack than the global route's
-# estimate in run base (-6.7 to -49.1 ps at SS), so repair before routing
-# aims 30 ps above zero.
-export SETUP_SLACK_MARGIN = 30
+# With the extracted layer values of flow/parasitics.tcl, the global route's
+# estimate read 7 ps optimistic on average over the 200 worst endpoints of
+# run release's routed database (32.8 ps with the kit's values), so repair
+# before routing aims 15 ps above zero.
+export SETUP_SLACK_MARGIN = 15
 
 # ROUTING, ECO AND GDS
 # The routed database is kept as it left the router, for the ECO stage.

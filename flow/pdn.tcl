@@ -24,12 +24,19 @@ set bump_x [expr { ($die_width - ($bump_columns - 1) * $bump_pitch) / 2 }]
 # that cross them. pdngen cannot thin M6 over the macros alone, so the cell
 # areas get the same pitch. M8 lies over M6 and joins it by stacks on free
 # M7 tracks, added once the grid is built, because M7 carries no straps
-# between the reserved tracks. M9 straps alternate every 5 um, so that every
-# pad covers two of each rail.
+# between the reserved tracks. M8 and M9 carry most of the static drop. M9
+# straps take the kit's largest width, 2 um; M8 straps stay under 1.805 um,
+# above which a single V7 cut from below is not allowed. M9 straps alternate every
+# 3.125 um, eight of each rail to a bump pitch, so that every pad covers
+# three of each rail.
 set m6_offset 1.0
-set m9_offset [expr { $bump_x - 12.5 - $core_x }]
-while { $m9_offset - 0.8 < 0 } {
-  set m9_offset [expr { $m9_offset + 10.0 }]
+set m9_pitch 6.25
+set m9_offset [expr { $bump_x - $m9_pitch / 4 - $core_x }]
+while { $m9_offset - 1.0 >= $m9_pitch } {
+  set m9_offset [expr { $m9_offset - $m9_pitch }]
+}
+while { $m9_offset - 1.0 < 0 } {
+  set m9_offset [expr { $m9_offset + $m9_pitch }]
 }
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -37,8 +44,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 4.032 -pitch 8.64 -offset $m6_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.72 -pitch 8.64 -offset $m6_offset
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset $m9_offset \
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 2.52 -pitch 8.64 -offset $m6_offset
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.125 -pitch $m9_pitch -offset $m9_offset \
   -starts_with GROUND
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -83,7 +83,8 @@ foreach net_name {VDD VSS} {
       set y [expr { $bump_y + $row * $bump_pitch }]
       foreach box $straps($net_name,M9) {
         set strap_x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
-        if { abs($strap_x - $x) <= 10.0 - 0.8 } {
+        set half_width [expr { ([$box xMax] - [$box xMin]) / 2.0 / $dbu }]
+        if { abs($strap_x - $x) <= 10.0 - $half_width } {
           lappend points [format {["M9", %.3f, %.3f]} $strap_x $y]
         }
       }
