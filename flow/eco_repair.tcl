@@ -4,6 +4,34 @@ set round $::env(ECO_ROUND)
 eco_load 5_2_eco_${round}_clocks.odb 5_2_eco_[expr { $round - 1 }].spef
 
 set block [ord::get_db_block]
+
+# SCAN ENABLE
+# Sign-off holds scan_en constant in both modes, so its buffer tree carries
+# no timed path, only slew and load limits, which were repaired before
+# routing. The repair leaves the tree as routed. When it rebuffered the tree,
+# the route of the changed nets stopped on scan enable pins without access
+# points (DRT-1231, runs release and close).
+set scan_nets [list [[$block findBTerm scan_en] getNet]]
+set scan_cells {}
+for { set i 0 } { $i < [llength $scan_nets] } { incr i } {
+  set net [lindex $scan_nets $i]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    $inst setDoNotTouch 1
+    lappend scan_cells $inst
+    foreach output [$inst getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+        lappend scan_nets [$output getNet]
+      }
+    }
+  }
+}
+puts "eco: scan enable tree of [llength $scan_nets] nets and [llength $scan_cells] buffers left as routed"
+
 set cells_before [eco_cells $block]
 set pins_before [eco_net_pins $block]
 
@@ -38,5 +66,11 @@ if { $changes == 0 && $clock_edits == 0 } {
   exit
 }
 global_route -end_incremental -allow_congestion
+foreach net $scan_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $scan_cells {
+  $inst setDoNotTouch 0
+}
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco_${round}_placed.odb
 exit

@@ -116,8 +116,8 @@ driver = "BUFx4_ASAP7_75t_L"
 mode = "func"
 workload = "test=workload"
 macro_mw.fakeram_256x128 = 5.0
-sources.VDD = [["M9", 19.803, 19.394], ["M9", 9.803, 19.394], ["M9", 19.803, 119.394], ["M9", 9.803, 119.394], ["M9", 19.803, 219.394], ["M9", 9.803, 219.394], ["M9", 69.803, 69.394], ["M9", 59.803, 69.394], ["M9", 69.803, 169.394], ["M9", 59.803, 169.394], ["M9", 119.803, 19.394], ["M9", 109.803, 19.394], ["M9", 119.803, 119.394], ["M9", 109.803, 119.394], ["M9", 119.803, 219.394], ["M9", 109.803, 219.394], ["M9", 169.803, 69.394], ["M9", 159.803, 69.394], ["M9", 169.803, 169.394], ["M9", 159.803, 169.394]]
-sources.VSS = [["M9", 24.803, 69.394], ["M9", 14.803, 69.394], ["M9", 24.803, 169.394], ["M9", 14.803, 169.394], ["M9", 74.803, 19.394], ["M9", 64.803, 19.394], ["M9", 74.803, 119.394], ["M9", 64.803, 119.394], ["M9", 74.803, 219.394], ["M9", 64.803, 219.394], ["M9", 124.803, 69.394], ["M9", 114.803, 69.394], ["M9", 124.803, 169.394], ["M9", 114.803, 169.394], ["M9", 174.803, 19.394], ["M9", 164.803, 19.394], ["M9", 174.803, 119.394], ["M9", 164.803, 119.394], ["M9", 174.803, 219.394], ["M9", 164.803, 219.394]]
+sources.VDD = [["M9", 25.115, 19.394], ["M9", 18.865, 19.394], ["M9", 12.615, 19.394], ["M9", 25.115, 119.394], ["M9", 18.865, 119.394], ["M9", 12.615, 119.394], ["M9", 25.115, 219.394], ["M9", 18.865, 219.394], ["M9", 12.615, 219.394], ["M9", 75.115, 69.394], ["M9", 68.865, 69.394], ["M9", 62.615, 69.394], ["M9", 75.115, 169.394], ["M9", 68.865, 169.394], ["M9", 62.615, 169.394], ["M9", 125.115, 19.394], ["M9", 118.865, 19.394], ["M9", 112.615, 19.394], ["M9", 125.115, 119.394], ["M9", 118.865, 119.394], ["M9", 112.615, 119.394], ["M9", 125.115, 219.394], ["M9", 118.865, 219.394], ["M9", 112.615, 219.394], ["M9", 175.115, 69.394], ["M9", 168.865, 69.394], ["M9", 162.615, 69.394], ["M9", 175.115, 169.394], ["M9", 168.865, 169.394], ["M9", 162.615, 169.394]]
+sources.VSS = [["M9", 21.990, 69.394], ["M9", 15.740, 69.394], ["M9", 9.490, 69.394], ["M9", 21.990, 169.394], ["M9", 15.740, 169.394], ["M9", 9.490, 169.394], ["M9", 71.990, 19.394], ["M9", 65.740, 19.394], ["M9", 59.490, 19.394], ["M9", 71.990, 119.394], ["M9", 65.740, 119.394], ["M9", 59.490, 119.394], ["M9", 71.990, 219.394], ["M9", 65.740, 219.394], ["M9", 59.490, 219.394], ["M9", 121.990, 69.394], ["M9", 115.740, 69.394], ["M9", 109.490, 69.394], ["M9", 121.990, 169.394], ["M9", 115.740, 169.394], ["M9", 109.490, 169.394], ["M9", 171.990, 19.394], ["M9", 165.740, 19.394], ["M9", 159.490, 19.394], ["M9", 171.990, 119.394], ["M9", 165.740, 119.394], ["M9", 159.490, 119.394], ["M9", 171.990, 219.394], ["M9", 165.740, 219.394], ["M9", 159.490, 219.394]]
 
 # STRUCTURE AND CROSSINGS
 [[allow]]
