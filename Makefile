@@ -49,6 +49,11 @@ signoff:
 signoff-record:
 	SIGNOFF_ARGS=--record bash scripts/signoff.sh
 
+# Memory BIST record
+.PHONY: bist-record
+bist-record:
+	python3 scripts/bist_record.py --signoff build/signoff/svm_slice --out build/signoff/bist_record.rst
+
 # CI ENTRY
 test ci:
 	bash scripts/ci.sh

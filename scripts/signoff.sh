@@ -50,6 +50,7 @@ step check-scan make check-scan
 step power-report make power-report
 
 step signoff signoff_result
+step bist-record make bist-record
 
 echo "failed steps: ${failed_steps[*]:-none}"
 echo "signoff: $passed passed, $failed failed"
