@@ -196,28 +196,38 @@ power-report:
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty for each corner, netlist, SPEF and an SDC for each mode,
-# from the final database. Each corner's Liberty comes from a session of its own.
+# from the final database. Each corner's Liberty comes from a session of its
+# own. The GDS and the netlist are the final stage's own files, which sign-off
+# and the project's checks read. The kit's extraction rules hold a single
+# corner, so one SPEF serves SS, TT and FF alike.
 VIEWS_OUT ?= build/views/$(FLOW_VARIANT)
+VIEW_THREADS ?= 4
 VIEW_CORNERS := slow:WC_NLDM_LIB_FILES typical:TC_NLDM_LIB_FILES fast:BC_NLDM_LIB_FILES
+VIEW_FILES := svm_slice.gds svm_slice.lef svm_slice_slow.lib svm_slice_typical.lib svm_slice_fast.lib \
+	svm_slice.v svm_slice.spef svm_slice_func.sdc svm_slice_shift.sdc
+VIEW_RUN = VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef VIEW_OUT=$(VIEWS_OUT) \
+	openroad -exit -no_splash -threads $(VIEW_THREADS) flow/views.tcl
 
-.PHONY: views
+.PHONY: views check-views
 
 views:
 	mkdir -p $(VIEWS_OUT)
+	rm -f $(addprefix $(VIEWS_OUT)/,$(VIEW_FILES))
 	set -e; for entry in $(VIEW_CORNERS); do \
 		corner=$${entry%%:*}; \
 		libs="$$($(ORFS) print-$${entry#*:} print-ADDITIONAL_LIBS | sed -n 's/^[A-Z_]*: //p' | tr '\n' ' ')"; \
-		VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef VIEW_LIBS="$$libs" \
-		VIEW_SDC=constraints/svm_slice_func.sdc VIEW_MODE=func VIEW_CORNER=$$corner VIEW_OUT=$(VIEWS_OUT) \
-			openroad -exit -no_splash -threads 4 flow/views.tcl; \
+		VIEW_LIBS="$$libs" VIEW_SDC=constraints/svm_slice_func.sdc VIEW_MODE=func VIEW_CORNER=$$corner $(VIEW_RUN); \
 	done
-	VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	VIEW_LIBS="$$($(ORFS) print-WC_NLDM_LIB_FILES print-ADDITIONAL_LIBS | sed -n 's/^[A-Z_]*: //p' | tr '\n' ' ')" \
-	VIEW_SDC=constraints/svm_slice_shift.sdc VIEW_MODE=shift VIEW_CORNER=slow VIEW_OUT=$(VIEWS_OUT) \
-		openroad -exit -no_splash -threads 4 flow/views.tcl
+	VIEW_SDC=constraints/svm_slice_shift.sdc VIEW_MODE=shift VIEW_CORNER=slow $(VIEW_RUN)
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_OUT)/svm_slice.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_OUT)/svm_slice.v
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_OUT)/svm_slice.spef
-	ls -l $(VIEWS_OUT)
+	$(MAKE) --no-print-directory check-views
+
+# Every view present and not empty, and the LEF's pins and obstructions.
+check-views:
+	python3 scripts/check_views.py --lef $(VIEWS_OUT)/svm_slice.lef $(addprefix $(VIEWS_OUT)/,$(VIEW_FILES))
 
 # STATIC DROP OF THE PLACED DATABASE
 # A vectorless estimate at TT with the bump feed points, ahead of routing.
