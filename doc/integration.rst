@@ -102,8 +102,9 @@ checkerboard. The top level must provide the following:
   lower-left corner (i = 0 to 3, j = 0 to 4), VDD where i + j is even and VSS
   where it is odd.
 - Under each bump, a 20 x 20 um landing pad above M9, centred on the bump and
-  joined by cuts to every M9 strap of its own rail under it. Each pad covers
-  two straps of its rail and two of the other, which it must not touch.
+  joined by cuts to every M9 strap of its own rail under it. The M9 straps
+  are 2 um wide and alternate every 3.125 um, so each pad covers three
+  straps of its rail and three of the other, which it must not touch.
 - No other metal between the bump and the block's M9 straps.
 
 The block's static drop limit (2.4% per rail at full load, from 3% at 1.25

@@ -28,7 +28,7 @@ Ports
    :widths: 22 6 6 66
 
    * - Port
-     - Dir
+     - Direction
      - Width
      - Meaning
    * - ``clk``
@@ -206,17 +206,17 @@ written since the last strobe. A strobe sampled in cycle ``s`` is ordered after
 every row accepted in cycles up to and including ``s`` and before every row
 accepted after ``s``. It takes effect as one commit, at which:
 
-- every quad whose mask is full (all 16 antennas written) switches its current
-  pointer to the copy just written and becomes valid;
-- every quad whose mask is neither empty nor full keeps its old data and
+- Every quad whose mask is full (all 16 antennas written) switches its
+  current pointer to the copy just written and becomes valid.
+- Every quad whose mask is neither empty nor full keeps its old data and
   pointer, its partial rows are discarded, and its bit in ``SLOT_STATUS`` is
-  set;
-- a quad with an empty mask is unchanged;
-- every mask is cleared.
+  set.
+- A quad with an empty mask is unchanged.
+- Every mask is cleared.
 
 Strobes commit in the order they arrive. A strobe with no row accepted since
 the previous strobe, the core reset or the end of the last memory BIST is
-dropped: it commits nothing, is not counted and is not reported by
+dropped. It commits nothing, is not counted and is not reported by
 ``rd_rsp_commit``. Whatever the read traffic, the commit of a strobe follows it
 by at most 12 cycles while rows arrive at most once every 8 cycles, and by at
 most 33 cycles with rows in bursts. ``COMMIT_COUNT`` counts commits.
@@ -234,17 +234,17 @@ later commit.
 
 Row read (``rd_req_column = 0``, antenna ``a = rd_req_index``, quad ``q``):
 
-- lane ``u`` is word ``(a, u)`` of the current copy of quad ``q``, and exponent
-  lane ``u`` is the exponent of row ``(a, q)``;
-- a lane whose ``rd_req_user_mask`` bit is 0 returns zero data and a zero
+- Lane ``u`` is word ``(a, u)`` of the current copy of quad ``q``, and
+  exponent lane ``u`` is the exponent of row ``(a, q)``.
+- A lane whose ``rd_req_user_mask`` bit is 0 returns zero data and a zero
   exponent.
 
 Column read (``rd_req_column = 1``, ``t = rd_req_index[3]``,
 ``u = rd_req_index[2:0]``, quad ``q``):
 
-- lane ``i`` is word ``(8t+i, u)`` of the current copy of quad ``q``, and
-  exponent lane ``i`` is the exponent of row ``(8t+i, q)``;
-- if ``rd_req_user_mask[u]`` is 0, every lane returns zero data and a zero
+- Lane ``i`` is word ``(8t+i, u)`` of the current copy of quad ``q``, and
+  exponent lane ``i`` is the exponent of row ``(8t+i, q)``.
+- If ``rd_req_user_mask[u]`` is 0, every lane returns zero data and a zero
   exponent. The other mask bits are ignored.
 
 A quad that has never committed since reset or since the last memory BIST
@@ -398,7 +398,7 @@ in the table or not a multiple of 4, when a write has a strobe other than
 0xF, when it writes a read-only register, and when it reaches a core register
 (0x08 to 0x18) while the core is in reset. Unused bits read as 0.
 
-A write of 1 to ``START`` while ``BUSY`` is 0 starts the test: ``BUSY`` is set
+A write of 1 to ``START`` while ``BUSY`` is 0 starts the test. ``BUSY`` is set
 and ``DONE``, ``FAIL``, ``CLEARED`` and ``BANK_FAIL`` are cleared. A start
 while ``BUSY`` is 1 is ignored. The slice first lowers ``in_ready`` and
 ``rd_req_ready`` and drains rows, strobes and reads. When the later of the

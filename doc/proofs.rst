@@ -68,13 +68,13 @@ assumptions:
   queue's head flag assertion itself.
 - The ``normalizer_marker`` miter starts both sides in one state, with reset
   and every input free from the first cycle, ``scan_en`` at 0 and
-  ``NORM_LANES`` at 16. It does not compare ``head_data`` (its entries load on
-  the push, pointers and flags that are compared; comparing it took the
-  solver about 9 minutes), and it does not prove that two different
-  power-up states converge (reset opens every clock gate and loads every
-  register from shared inputs within three cycles, which is argued only).
+  ``NORM_LANES`` at 16. It does not compare ``head_data``, whose entries load
+  under the push, pointers and flags that are compared, because comparing it
+  took the solver about 9 minutes. It does not prove that two different
+  power-up states converge. Reset opens every clock gate and loads every
+  register from shared inputs within three cycles, but this is only argued.
   The slice beyond the queue is the same logic on both sides, fed equal
   values.
 - Fault 98's difference first shows after a whole March of about 2,560
-  cycles, beyond any bounded depth, so no cover run reaches it; that the
-  proof is not vacuous rests on its bad task.
+  cycles, beyond any bounded depth, so no cover run reaches it. Only the
+  bad task shows that the proof is not vacuous.

@@ -19,29 +19,29 @@ inversion engine sends read requests, and the issue stage, in any order that
 the arbiter could choose, turns them into bank writes and bank reads in a
 second ordered channel to the store. Words are held as the number of the slot
 that wrote them. A message that the receiving state does not expect is an
-error: a row of another slot at the issue stage, a marker out of order, or a
-strobe that finds its item already marked.
+error, such as a row of another slot at the issue stage, a marker out of
+order, or a strobe that finds its item already marked.
 
 ``model/version_pipeline.m`` is one rule per ``clk`` cycle, with the
-registers of the plan that order rows, strobes, reads and commits: the ingest
-register with its strobe flag, the two normaliser stages, the four-entry
-queue with markers and wait counters, the registered ``in_ready`` and
-``rd_req_ready``, the request register, the issue stage as the one place that
-reads the pointer and valid bit, the bank operation at the following macro
-edge, and the exponent store written at that same edge. It has no stall or
-bypass beyond those of the plan.
+registers of the design specification that order rows, strobes, reads and
+commits: the ingest register with its strobe flag, the two normaliser stages,
+the four-entry queue with markers and wait counters, the registered
+``in_ready`` and ``rd_req_ready``, the request register, the issue stage as
+the one place that reads the pointer and valid bit, the bank operation at the
+following macro edge, and the exponent store written at that same edge. It
+has no stall or bypass beyond those of the design specification.
 
 Both models check the same properties:
 
-- ownership: a bank write lands in the current copy of a valid quad only if it
-  belongs to the slot committed there;
-- data: a read of a valid quad returns, for every antenna, exactly the last
+- Ownership. A bank write lands in the current copy of a valid quad only if
+  it belongs to the slot committed there.
+- Data. A read of a valid quad returns, for every antenna, exactly the last
   complete slot committed before its issue, with data and exponents from one
-  copy;
-- order: every row reaches the issue stage in the slot it was accepted in, and
-  markers close slots in order;
-- deadlock: no state without a successor, and (message model) every strobe
-  can still commit from every reachable state.
+  copy.
+- Order. Every row reaches the issue stage in the slot it was accepted in, and
+  markers close slots in order.
+- Deadlock. No state is without a successor, and in the message model every
+  strobe can still commit from every reachable state.
 
 The pipeline model also checks that the queue never overflows, that
 ``in_ready`` stays high while rows arrive at most once every 8 cycles, that
@@ -84,9 +84,9 @@ Sizes and results
      - pass
 
 ``make model`` takes 4 to 5 minutes with the compiles, depending on the load
-of the machine. Every 8-cycle figure is modelled
-at full size. The burst run has one antenna in one quad to stay within five
-minutes, so it has no incomplete quads. The other two runs cover those.
+of the machine. Every 8-cycle figure is modelled at full size. The burst run
+has one antenna in one quad to stay within five minutes, so it has no
+incomplete quads. The other two runs cover those.
 
 The models leave out memory BIST and its drain, the resets, the AXI
 registers, ``rd_rsp_commit`` (it is computed at issue from a commit count and
@@ -100,10 +100,10 @@ Bounds
 While rows arrive at most once every 8 cycles, whatever the read traffic, a
 row is issued at most 12 cycles after it is accepted and a strobe commits at
 most 12 cycles after it is sampled. A bound of 11 fails. With rows in bursts,
-which the in_ready credit limits to four rows inside the write path, the bound
-is 33 cycles, and 32 fails. A strobe with nothing in flight commits exactly 4
-cycles after it is sampled. The interface specification's figure of 40 cycles
-therefore holds, with margin.
+which the ``in_ready`` credit limits to four rows inside the write path, the
+bound is 33 cycles, and 32 fails. A strobe with nothing in flight commits
+exactly 4 cycles after it is sampled. The bound of 40 cycles first set in the
+design review (R2) therefore holds, with margin.
 
 The worst case at the peak rate is a row accepted in cycle 0 with a request in
 every cycle. It reaches the queue at the end of cycle 3, ``rd_req_ready`` is
@@ -114,8 +114,8 @@ low in cycle 11, its eighth cycle in the queue, and the row issues in cycle
 Decisions
 ---------
 
-The plan and the interface specification leave the following open. The
-models fix them as below, and the RTL follows them.
+The design specification and the interface specification leave the following
+open. The models fix them as below, and the RTL follows them.
 
 - Two forced slots may be exactly 8 cycles apart. With a spacing of 9 the
   write service rate falls below the peak row rate, so the latency grows by one
@@ -146,8 +146,8 @@ models fix them as below, and the RTL follows them.
 Counterexamples
 ---------------
 
-Each model was broken on purpose, and each plan rule that had to be made
-precise was also tried the other way. Every such run fails in a few steps.
+Each model was broken on purpose, and each rule of the design that had to be
+made precise was also tried the other way. Every such run fails in a few steps.
 ``make -C model model-faults`` repeats them.
 
 .. list-table::
@@ -157,13 +157,13 @@ precise was also tried the other way. Every such run fails in a few steps.
    * - Model run
      - Shortest failing case
    * - ``messages_keep_partial_mask``: an incomplete quad keeps its mask
-       (review finding 6)
+       (design review, S6)
      - Slot 0 writes antenna 1 of quad 1, slot 1 writes antenna 0. The second
        strobe finds the mask full and commits rows of two slots.
    * - ``messages_mark_oldest_row``: a strobe marks the oldest row in flight
      - Row, strobe, row, strobe. The second strobe finds its item marked.
    * - ``pipeline_commit_late``: the commit comes one cycle after the marker
-       row issues (review finding 2)
+       row issues (design review, S2)
      - The marker row issues in cycle 11 and the next slot's row in cycle 12
        with the old pointer. The late commit takes it into the committed copy.
    * - ``pipeline_exponent_late_pointer``: the exponent lane takes the pointer
@@ -175,8 +175,8 @@ precise was also tried the other way. Every such run fails in a few steps.
      - The youngest row issues in the cycle that its lone marker reaches the
        queue. The marker is lost and the next slot's row is issued in the old
        slot.
-   * - ``pipeline_force_on_full``: a full queue forces a slot (review
-       finding 3)
+   * - ``pipeline_force_on_full``: a full queue forces a slot (design
+       review, S3)
      - Four rows back to back force slots in cycles 6 and 7.
    * - ``pipeline_gap_nine``: forced slots at least 9 cycles apart
      - Rows in cycles 0 and 8 are forced in cycles 11 and 20. The second waits

@@ -283,8 +283,8 @@ quad.
 The inversion engine learns that a commit has taken effect from
 ``rd_rsp_commit``. A flag is set at each commit and cleared by the next read
 that issues, which carries it to its response. The strobe commits when its
-marked row issues, so the strobe-to-commit bound is the row bound above: 12
-cycles while rows arrive at most once every 8 cycles and 33 with rows in
+marked row issues, so the strobe-to-commit bound is the row bound above. It
+is 12 cycles while rows arrive at most once every 8 cycles and 33 with rows in
 bursts. A marker with no row ahead of it commits within 4 cycles.
 
 A strobe with no row accepted since the previous strobe, the reset or the end
@@ -372,7 +372,7 @@ domain. Each asserts asynchronously and is released through its own
 
 The asynchronous output never reaches a flop's data input, in either domain.
 An assertion just before an edge could otherwise be seen by one flop of a
-handshake and missed by the next (the review table, second reading, case 1).
+handshake and missed by the next (design review, section Second reading, R1).
 
 Only the first two flops of each synchroniser have an asynchronous clear,
 because ASAP7 has no scan flop with one. Every other flop resets synchronously
@@ -545,13 +545,13 @@ width it is about 172 um wide and 224 um tall. The die adds 2 um on every side
 the outline is fixed at RTL freeze.
 
 As built, the first synthesis at 16 normaliser lanes gave more cells than this
-estimate (about 61,000, of which 57,000 are not buffers or ties), and the flow
-sizes the core from the synthesised area at 46%. The core is 180.52 x
-234.36 um (42,307 um2) and the die 184.61 x 238.79 um (44,082 um2), 1.30 times
-taller than wide (run cts-stitch). The macro rows keep the sizes below and
-stand 4.26 um further east, so the west and east regions are each about
-4.3 um wider than the table gives, and the macros' lower edges lie at
-y = 52.66 um and 144.48 um on the die.
+estimate (about 61,000, of which 57,000 are not buffers or ties, in run
+place-16), and the flow sizes the core from the synthesised area at 46%. The
+core is 180.52 x 234.36 um (42,307 um2) and the die 184.61 x 238.79 um
+(44,082 um2), 1.30 times taller than wide (run stitch). The macro rows keep
+the sizes below and stand 4.26 um further east, so the west and east
+regions are each about 4.3 um wider than the table gives, and the macros'
+lower edges lie at y = 52.66 um and 144.48 um on the die.
 
 Scan replaces each flop by ``SDFHx1`` (0.3645 um2), which adds about
 12,200 x 0.073 = 890 um2 and brings the start to about 48%. Hold buffers at
@@ -573,8 +573,8 @@ There each pin row holds, for each of the two banks, a write-data scan flop
 (1.35 um), a BIST multiplexer (0.49 um) and about five ``BUFx2`` for the
 50 ps hold that the macro asks (1.35 um), or about 6.4 um for the pair. A
 15 um channel less two 2 um halos leaves 11 um of rows, so it is about 58%
-full there. A 12 um channel would be about 80% full (the plan review estimated
-69 to 75%).
+full there. A 12 um channel would be about 80% full (the design review
+estimated 69 to 75% in finding M7).
 
 .. list-table::
    :header-rows: 1
@@ -738,14 +738,18 @@ rail lie over the die.
    * - M7
      - No straps. Stacked cuts between M6 and M8 on free M7 tracks
    * - M8
-     - Horizontal straps of 1.6 um over M6 straps, at 8.64 um pitch for
-       each rail
+     - Horizontal straps of 1.8 um over M6 straps, at 8.64 um pitch for
+       each rail. A single V7 cut from below may not land on M8 of 1.805 um
+       or more
    * - M9
-     - Vertical straps of 1.6 um, VDD and VSS alternating every 5 um, so that
-       two straps of each rail lie under every pad of that rail
+     - Vertical straps of 2.0 um, the kit's largest width, VDD and VSS
+       alternating every 3.125 um, so that three straps of each rail lie
+       under every pad of that rail
 
-The pitches are planning values. The first placed database is checked with the
-bump feed points before the grid is frozen.
+The first grid had 1.6 um straps on M8 and M9, with M9 alternating every
+5 um. With the full-load workload that reads every user it dropped 2.48% on
+VDD on the layout of run ``close``, and M9 and M8 held most of the drop
+(runs, Static drop by layer), so both were widened.
 
 Drop budget
 ~~~~~~~~~~~
@@ -765,8 +769,8 @@ bump of a rail over a macro row then supplies 5,000 um2 x 3.4 mA / 1,000 um2
 
 The drop for a macro row, roughly and per rail:
 
-- M9 and M8 act as one mesh with about 2.3 ohm a square (0.4 ohm a square
-  metal, 1.6 um straps at 10 um and 8.64 um pitch). Spreading 17 mA from a pad
+- In the first grid, M9 and M8 act as one mesh with about 2.3 ohm a square
+  (0.4 ohm a square metal, 1.6 um straps at 10 um and 8.64 um pitch). Spreading 17 mA from a pad
   of 11.3 um equivalent radius over a circle of 39.9 um (5,000 um2) drops
   17 mA x 2.3 ohm / 2 pi x (ln(39.9 / 11.3) - 0.46), about 5 mV.
 - Each M8 and M6 strap pair over a macro row carries about 3 mA, through
@@ -810,8 +814,9 @@ The drop for a macro row, roughly and per rail:
      - about 7 mV (1.0%)
      - 16.8 mV (2.4%)
 
-A case measured on this kit (a 16 um pad at 1.6 W/mm2, 1.3%) scales to about
-2.0% at 2.4 W/mm2, twice the estimate above. We therefore give most of the
+The sign-off command's notes on this kit (closing, section asap7 at 20,000
+cells and more) give a case of a 16 um pad at 1.6 W/mm2 with 1.3%, which
+scales to about 2.0% at 2.4 W/mm2, twice the estimate above. We therefore give most of the
 budget to M8 and M9, and the first placed database decides. With one feed
 point per bump instead of a pad, the same case scales to about 4%, which is why
 the pad is a requirement.
@@ -859,11 +864,11 @@ The write path carries a zero flag for each user slice, taken at the ingest
 registers from the port data (144 bits a user) and set only when the slice
 is all zero. It is rotated with the data into bank order. The ingest data
 itself stays on one gate, because an OR tree from the port into per-user gate
-enables would not meet the gating check. A slice
-register that holds zero and takes zero is not clocked, and one that holds
-other data is clocked once to take the zero. So the six zero users of the
-two-user workload cost little register clocking on the write path. None of
-this is visible at the ports.
+enables would not meet the gating check. A slice register that holds zero
+and takes zero is not clocked, and one that holds other data is clocked once
+to take the zero. The six zero users of the two-user workload therefore cost
+little register clocking on the write path. None of this is visible at the
+ports.
 
 The read path and the normaliser also hold the selects that lanes share,
 because a select that follows every read makes its multiplexers switch for
@@ -966,4 +971,4 @@ Project scripts add a four-state reset run in Icarus, in which no control
 output is unknown after reset, a shift simulation through every chain, and the
 power and Vt figures. On the layout, the congestion map of the first placement
 checks the M6 budget, and the static drop of the first placed database checks
-the grid. The review table lists the run that covers each finding.
+the grid. The design review lists the run that covers each finding.
