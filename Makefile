@@ -1,4 +1,3 @@
-# Sicamous-SVM build, test and sign-off
 SHELL := /bin/bash
 CONFIG := signoff/svm_slice.toml
 JOBS ?= 8
@@ -37,7 +36,7 @@ picture-congestion:
 model:
 	$(MAKE) -C model model
 
-# LAYOUT THROUGH GLOBAL PLACEMENT
+# LAYOUT AND PROJECT CHECKS
 include flow/flow.mk
 
 # SIGN-OFF
@@ -49,7 +48,7 @@ signoff:
 signoff-record:
 	SIGNOFF_ARGS=--record bash scripts/signoff.sh
 
-# Memory BIST record
+# MEMORY BIST RECORD
 .PHONY: bist-record
 bist-record:
 	python3 scripts/bist_record.py --signoff build/signoff/svm_slice --out build/signoff/bist_record.rst

@@ -49,6 +49,7 @@ set core [at_mean_arrival clk]
 set core_scan_in [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_out [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 
+# A quarter of the shift period each way.
 set_input_delay {*}$core -max 2500 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 2500 $core_scan_out
@@ -76,6 +77,7 @@ set_input_delay {*}$core -min 0 [get_ports slot_strobe]
 # CTRL_CLK: SCAN CHAIN 0
 set control [at_mean_arrival ctrl_clk]
 
+# A quarter of the shift period each way.
 set_input_delay {*}$control -max 2500 [get_ports scan_in[0]]
 set_input_delay {*}$control -min 0 [get_ports scan_in[0]]
 set_output_delay {*}$control -max 2500 [get_ports scan_out[0]]

@@ -8,9 +8,10 @@ set block [ord::get_db_block]
 # SCAN ENABLE
 # Sign-off holds scan_en constant in both modes, so its buffer tree carries
 # no timed path, only slew and load limits, which were repaired before
-# routing. The repair leaves the tree as routed. When it rebuffered the tree,
-# the route of the changed nets stopped on scan enable pins without access
-# points (DRT-1231, runs release and close).
+# routing. The repair leaves the tree as routed, since the route of changed
+# nets stopped on scan enable pins without access points (DRT-1231) whenever
+# a scan enable net was among them (runs release and close). Scan flops are
+# on the dont-use list, so the repair cannot resize them either.
 set scan_nets [list [[$block findBTerm scan_en] getNet]]
 set scan_cells {}
 for { set i 0 } { $i < [llength $scan_nets] } { incr i } {
@@ -42,8 +43,8 @@ puts [format "eco: round %d before repair, setup %.1f ps, hold %.1f ps" $round $
 # REPAIR
 # Slack here is read on the extracted wires at SS, TT and FF, and only the
 # nets that a round changes are routed again, so small margins suffice. New
-# nets are timed on their global routes, which read up to 40 ps optimistic
-# on long nets, hence the larger setup margin. Hold comes last, so that a
+# nets are timed on their global routes, hence the larger setup margin.
+# Hold comes last, so that a
 # setup repair cannot undo it, and covers the shift paths too, since the
 # flow's constraints leave scan_en free. Gate cloning is left out, since it
 # rewires nets far from the path.
@@ -60,7 +61,9 @@ puts [format "eco: round %d after repair, setup %.1f ps, hold %.1f ps on the glo
 eco_legalise $block $cells_before
 set changes [eco_clear_wires $block $cells_before $pins_before]
 
-set clock_edits [string trim [exec cat $::env(RESULTS_DIR)/5_2_eco_${round}_clock_edits]]
+set edits_file [open $::env(RESULTS_DIR)/5_2_eco_${round}_clock_edits]
+set clock_edits [string trim [read $edits_file]]
+close $edits_file
 if { $changes == 0 && $clock_edits == 0 } {
   puts "eco: round $round changes nothing"
   exit

@@ -129,7 +129,7 @@ check-sources:
 check-m7:
 	python3 scripts/check_m7_tracks.py $(FLOW_RESULTS)/6_final.def
 
-# CI: THROUGH GLOBAL PLACEMENT
+# CI: THROUGH DETAILED PLACEMENT
 flow-ci: place
 	$(MAKE) --no-print-directory check-placed check-floorplan
 	@echo "placed database: $(PLACED_ODB)"

@@ -17,8 +17,8 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 estimate_parasitics -placement
 
 # ACTIVITY
-# Vectorless estimate: every data input toggles in a fifth of the cycles and
-# the clocks in every cycle.
+# The estimate is vectorless. Every data input toggles in a fifth of the
+# cycles and the clocks in every cycle.
 set_power_activity -input -activity 0.2
 set_power_activity -input_port scan_en -activity 0
 report_power

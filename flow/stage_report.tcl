@@ -1,8 +1,7 @@
-# Worst slack and total negative slack of a saved stage at each corner, with
-# the parasitics that the stage itself used.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE_ODB) $::env(STAGE_SDC)
 
+# PARASITICS OF THE STAGE
 if { [string match "5_*" $::env(STAGE_ODB)] } {
   estimate_parasitics -global_routing
 } else {

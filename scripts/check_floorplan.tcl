@@ -116,8 +116,6 @@ proc pin_box { bterm } {
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   return [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set previous_data -1
-set previous_response -1
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if { [$bterm getSigType] == "POWER" || [$bterm getSigType] == "GROUND" } {

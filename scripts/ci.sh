@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Runs every CI step, goes on after a failure, and prints one closing count.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -22,7 +21,7 @@ step() {
 }
 
 # The function checks and the proofs of the surviving faults take about 7
-# minutes on three cores of their own, so the flow, which sets CI's length,
+# minutes (run close) on three cores of their own, so the flow, which sets CI's length,
 # holds the other twelve with the thread count of the layout runs. Their logs
 # follow once both are done. A missing status file counts as a failure.
 mkdir -p build/ci

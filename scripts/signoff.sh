@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Builds the layout, runs the project's own checks and the whole sign-off, and
-# goes on after a failure so that every check reaches a verdict.
 set -u
 cd "$(dirname "$0")/.."
 

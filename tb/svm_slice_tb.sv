@@ -1941,7 +1941,7 @@ module svm_slice_tb;
     wait_cycles(40);
 
     // Two slots of quad 5, each missing a different row, keep the committed data and set the
-    // sticky bit (review finding 6).
+    // sticky bit (design review, S6).
     request_mix = MIX_FOCUS;
     focus_quad = 5;
     focus_first = 7;

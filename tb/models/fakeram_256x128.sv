@@ -60,9 +60,10 @@ module fakeram_256x128 (
   end
 
   // COUPLING FAULT
-  // +sram_coupling_aggressor=A +sram_coupling_victim=V +sram_coupling_bit=B: a write that takes
-  // bit B of word A from 0 to 1 also sets bit B of word V to +sram_coupling_value (default 1). It
-  // applies to every instance or, with +sram_coupling_path=TEXT, where the path contains TEXT.
+  // With +sram_coupling_aggressor=A, +sram_coupling_victim=V and +sram_coupling_bit=B, a write
+  // that takes bit B of word A from 0 to 1 also sets bit B of word V to +sram_coupling_value
+  // (default 1). It applies to every instance or, with +sram_coupling_path=TEXT, where the path
+  // contains TEXT.
   initial begin
     coupled = 1'b0;
     aggressor = -1;
