@@ -408,13 +408,21 @@ foreach early $early_pins {
 }
 
 # CLOCK PIN SLEW
-# Sign-off holds clock pins to 60 ps at the typical corner. Registers over
-# 52 ps at the slow corner get a buffer of their own beside them, one for
-# each net, so that the far end of a long leaf wire is driven afresh. The
+# Sign-off holds clock pins to 60 ps at the typical corner. Registers and
+# clock gates over 52 ps at the slow corner get a buffer of their own beside
+# them, one for each net, so that the far end of a long leaf wire is driven
+# afresh. A slow clock at a gate also lengthens its setup time: 88 ps at a
+# bank's data gate with 122 ps of slew at the global route of run final. The
 # macros keep their clock as the tree stage joined it. This follows the
 # moves above, so that a net that gained a pin is read with it.
+set clock_sinks [all_registers -clock_pins]
+foreach inst [$eco_block getInsts] {
+  if { [string match "ICG*" [[$inst getMaster] getName]] } {
+    lappend clock_sinks [get_pins "[$inst getName]/CLK"]
+  }
+}
 set slow_pins [dict create]
-foreach pin [all_registers -clock_pins] {
+foreach pin [lsort -unique $clock_sinks] {
   set iterm [sta::sta_to_db_pin $pin]
   if { [get_property $pin slew_max] > 52.0 && ![[[$iterm getInst] getMaster] isBlock] } {
     dict lappend slow_pins [[$iterm getNet] getName] $iterm
@@ -442,6 +450,8 @@ eco_clear_wires $eco_block $cells_before $pins_before
 
 global_route -end_incremental
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco_${round}_clocks.odb
-exec echo $clock_edits > $::env(RESULTS_DIR)/5_2_eco_${round}_clock_edits
+set edits_file [open $::env(RESULTS_DIR)/5_2_eco_${round}_clock_edits w]
+puts $edits_file $clock_edits
+close $edits_file
 puts "eco: round $round, $clock_edits clock tree edits"
 exit
