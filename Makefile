@@ -48,6 +48,11 @@ signoff:
 signoff-record:
 	SIGNOFF_ARGS=--record bash scripts/signoff.sh
 
+# WORST PATHS OF THE LAST SIGN-OFF
+.PHONY: paths
+paths:
+	python3 scripts/worst_paths.py --run $(RUN) --commit $$(git rev-parse --short HEAD) --out runs/paths_$(RUN).rst
+
 # MEMORY BIST RECORD
 .PHONY: bist-record
 bist-record:
