@@ -475,9 +475,13 @@ covers it.
      - Serious
      - Rounds on the extracted wires of the round before: clock edits, setup
        and then hold repair at SS, TT and FF, a route of the changed nets
-       only, and extraction, until a round changes nothing. A route that
-       stops on a pin without access (DRT-1231) starts again with the wires
-       of that pin's cell removed.
+       only, and extraction, until a round changes nothing. The route
+       stopped on scan enable pins without access points (DRT-1231, the same
+       pin in run ``close`` and in a trial from its round-1 database)
+       whenever a scan enable net was among the changed nets, so the repair
+       leaves the scan enable tree as routed (sign-off holds ``scan_en``
+       constant in both modes). A route that still fails falls back to
+       routing every net.
      - The ECO stage of run ``close``.
      - Open: every route of the changed nets in run ``close`` stopped on a
        scan pin without access (DRT-1231), so a failed route now falls back
@@ -488,7 +492,9 @@ covers it.
      - Medium
      - A register pin moves only onto a buffer's net within 40 um. Otherwise
        a buffer beside it takes the clock from higher up the branch.
-       Registers over 52 ps at SS get a buffer of their own after the moves.
+       Registers and clock gates over 52 ps at SS get a buffer of their own
+       after the moves (a bank's data gate saw 122 ps at the global route of
+       run ``final``, which also cost it 88 ps of gating setup time).
      - Sign-off's ``clocks`` check of the next full run.
      - Pending
    * - C5

@@ -394,6 +394,58 @@ foreach {clock_pin feed} $late_buffers {
 # A net split by a new buffer reads without its extracted wires in this
 # session, so the count of delay buffers comes from their delay at SS,
 # about 15 ps each, rather than from the timer.
+
+# EARLY LEAF NETS
+# Where the early port registers share a leaf net, the delay buffers go
+# ahead of the leaf's buffer, so that the whole leaf moves together. Run
+# final had 1,156 ingest registers 35 to 58 ps early on their leaves, and
+# a chain for each register would have added 3,400 buffers. The median
+# early register of the leaf comes to about 27 ps before the mean, inside
+# the port rule with room, since an early ingest register needs less hold
+# delay on its input; no register on the leaf ends more than 30 ps after
+# the mean.
+set early_by_net [dict create]
+foreach early $early_pins {
+  lassign $early clock_pin arrival
+  dict lappend early_by_net [[$clock_pin getNet] getName] $early
+}
+set early_pins {}
+dict for {net_name entries} $early_by_net {
+  set net [$eco_block findNet $net_name]
+  set driver [eco_driver $net]
+  set leaf_buffer "NULL"
+  if { $driver != "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    set leaf_buffer [$driver getInst]
+  }
+  set least_early 1e9
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] || ![eco_is_register [$iterm getInst]] } {
+      continue
+    }
+    set arrival [eco_arrival $iterm]
+    if { $arrival != "" } {
+      set least_early [expr { min($least_early, $clock_mean - $arrival) }]
+    }
+  }
+  set earliness [lsort -real [lmap entry $entries { expr { $clock_mean - [lindex $entry 1] } }]]
+  set median [lindex $earliness [expr { [llength $earliness] / 2 }]]
+  set count [expr { min(4, max(1, int(round(($median - 27.0) / 15.0)))) }]
+  while { $count > 0 && 15.0 * $count > $least_early + 30.0 } {
+    incr count -1
+  }
+  if { $leaf_buffer == "NULL" || [llength $entries] < 2 || $count < 1 } {
+    set early_pins [concat $early_pins $entries]
+    continue
+  }
+  lassign [$leaf_buffer getLocation] x y
+  for { set index 0 } { $index < $count } { incr index } {
+    eco_buffer BUFx2_ASAP7_75t_L [[$leaf_buffer findITerm A] getNet] [list [$leaf_buffer findITerm A]] $x $y
+    incr clock_edits
+  }
+  puts [format "eco: leaf %s of %d early port registers, median %.1f ps before the mean, %d delay buffers ahead of %s" \
+    $net_name [llength $entries] $median $count [$leaf_buffer getName]]
+}
+
 foreach early $early_pins {
   lassign $early clock_pin arrival
   set register [$clock_pin getInst]

@@ -68,7 +68,14 @@ if { $changes == 0 && $clock_edits == 0 } {
   puts "eco: round $round changes nothing"
   exit
 }
-global_route -end_incremental -allow_congestion
+# The incremental global route of the new nets stopped on a heap underflow
+# (GRT-0183) in run final's first round, after 3,400 clock delay buffers had
+# crowded the ingest area. A failure is followed by a global route of every
+# net; the kept wires stay as they are.
+if { [catch { global_route -end_incremental -allow_congestion } message] } {
+  puts "eco: incremental global route failed ($message), every net is routed globally again"
+  global_route -allow_congestion
+}
 foreach net $scan_nets {
   $net setDoNotTouch 0
 }
