@@ -467,8 +467,11 @@ covers it.
        ``flow/parasitics.tcl`` sets the extracted capacitance per layer, a
        higher M3 resistance and the M5 clock wires for every session.
      - Re-reading run ``release``: the estimate of the 200 worst endpoints
-       is 7.0 ps optimistic on average (32.8 ps before).
-     - Fixed in the flow; no run has built with it yet
+       is 7.0 ps optimistic on average (32.8 ps before). Run ``final``,
+       built with it: -21.3 ps at global route's estimate against -21.0 ps
+       extracted on its routed database, 4.9 ps optimistic on average over
+       the 200 worst endpoints, 155 of them within 10 ps.
+     - Fixed (run ``final``); the repair margin before routing is now 15 ps
    * - C3
      - The ECO routed every signal net again, which moved the worst paths by
        about 20 ps and undid its own hold repair (run ``release``).
@@ -483,9 +486,11 @@ covers it.
        constant in both modes). A route that still fails falls back to
        routing every net.
      - The ECO stage of run ``close``.
-     - Open: every route of the changed nets in run ``close`` stopped on a
-       scan pin without access (DRT-1231), so a failed route now falls back
-       to routing every net
+     - Open: in run ``final`` no scan enable net was routed again, and the
+       route of the changed nets passed two passes, then stopped on a scan
+       input pin whose net had a new hold buffer (DRT-1231). Every pin that
+       has stopped it is a scan enable or scan input pin of an ``SDFHx1``.
+       A failed route falls back to routing every net
    * - C4
      - The ECO's clock edits moved a register onto its bank gate's output
        net, 90 um away, and its clock pin read 69.8 ps at TT.
@@ -527,15 +532,22 @@ covers it.
        because the mean latency rose by 24.5 ps.
      - Trial of the clock-tree stage from run ``held``'s placement (3
        threads).
-     - Open: the subtrees are to be balanced down, with the ingest subtree
-       kept early within the port rule
+     - Open. A second trial from run ``final``'s placement balanced the
+       subtrees down (late gates hung above the shared delay buffers, early
+       ones given chains, port subtrees and their followers 34 ps early,
+       SRAMs rejoined through a buffer): 4,346 hold buffers at the tree and
+       362 at global route against 5,682 and 713, no port register over
+       47.05 ps, not yet routed or in the flow (runs, Hold buffers at the
+       clock tree)
    * - C7
      - Five port registers of 2,284 were more than 47.05 ps from the mean
        ``clk`` latency at SS, the worst 65.9 ps early (a scan chain end in
        the normaliser), and the ECO moved only late registers.
      - Medium
      - Early port registers get delay buffers ahead of their clock pins,
-       late ones move up or get a buffer as in C4.
+       late ones move up or get a buffer as in C4. Where early port
+       registers share a leaf (1,156 ingest registers 35 to 58 ps early in
+       run ``final``), the delay buffers go ahead of the leaf's buffer.
      - Sign-off's ``clocks`` check of the next full run.
      - Pending
    * - C8

@@ -116,3 +116,36 @@ then repaired to +29.2 ps in the kit's view and read -42.6 ps once routed
 and extracted. Run ``next`` was stopped during its global-route repair at the
 end of the session, so whether its routed result now agrees with the global
 route within 10 ps is still to be seen.
+
+Run ``final``: the global route against extraction
+---------------------------------------------------
+
+Run ``final`` built the flow with ``flow/parasitics.tcl`` from synthesis to
+detailed routing (12 threads). Its routed database before the ECO was read
+both ways at SS with 3 threads: the global router's estimate on the routed
+database's guides, and the extracted SPEF of the ECO's first step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Setup WNS at SS
+     - 200 worst extracted endpoints, mean / sd of the error
+     - Within 10 ps
+   * - Global route's estimate
+     - -21.3 ps
+     - +4.9 / 6.4 ps (median 4.6, from -13.6 to +22.1)
+     - 155 of 200
+   * - Extracted
+     - -21.0 ps
+     -
+     -
+
+The estimate now follows extraction within about 5 ps on average. The
+global-route repair ended at +15 ps on every endpoint but two gating checks
+(-20.2 ps, a bank data gate whose clock pin saw 122 ps of slew). The
+normaliser output registers that lead the extracted list read about 0 ps on
+the global route's own database (``out_data[74]`` -0.5 ps), after the 713
+hold buffers that the stage inserted once its setup repair was done, -11.9
+ps (``out_data[65]``) on the routed database's guides and -21.0 ps
+extracted.

@@ -94,3 +94,79 @@ measured.
 The next change balances the subtrees down rather than up, in place of the
 tree builder's shared delay buffers, and keeps the ingest subtree early
 within the port rule. It is not yet in the flow.
+
+Second trial, from run ``final``'s placement
+--------------------------------------------
+
+The clock-tree stage was run again from run ``final``'s placed database with
+3 threads (placement estimates, M5 clock wires). The unchanged flow gave run
+``final``'s own figures (5,670 hold buffers, +15.021 ps setup). The worst
+hold endpoints before repair were grouped by launch and capture gate, and
+each trial put in all the changes that those groups justified.
+
+Run ``final``'s tree spreads the gate subtree means from 64.6 ps before to
+126.0 ps after the mean at SS: the late bank gates sit behind four to six of
+the tree builder's shared delay buffers, and each SRAM clock pin on its data
+gate's net adds about 20 ps. Its ingest subtree is 49.5 ps early on average
+at SS, which saves hold buffers on the input ports but breaks the port rule
+(719 registers over 47.05 ps at SS on placement estimates).
+
+The best trial:
+
+- measures each gate subtree with the sign-off command's latency measure
+  and aims at the mean of the subtrees that no port feeds;
+- hangs each late subtree above just enough of the shared delay buffers,
+  behind a BUFx4 of its own at the branch, and deletes the delay buffers
+  left without load (removing all 74 of them overloaded the tree's nets);
+- gives early subtrees BUFx4 chains at their entry;
+- holds the port subtrees (ingest data, read request) and the 18 subtrees
+  that capture from them directly (normaliser rows, bank control gates,
+  exponent read issue) 34 ps before the mean at SS, and downsizes a port
+  gate's buffer until its earliest register is within 46 ps;
+- rejoins each SRAM to its data gate's net through a BUFx4 at the macro pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Run ``final``
+     - Trial
+   * - Hold buffers at the tree
+     - 5,670 + 12
+     - 4,316 + 30
+   * - Hold buffers at global route
+     - 713
+     - 362
+   * - Setup after the tree's repair
+     - +15.0 ps
+     - +16.6 ps
+   * - Setup after global route repair
+     - -20.2 ps, 2 endpoints (gating)
+     - -6.0 ps, 198 endpoints under the margin
+   * - ``clk`` latency at SS: mean, spread
+     - 463.5, 206.4 ps
+     - 467.9, 88.9 ps
+   * - Port registers over 47.05 ps at SS
+     - 719
+     - 0 (worst 45.4 ps)
+   * - Clock gate pin slew at TT
+     - 115.2 ps
+     - 38.3 ps
+   * - Clock-tree cells
+     - 2,352
+     - 2,614
+
+About three quarters of the remaining hold deficit is on the input ports
+into the ingest registers. The 5% derate on about 273 ps of latency without
+a common path costs 27 ps at FF, and clearing it would need the ingest
+registers about 32 ps ahead of the mean at FF, which is 60 to 65 ps at SS,
+past the port rule. Within the rule each such path needs about two buffers.
+Fewer would need a lower latency overall (about 1 ps a path for every 10 ps
+of mean latency at FF) or a tighter ingest subtree. Moving the ingest alone
+only moves its buffers downstream to the normaliser rows, which is why the
+subtrees that capture from it move with it.
+
+The trial was not routed, and its clock power, routed slew and shift-mode
+timing were not measured. Register clock pins over 60 ps at TT (14, in a
+bank's capture subtree) were the same in both. It is not yet in the flow:
+run ``final`` was built before it.
