@@ -450,8 +450,8 @@ covers it.
        ``release``.
      - Bench passes. On run ``release`` two users read 49.8% of full load
        (58.2% before) and the drop 2.44% / 2.49% at 89.7 mW; run ``close``
-       drops 2.48% on VDD at 88.9 mW. Both are over 2.4%, so the grid is to
-       be strengthened
+       dropped 2.48% on VDD at 88.9 mW. M9 and M8 held most of it, and
+       with wider straps run ``final`` drops 1.48% / 1.60% at 89.0 mW
    * - C2
      - Setup read 42 to 51 ps worse after detailed routing than at global
        route (runs ``base`` and ``power``), and the flow answered with a 30 ps
@@ -501,7 +501,7 @@ covers it.
        after the moves (a bank's data gate saw 122 ps at the global route of
        run ``final``, which also cost it 88 ps of gating setup time).
      - Sign-off's ``clocks`` check of the next full run.
-     - Pending
+     - Run ``final`` after one ECO round: no clock pin over 60 ps at TT
    * - C5
      - The ``ctrl_clk`` root delay was set on placement estimates, and on the
        final layout its mean latency was 57.2 ps ahead of the ``clk`` mean at
@@ -516,7 +516,7 @@ covers it.
      - ``make check-latency`` in ``make signoff``; the ECO log of run
        ``close``.
      - Run ``close``: 4.5 / 7.7 ps at SS / FF on the extracted wires of its
-       routed database, with the root at the port; no final database yet
+       routed database; run ``final``'s final database: -8.0 / 1.8 ps
    * - C6
      - About 7,000 hold buffers (5,146 at the tree, 1,305 at global route and
        595 in the ECO of run ``release``) against about 60,000 logic cells.
@@ -549,7 +549,8 @@ covers it.
        registers share a leaf (1,156 ingest registers 35 to 58 ps early in
        run ``final``), the delay buffers go ahead of the leaf's buffer.
      - Sign-off's ``clocks`` check of the next full run.
-     - Pending
+     - Open: in run ``final`` the ingest registers are within the rule,
+       and 2 late bank write-data registers are not (97.1 ps at SS)
    * - C8
      - Two-user power was 58.2% of full load on the final netlist of run
        ``release``, and full load itself was understated (C1).
@@ -558,4 +559,5 @@ covers it.
      - ``make power-estimate`` on the clock-tree database of run ``close``,
        then the power report of the next full run.
      - 39.0% on the final netlist of run ``close`` (before its ECO), idle
-       6.9%; 39.2% estimated on its clock tree
+       6.9%; 39.2% and idle 7.0% on run ``final``'s final netlist after one
+       ECO round

@@ -25,51 +25,59 @@ Figures
 -------
 
 The table gives the current RTL (``075dd45``) on the final netlist of run
-``close``, whose ECO failed, so the netlist is the routed one before the
-ECO, and the final netlist of run ``release`` (RTL of ``59133c1``), both
-measured with the full-load workload above.
+``final`` after one ECO round (its round-1 database, finished by hand, runs,
+Run final), on the final netlist of run ``close`` before its ECO, and on the
+final netlist of run ``release`` (RTL of ``59133c1``), all measured with the
+full-load workload above.
 
 .. list-table::
    :header-rows: 1
 
    * - Workload
-     - Run ``close``, current RTL (mW)
+     - Run ``final`` (mW)
+     - Run ``close`` (mW)
      - Run ``release`` (mW)
      - Macros on per cycle
    * - Idle, standard cells
+     - 1.72
      - 1.68
      - 1.68
      - 0
    * - Two users, standard cells
+     - 9.60
      - 9.51
      - 12.63
      - 2.31
    * - Full load, standard cells
+     - 24.50
      - 24.39
      - 25.34
      - 6.38
    * - Full load with macros (estimate)
+     - 56.4
      - 56.3
      - 57.2
      -
    * - Idle / full load
-     - 6.9% (at most 15%)
+     - 7.0% (at most 15%)
+     - 6.9%
      - 6.6%
      -
    * - Two users / full load
-     - 39.0% (at most 40%)
+     - 39.2% (at most 40%)
+     - 39.0%
      - 49.8%
      -
 
 Sign-off's ``power`` check reads the same full-load workload on the final
-layout: 88.9 mW for run ``close`` and 89.7 mW for run ``release``
-(estimates, macros included). Its ``ir`` check holds the static drop at that
-power to 2.4% per rail (3% at 1.25 times full load). Run ``close`` drops
-2.48% on VDD, at a bank's capture clock buffer in the macro rows, and the
-release layout 2.44% on VDD and 2.49% on VSS, so the grid must be
-strengthened (``signoff run --only power,ir``). Before the correction the
-workload read about five of eight users and gave 86.2 mW, 2.29% and 2.26%
-on the release layout.
+layout: 89.0 mW for run ``final``, 88.9 mW for run ``close`` and 89.7 mW
+for run ``release`` (estimates, macros included). Its ``ir`` check holds
+the static drop at that power to 2.4% per rail (3% at 1.25 times full
+load). The first grid dropped 2.48% on VDD on run ``close``'s layout and
+2.44% / 2.49% on run ``release``'s; with 2 um M9 straps every 3.125 um and
+1.8 um M8 straps, run ``final`` drops 1.48% on VDD and 1.60% on VSS
+(``signoff run --out`` on its final database). Before the workload was
+corrected it read about five of eight users and gave 86.2 mW.
 
 The full-load workload reads 6.38 macros per cycle rather than eight,
 because forced write slots, strobes and reads of quads that have not yet

@@ -152,3 +152,12 @@ unless the record says otherwise.
      - 0
      - not routed
      - 42,307
+   * - final (final.rst, paths_final.rst, bist_final.rst, estimates.rst, grid_layers.rst)
+     - ``2816340`` to route, ECO of ``94d6c32``
+     - GDS after one ECO round, finished by hand; sign-off read with ``--out``, not recorded: SIGNOFF FAIL (ir and clocks only through pending rows left empty; port rule 2 registers, one data slew pin, ``record``), slack open
+     - -7.6 (extracted, after ECO round 1); -21.0 before the ECO; global route's estimate within 4.9 ps of extraction on average
+     - -0.023
+     - -37.9 (SS), -4.5 (TT), -10.1 (FF)
+     - 0
+     - 0
+     - 42,307

@@ -312,7 +312,7 @@ def main():
 
     # RECORD
     lines = ["Memory BIST on the final netlist", "=" * 32, "",
-             f"Gate simulation of the final netlist by the sign-off gatesim check, logs in ``{logs}``, "
+             f"Written by ``scripts/bist_record.py`` from the gate simulation of the final netlist by the sign-off gatesim check, logs in ``{logs}``, "
              f"the last written at {time.strftime('%Y-%m-%d %H:%M', time.localtime(newest))}. "
              "Each bank's status is the BIST_STATUS register read over AXI4-Lite after the test. "
              "The cycles run from the START write to the cycle in which in_ready and rd_req_ready are high again.", "",

@@ -45,6 +45,8 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--commit", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--source", default="",
+                        help="how the reports were made, if not by make signoff-record")
     args = parser.parse_args()
 
     rows = []
@@ -70,14 +72,15 @@ def main():
         return 1
 
     title = f"Run {args.run}: worst paths at sign-off"
+    source = args.source or (f"``make signoff-record`` in the clean checkout of ``{args.commit}``")
     lines = [
         title,
         "=" * len(title),
         "",
-        f"Written by ``scripts/worst_paths.py`` from the timing reports of ``make",
-        f"signoff-record`` in the clean checkout of ``{args.commit}`` (extracted",
-        "parasitics, 5% OCV, the SDC of each mode) on the final database of run",
-        f"``{args.run}``. The worst path of each mode, corner and check; slack in ps.",
+        f"Written by ``scripts/worst_paths.py`` from the timing reports of {source}",
+        "(extracted parasitics, 5% OCV, the SDC of each mode) on the final",
+        f"database of run ``{args.run}``. The worst path of each mode, corner and",
+        "check; slack in ps.",
         "",
         ".. list-table::",
         "   :header-rows: 1",

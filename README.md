@@ -10,92 +10,73 @@ project's own Tcl.
 
 ![Routed svm_slice: two rows of four macros in facing pairs, write side west, read side east; signal wires shown, fill and supplies hidden](doc/routed.png)
 
-The picture is the final database of run `release` (`runs/release.rst`).
+The picture is the final database of run `final` after one ECO round (runs, Run final). Its
+global-route congestion map is in `doc/congestion.png`.
 
 ## Status
 
-The design is **not signed off**. The last complete sign-off is run
-`release`, one `make signoff-record` from a clean checkout of `5e3cac8`
-(RTL of `59133c1`): `SIGNOFF FAIL`, 26 checks passed, `slack` open and
-`clocks` failed. Its figures below are marked `release`.
+The design is **not signed off**, and release 1.0 is not cut.
 
-The RTL of this commit is `075dd45`. Run `close` rebuilt it with the flow of
-`fb9b78c` through detailed routing and the new ECO stage
-(`runs/close.rst`). The ECO's clock edits and repair worked on the
-extracted wires, but each of four routes of the changed nets stopped on a
-pin without access (DRT-1231), so the ECO failed and run `close` ended with
-the routed database before the ECO: setup -42.6 ps at SS and hold -22.6 /
--20.8 / -21.5 ps at SS / TT / FF on extracted wires. It was not signed off.
+The last complete sign-off on record is run `release`, one `make
+signoff-record` from a clean checkout of `5e3cac8` (RTL of `59133c1`):
+`SIGNOFF FAIL`. The RTL of this commit is `075dd45`.
 
-This commit's flow differs from run `close` in two ways that no run has yet
-built: the parasitic estimates of every stage now follow extraction
-(`flow/parasitics.tcl`), and the ECO routes every signal net when the route
-of its changed nets fails. A `make final` from this
-commit therefore rebuilds from synthesis. Every miss stands in
-`signoff/pending` with its figure.
+Run `final` built this RTL from synthesis with the flow of `2816340` and the
+ECO stage of `94d6c32` (runs, Run final). Its ECO's route of the changed
+nets stopped after 55 minutes on a scan input pin without access
+(DRT-1231), the fallback route of every net took 63 minutes, and the stage
+was stopped by hand after its first round. The round-1 database was
+finished by hand and read with `signoff run --out`, not recorded:
+`SIGNOFF FAIL`, 24 checks passed, and what fails is timing after the route
+of every net (setup -7.6 ps, hold down to -37.9 ps at SS), two late port
+registers and one data pin's slew; `record` fails because the reading's
+figures are not those of the recorded run. The static drop and the
+clock-pin slew pass, so their pending rows are removed. Figures below
+marked `final` come from that reading, in the clone at `94d6c32`. A `make final` from this commit runs the ECO
+in up to four rounds and builds a different database.
 
 Closed:
 - RTL of every unit at full size, a testbench of twelve runs written from
   the specification, coverage and mutants in CI, and proofs that the three
-  surviving faults cannot be seen at the ports (`doc/proofs.rst`).
-- A clean checkout rebuilds everything from synthesis to GDS, the hand-off
-  views and every check with `make signoff` (run `release`, 3 h 28 min to
-  GDS at 12 threads, and 22 minutes of checks). Stages are judged by the
-  content of their inputs, so an earlier build folder is reused where it
-  still holds.
-- Sign-off of run `release` passes `drc`, `lvs`, `routing`, `electrical`,
-  `gatesim` (BIST included), `equiv`, `rtl`, `structure`, `crossings`,
-  `mutants`, `coverage`, `bench` and the rest (`antenna` not applicable),
-  and the project's checks but `power-report` pass on it.
-- The full-load workload reads every user on every read (design review C1),
-  and the two power ratios, sign-off's `power` figure and the static drop
-  have been measured against it again.
-- The ECO's clock edits and repair work in rounds on extracted wires
-  (design review C3 to C5 and C7, round 1 of run `close`): clock edits with
-  slew guards, delay buffers for early port registers and a `ctrl_clk` root
-  balanced again, then setup and hold repair at SS, TT and FF.
-- The `ctrl_clk` root buffers stand at the `ctrl_clk` port, and `make
-  check-latency` reads the two mean latencies on the final database at SS
-  and FF: 4.5 / 7.7 ps in run `close` (it fails on run `release`, 57.2 ps).
-- Two-user power of the current RTL is 39.0% of full load on the final
-  netlist of run `close` (before the ECO), against 40%, and idle 6.9%
-  (`doc/power.rst`).
+  surviving faults cannot be seen at the ports (Proofs of the surviving faults).
+- Static drop: with M9 straps of 2 um every 3.125 um and M8 straps of
+  1.8 um, run `final` drops 1.48% on VDD and 1.60% on VSS at 89.0 mW of
+  full load, against 2.4% (2.48% with the first grid; runs, Static drop by
+  layer).
+- The global route's estimate follows extraction: 4.9 ps optimistic on
+  average over the 200 worst endpoints of run `final`, 155 within 10 ps
+  (`flow/parasitics.tcl`); the repair margin before routing is 15 ps.
+- Power on run `final`'s final netlist: idle 7.0% and two users 39.2% of
+  full load (at most 15% and 40%), `make power-report`.
+- `ctrl_clk` latency: -8.0 / 1.8 ps from the `clk` mean at SS / FF on run
+  `final`'s final database (`make check-latency`, within 30 ps); no clock
+  pin over 60 ps at TT.
+- Hand-off views: `make views` builds GDS, LEF (M7 reserved tracks left
+  open), Liberty at SS, TT and FF, the netlist, SPEF and an SDC for each
+  mode, and checks them (built on run `final`).
+- Memory BIST on run `final`'s final netlist: all eight banks pass in 2,585
+  cycles with six March elements; planted faults are reported as exactly
+  their banks (runs, Memory BIST on the final netlist, from `make
+  bist-record`).
 
 Open:
-- Setup and hold (run `release`: -24.0 ps, hold to -7.2 ps at FF). Run
-  `close` read -42.6 ps of setup after detailed routing, where the global
-  route's view had read +29.2 ps. The cause is the global route's parasitic
-  estimate (design review C2): per-unit RC, the extractor's far-end
-  capacitance and via chains on wide select nets. `flow/parasitics.tcl`
-  brings the estimate to within 7 ps of extraction on the 200 worst
-  endpoints of run `release` (mean). On the same placement and tree as run
-  `close`, the global route now reads -41.1 ps before repair, against
-  -19.3 ps with the kit's values (run `next`, stopped in its repair); the
-  30 ps repair margin stays until a routed run confirms the agreement.
-- The ECO's route of the changed nets stopped on scan pins of flops in all
-  four attempts of run `close` (DRT-1231), in the first pass and in the
-  second optimisation pass. The stage now routes every net when that
-  happens, which moves the worst paths by about 20 ps (run `release`), so a
-  second round repairs on the result.
-- About 6,500 hold buffers at the clock tree and global route (design review
-  C6). 59% pad input-port paths into the ingest registers, where the 5%
-  derate on the latency has no common path; about 1,800 follow skew between
-  gate subtrees (`runs/hold_buffers.rst`). The tree is not yet changed.
-- Static drop: with the full-load workload, run `close`'s layout drops
-  2.48% on VDD at 88.9 mW, and run `release`'s 2.44% on VDD and 2.49% on
-  VSS, against 2.4%. The grid must be strengthened.
-- Clock-pin slew (69.8 ps on 2 pins) and port registers (5 over at SS) in
-  run `release`, addressed by the ECO's clock edits, with no routed result
-  yet.
-- Two-user power after the ECO, which adds buffers: 39.0% leaves 1% of
-  margin.
-- The hand-off views, the BIST record on a final netlist and the integration
-  notes' figures come from the release run, which is still to be made.
+- The ECO's route of the changed nets. It no longer routes scan enable nets
+  again, but in run `final` it stopped on `SI` of a scan flop whose net had
+  a new hold buffer; every pin that has stopped it is `SE` or `SI` of an
+  `SDFHx1`. The fallback route of every net moves hold that the repair had
+  met (run `final`: -37.9 ps at SS after +1.0 ps in the repair's view), and
+  each route takes about an hour.
+- Setup and hold (run `final` after one ECO round: -7.6 ps; -37.9 / -4.5 /
+  -10.1 ps at SS / TT / FF) and one data pin at 337.6 ps against 320 ps.
+- Port rule: 2 late bank write-data registers over 47.05 ps in run `final`.
+- Hold buffers: 5,682 at the clock tree and 713 at global route in run
+  `final`. A trial from its placement that balances the gate subtrees down
+  and holds the port subtrees 34 ps early cut them to 4,346 and 362 (runs,
+  Hold buffers at the clock tree); it is not yet in the flow.
+- Release 1.0 needs one clean `make signoff` that passes; until then the
+  integration notes and the power report quote run `final`'s reading.
 
 ## Targets
-
-Figures come from run `release` unless the last column names run `close`
-(the current RTL) or the bench at this commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -103,25 +84,24 @@ Figures come from run `release` unless the last column names run `close`
 | Read latency without contention | at most 6 cycles | 6 | bench `test=workload`, this commit |
 | Mutants caught, all / control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20; the three survivors proved equivalent at the ports | `make function`, `make prove-survivors`, this commit |
 | Coverage, lines / branches | 90% / 90% | 100% / 99.46% | `make function`, this commit |
-| Synthesised cells without buffers and ties | about 50,000 | 56,564 of 60,947 | sign-off `size`, run `held` (RTL of this commit) |
-| SLVT share of cells | at most 25% | 17.0% of 81,210 | `make check-final` |
-| Core utilisation at first synthesis | 46% | 46.1%, aspect 1.298 | run `base` |
+| Synthesised cells | about 50,000 | 60,939 (sign-off `size`) | `final` |
+| Core utilisation at first synthesis | 46% | 46.5%, aspect 1.298 | `final` |
 | Die area | at most 44,082 um2 | 44,082 um2 (184.606 x 238.788 um) | `flow/config.mk` |
-| `ctrl_clk` mean latency against `clk`, SS / FF | within 30 ps | 4.5 / 7.7 ps (`close`); 57.2 / 23.4 ps (`release`) | `make check-latency` |
-| Setup WNS at SS | 0 | -24.0 ps (57 endpoints); -42.6 ps before the ECO (`close`) | sign-off `slack`; ECO extraction of `close` |
-| Hold WNS, SS / TT / FF | 0 | -2.0 / -1.5 / -7.2 ps; -22.6 / -20.8 / -21.5 ps before the ECO (`close`) | sign-off `slack`; ECO extraction of `close` |
-| Global-route overflow | 0 | 0 (M3 47.2%) | `close` |
-| Router violations | 0 | 0 | sign-off `routing`; route of `close` |
-| Idle / two-user standard-cell power of full load | at most 15% / 40% | 6.9% / 39.0% (this RTL, final netlist of `close`, before the ECO); 6.6% / 49.8% (RTL of `release`) | `make power-report` |
-| Full-load power at TT | none stated | 24.4 mW cells, 56.3 mW with 6.4 macros on (estimate) | `make power-report`, `close` |
-| Static drop at full load | 2.4% per rail (3% at 1.25 times full load) | VDD 2.48% at 88.9 mW, VSS within (`close`); VDD 2.44%, VSS 2.49% at 89.7 mW (`release` layout) (estimates) | sign-off `power,ir` with the full-load workload of this commit |
-| Clock-pin slew at TT | at most 60 ps | 69.8 ps on 2 of 13,481 pins | sign-off `clocks` |
-| Port registers against the mean clock latency | 47.05 ps | 65.9 ps at SS, 5 of 2,284 over | sign-off `clocks` |
-| Data slew | Liberty's 320 ps | 313.4 ps | sign-off `electrical` |
-| DRC / LVS | no class beyond a stock block's | 0 judged / pass | sign-off `drc`, `lvs` |
-| Gate simulation, BIST included | every run on both netlists | 24 of 24 | sign-off `gatesim` |
-| Memory BIST (bench) | all eight macros, a planted fault found | 2,585 cycles, 6 March elements, all pass; stuck bit in bank 5 and coupling in bank 2 reported as banks 2 and 5 failed | bench `test=bist`, `test=bist_fault`, this commit (RTL) |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; `slack` open; `clocks` failed | `make signoff-record` |
+| `ctrl_clk` mean latency against `clk`, SS / FF | within 30 ps | -8.0 / 1.8 ps | `make check-latency`, `final` |
+| Setup WNS at SS | 0 | -7.6 ps (6 endpoints) after one ECO round; -24.0 ps in `release` | sign-off `slack`, `final` |
+| Hold WNS, SS / TT / FF | 0 | -37.9 / -4.5 / -10.1 ps after one ECO round | sign-off `slack`, `final` |
+| Global-route overflow | 0 | 0 (M3 46.8%) | `final` |
+| Router violations | 0 | 0 | sign-off `routing`, `final` |
+| Idle / two-user standard-cell power of full load | at most 15% / 40% | 7.0% / 39.2% | `make power-report`, `final` |
+| Full-load power at TT | none stated | 24.5 mW cells, 56.4 mW with 6.4 macros on (estimate) | `make power-report`, `final` |
+| Static drop at full load | 2.4% per rail (3% at 1.25 times full load) | VDD 1.48%, VSS 1.60% at 89.0 mW (estimate) | sign-off `ir`, `final` |
+| Clock-pin slew at TT | at most 60 ps | none over | sign-off `clocks`, `final` |
+| Port registers against the mean clock latency | 47.05 ps | 2 of 2,280 over, worst 97.1 ps at SS | sign-off `clocks`, `final` |
+| Data slew | Liberty's 320 ps | 337.6 ps on one pin | sign-off `electrical`, `final` |
+| DRC / LVS | no class beyond a stock block's | pass / pass | sign-off `drc`, `lvs`, `final` |
+| Gate simulation, BIST included | every run on both netlists | 24 of 24 | sign-off `gatesim`, `final` |
+| Memory BIST on the final netlist | all eight macros, a planted fault found | 2,585 cycles, 6 March elements, all pass; planted faults reported as banks 2 and 5, and as all eight | `make bist-record`, `final` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (24 passed) | `signoff run --out`, `final`, not recorded; `release` is the last record |
 
 ## Project checks
 
@@ -133,11 +113,13 @@ was seen to fail on a damaged input.
 | `make check-xprop` | Four-state Icarus run of the RTL and of the synthesised and final netlists after both resets: no ready, valid or response output is unknown, and AXI accesses return the expected data. |
 | `make check-scan` | The 16 chains of the placed database shifted through the final netlist at 100 MHz: each returns its pattern after exactly its length. |
 | `make check-latency` | The mean `clk` and `ctrl_clk` latencies at the registers of the final database, at SS and FF, within 30 ps. |
-| `make power-report` | Idle, two-user and full-load power of the final netlist from the testbench's activity, by unit, against 15% and 40% of full load (`doc/power.rst`). |
+| `make power-report` | Idle, two-user and full-load power of the final netlist from the testbench's activity, by unit, against 15% and 40% of full load (Power of svm_slice). |
 | `make check-final` | The final database against the floorplan and scan targets: SLVT share, utilisation, macros, halos, taps, pins, layers, reserved M7 tracks and chains. |
 | `make check-m7` | No shape on a reserved M7 track and no signal on M8 or M9. |
 | `make check-sources` | The feed points of the sign-off configuration equal those of the built grid. |
-| `make prove-survivors` | Proofs that the surviving faults of sign-off's `mutants` check cannot be seen at the ports (`doc/proofs.rst`). |
+| `make check-views` | Every hand-off view present and not empty; the LEF's pins on their edges, obstructions on M1 to M9 and the reserved M7 tracks open (run by `make views`). |
+| `make bist-record` | The memory BIST record of the final netlist from sign-off's gate simulation: every bank passes without a fault, and exactly the planted banks fail with one. |
+| `make prove-survivors` | Proofs that the surviving faults of sign-off's `mutants` check cannot be seen at the ports (Proofs of the surviving faults). |
 
 The static drop is sign-off's own `ir` check at full-load power against
 2.4% per rail. The block is one level, so there is no flat-timing script.
@@ -165,13 +147,16 @@ and then `make prove-survivors` on cores 12 to 14, while the flow runs
 through detailed placement on cores 0 to 11 with the placed-design and
 floorplan checks and `signoff run --early`. It ends with `ci: N passed, N
 failed`. `.ci/run` from a clean clone of `0ac943d` with no home folder and
-nothing else running passed its four steps in 19 min 23 s.
+nothing else running passed its four steps in 19 min 23 s; from a clean
+clone of `5da75e8`, beside run `final`'s route, in 37 min 29 s.
 
 `make signoff` rebuilds the layout (`make final`: synthesis to routing, the
 ECO stage, fill and GDS), then runs `signoff run signoff/svm_slice.toml`
 with every check in both modes beside the hand-off views (`make views`) and
-the project checks, and ends with `signoff: N passed, N failed`. `make
-signoff-record` also renews `runs/signoff.csv`. The flow takes 12 threads
+the project checks and the BIST record (`make bist-record`), and ends with
+`signoff: N passed, N failed`. `make signoff-record` also renews
+`runs/signoff.csv`, and `make paths RUN=name` writes the worst path of each
+mode, corner and check from the last sign-off as `runs/paths_name.rst`. The flow takes 12 threads
 with `FLOW_CPUS=0-11 FLOW_THREADS=12`. Sign-off compares the locked limits
 only where it finds them beside the checkout.
 
