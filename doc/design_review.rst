@@ -488,9 +488,10 @@ covers it.
      - The ECO stage of run ``close``.
      - Open: in run ``final`` no scan enable net was routed again, and the
        route of the changed nets passed two passes, then stopped on a scan
-       input pin whose net had a new hold buffer (DRT-1231). Every pin that
-       has stopped it is a scan enable or scan input pin of an ``SDFHx1``.
-       A failed route falls back to routing every net
+       input pin of an unchanged flop whose nets all kept their wires
+       (DRT-1231), once an optimisation pass had ripped them up. Every pin
+       that has stopped it is a scan enable or scan input pin of an
+       ``SDFHx1``. A failed route falls back to routing every net
    * - C4
      - The ECO's clock edits moved a register onto its bank gate's output
        net, 90 um away, and its clock pin read 69.8 ps at TT.

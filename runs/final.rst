@@ -87,10 +87,16 @@ hold buffers) and 783 nets rewired.
 The scan enable tree was held as routed, and no scan enable net was among
 the changed nets. The route of the changed nets passed its first pass and
 the first optimisation pass (5,379 and then 1,279 violations, 35 GB), and
-stopped in the second on a scan input pin whose net had a new hold buffer.
-Every pin that has stopped an ECO route on this design is a scan enable or
-scan input pin of an ``SDFHx1`` flop on a net being routed again; a data,
-clock or output pin never has.
+stopped in the second on ``SI`` of ``g_bank[0].u_bank/capture_data[4]``.
+That flop, its nets and its row were unchanged: every one of its nets still
+had its wires, and the nearest new cell stood in the row below, 0.3 um
+away. The optimisation passes rip up the wires of unchanged nets around a
+violation, and the router then found no access point for that pin. Every
+pin that has stopped an ECO route on this design is a scan enable or scan
+input pin of an ``SDFHx1``; a data, clock or output pin never has. The pin
+access of the ECO's route runs with the kept wires in place, where the
+first route's ran on an empty layout, which points at the access points
+themselves rather than at the changed nets; this is not yet shown.
 
 The route of every net that followed took 63 minutes and ended with no
 violation. Extracted, it read -7.6 ps of setup at SS and -37.9 / -4.5 /

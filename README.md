@@ -61,9 +61,9 @@ Closed:
 
 Open:
 - The ECO's route of the changed nets. It no longer routes scan enable nets
-  again, but in run `final` it stopped on `SI` of a scan flop whose net had
-  a new hold buffer; every pin that has stopped it is `SE` or `SI` of an
-  `SDFHx1`. The fallback route of every net moves hold that the repair had
+  again, but in run `final` it stopped on `SI` of an unchanged scan flop
+  once an optimisation pass had ripped up its wires; every pin that has
+  stopped it is `SE` or `SI` of an `SDFHx1`. The fallback route of every net moves hold that the repair had
   met (run `final`: -37.9 ps at SS after +1.0 ps in the repair's view), and
   each route takes about an hour.
 - Setup and hold (run `final` after one ECO round: -7.6 ps; -37.9 / -4.5 /
