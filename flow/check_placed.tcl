@@ -10,7 +10,6 @@ foreach library $::env(SVM_LIBS) {
   read_liberty $library
 }
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # CONSTRAINTS THAT MATCH NOTHING
 # Every warning while the SDC is read names an object that does not exist.

@@ -33,8 +33,8 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
-# The stock adder map (FAx1, HAxp5) and synth's own ABC pass gave slow logic
-# on this kit at 20,000 cells and more, so ABC maps everything from gates.
+# ABC maps every adder from gates, in place of the stock adder map (FAx1,
+# HAxp5), and synthesis runs no ABC pass of its own ahead of the flow's.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 

@@ -500,7 +500,10 @@ global_connect
 eco_legalise $eco_block $cells_before
 eco_clear_wires $eco_block $cells_before $pins_before
 
-global_route -end_incremental
+if { [catch { global_route -end_incremental -allow_congestion } message] } {
+  puts "eco: incremental global route failed ($message), every net is routed globally again"
+  global_route -allow_congestion
+}
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco_${round}_clocks.odb
 set edits_file [open $::env(RESULTS_DIR)/5_2_eco_${round}_clock_edits w]
 puts $edits_file $clock_edits

@@ -77,7 +77,7 @@ proc eco_legalise { block cells_before } {
 # plain database edits, are cleared here. The count of changed cells and
 # nets is returned.
 proc eco_clear_wires { block cells_before pins_before } {
-  set changed 0
+  set changed [dict create]
   set destroyed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -85,7 +85,7 @@ proc eco_clear_wires { block cells_before pins_before } {
          && [dict get $cells_before $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
       continue
     }
-    incr changed
+    dict set changed $name 1
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
@@ -106,6 +106,67 @@ proc eco_clear_wires { block cells_before pins_before } {
       incr destroyed
     }
   }
-  puts "eco: $changed cells new, moved or resized, $rewired nets rewired, $destroyed wires removed for routing again"
-  return [expr { $changed + $rewired }]
+  set neighbours [eco_clear_neighbours $block $changed]
+  puts "eco: [dict size $changed] cells new, moved or resized, $rewired nets rewired, $destroyed wires removed for routing again"
+  puts "eco: $neighbours scan nets of unchanged flops beside them removed for routing again"
+  return [expr { [dict size $changed] + $rewired }]
+}
+
+# NEIGHBOURS OF CHANGED CELLS
+# The route of changed nets stopped on a scan pin without an access point
+# (DRT-1231) in runs release, close and final, each time on an SE or SI pin
+# of a scan flop beside new cells, once an optimisation pass ripped up the
+# kept wires there (in run final an unchanged flop 0.3 um from a new cell).
+# The scan data and enable nets of unchanged scan flops within half a micron
+# of a changed cell lose their wires too and are routed again with it; scan
+# enable is held constant in both modes, and a scan data net joins two
+# neighbouring flops.
+proc eco_clear_neighbours { block changed } {
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr { $dbu / 2 }]
+  set size [expr { 2 * $dbu }]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    if { [dict exists $changed [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set box [$inst getBBox]
+    for { set bx [expr { [$box xMin] / $size }] } { $bx <= [$box xMax] / $size } { incr bx } {
+      for { set by [expr { [$box yMin] / $size }] } { $by <= [$box yMax] / $size } { incr by } {
+        dict lappend bins $bx,$by $inst
+      }
+    }
+  }
+  set flops [dict create]
+  dict for {name flag} $changed {
+    set box [[$block findInst $name] getBBox]
+    set x0 [expr { [$box xMin] - $margin }]
+    set x1 [expr { [$box xMax] + $margin }]
+    set y0 [expr { [$box yMin] - $margin }]
+    set y1 [expr { [$box yMax] + $margin }]
+    for { set bx [expr { $x0 / $size }] } { $bx <= $x1 / $size } { incr bx } {
+      for { set by [expr { $y0 / $size }] } { $by <= $y1 / $size } { incr by } {
+        if { ![dict exists $bins $bx,$by] } {
+          continue
+        }
+        foreach inst [dict get $bins $bx,$by] {
+          set other [$inst getBBox]
+          if { [$other xMax] >= $x0 && [$other xMin] <= $x1 && [$other yMax] >= $y0 && [$other yMin] <= $y1 } {
+            dict set flops [$inst getName] $inst
+          }
+        }
+      }
+    }
+  }
+  set destroyed 0
+  dict for {name inst} $flops {
+    foreach pin {SE SI} {
+      set net [[$inst findITerm $pin] getNet]
+      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+  }
+  return $destroyed
 }

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 
 # EVERY NET
 # When the route of the changed nets fails, every signal net is routed again
-# along its global route (DRT-1231 in runs release and close).
+# along its global route (DRT-1231 in runs release, close and final).
 if { $::env(ECO_ROUTE_ALL) } {
   foreach net [$block getNets] {
     if { ![$net isSpecial] && [$net getWire] != "NULL" } {

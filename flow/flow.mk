@@ -71,9 +71,11 @@ final:
 # setup and hold repair at SS, TT and FF, then a detailed route of the
 # changed nets only and extraction, each session on a saved database of its
 # own, until a round changes nothing. The result replaces the routed
-# database. The router stopped on pins without access (DRT-1231) in every
-# route of changed nets in run close, so a round whose route fails routes
-# every signal net again along the kept global routes.
+# database. The router stopped on scan pins without access (DRT-1231) in
+# the route of changed nets in runs close and final, so the scan nets of
+# unchanged flops beside changed cells are routed again too, and a round
+# whose route still fails routes every signal net again along the kept
+# global routes.
 ECO_ROUNDS ?= 4
 ECO_RUN = $(ORFS) CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' run
 ECO_SCRIPTS = flow/eco_common.tcl flow/eco_extract.tcl flow/eco_clocks.tcl flow/eco_repair.tcl \

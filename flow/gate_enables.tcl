@@ -1,7 +1,7 @@
 # CLOCK GATE ENABLES
-# Placement left the enable logic of the ingest gate beside the rest of the
-# ingest control, 200 um from its ICG, where the long ENA wire and its slew
-# failed the gating check. Each gate that still fails gets the cells of its
+# In run cts-stitch, placement left the enable cells of the ingest gate
+# beside the rest of the ingest control, about 90 um from its ICG, and the
+# long ENA wire's 159 ps slew failed the gating check by 95.7 ps. Each gate that still fails gets the cells of its
 # worst enable path moved beside it. Their other loads are driven through a
 # buffer placed beside the gate too, so that the long wires back to those
 # loads hang on the buffer and not on the path to the gate.

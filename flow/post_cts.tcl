@@ -1,9 +1,22 @@
+# TIMING OF THE BUILT TREE
+# mean_clock_arrival is the same measure that the port budgets use.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+source $::env(SVM_ROOT)/flow/clock_balance.tcl
+
 # MACRO CLOCK PINS
-# Each SRAM joins the ungated clock net that feeds its bank's write-data
-# gate, so it is clocked a gate and a subtree ahead of the registers on its
-# inputs and outputs. That gives its input hold the margin that the macro
-# needs, and its read the time, while input setup has most of a cycle.
+# Each SRAM joins the net that feeds its bank's write-data gate, so it is
+# clocked a gate and a subtree ahead of the registers on its inputs and
+# outputs. That gives its input hold the margin that the macro needs, and its
+# read the time, while input setup has most of a cycle. A buffer at the clock
+# pin keeps the macro's pin capacitance off the gate's net, where it delayed
+# that gate's subtree by about 20 ps at SS.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macro_pins {}
 dict for {macro net_name} $::macro_clock_nets {
   if { ![regexp {^(.*u_bank)/} $macro -> bank] } {
     utl::error FLW 941 "macro $macro is not inside a bank"
@@ -13,20 +26,27 @@ dict for {macro net_name} $::macro_clock_nets {
     utl::error FLW 942 "no write-data gate in $bank"
   }
   set clock_net [[$gate findITerm CLK] getNet]
-  [[$block findInst $macro] findITerm clk] connect $clock_net
-  puts "macro $macro clocked from [$clock_net getName]"
+  set clock_pin [[$block findInst $macro] findITerm clk]
+  $clock_pin connect $clock_net
+  lappend macro_pins $clock_pin
+  puts "macro $macro clocked from [$clock_net getName] through a buffer"
 }
+estimate_parasitics -placement
+set macro_buffers 0
+foreach clock_pin $macro_pins {
+  set box [$clock_pin getBBox]
+  insert_buffer -load_pins [get_pins "[[$clock_pin getInst] getName]/clk"] -buffer_cell BUFx4_ASAP7_75t_L \
+    -location [list [expr { [$box xCenter] / double($dbu) }] [expr { [$box yCenter] / double($dbu) }]] \
+    -buffer_name macro_clock_$macro_buffers -net_name macro_clock_net_$macro_buffers
+  incr macro_buffers
+}
+estimate_parasitics -placement
 
 # CTRL_CLK ROOT DELAY
 # The integration notes hold the two clocks' mean latencies at the registers
 # within 30 ps of each other at SS and FF, so the small ctrl_clk tree is
 # delayed at its root by a chain of buffers until it meets the mean clk
-# latency. mean_clock_arrival is the same measure that the port budgets use.
-source /opt/signoff/sdc.tcl
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
+# latency.
 proc latency_gap { corner } {
   return [expr { [mean_clock_arrival clk $corner] - [mean_clock_arrival ctrl_clk $corner] }]
 }
@@ -34,7 +54,6 @@ proc latency_gap { corner } {
 set root_buffer BUFx4_ASAP7_75t_L
 set root_net [[[ord::get_db_block] findBTerm ctrl_clk] getNet]
 set port_location [[[ord::get_db_block] findBTerm ctrl_clk] getFirstPinLocation]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 lassign $port_location found x y
 set location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
 set delay_buffers 0

@@ -39,8 +39,8 @@ foreach inst [$block getInsts] {
 
 # ORDER
 # Flops that share a clock net stay together, since the tree gives each such
-# net its own branch and neighbours on different branches needed hundreds of
-# picoseconds of hold buffering in shift. The groups follow each other in
+# net its own branch, and in run flat (runs, Run cts-stitch) neighbours on
+# different branches were up to 174 ps apart at FF on shift paths. The groups follow each other in
 # bands 10 um tall, west to east and back again, and so do the flops inside
 # each group, so that every chain covers one compact area of the core.
 proc serpentine_key { x y band } {

@@ -31,7 +31,7 @@ STAGES = [
      ["2_1_*", "2_2_*", "2_3_*", "2_4_*", "2_floorplan.*"]),
     ("place", ["flow/scan_stitch.tcl", "flow/place_vt.tcl", "flow/detail_place.tcl"],
      ["3_1_*", "3_2_*", "3_3_*", "3_4_*", "3_5_*", "3_place.*"]),
-    ("cts", ["flow/pre_cts.tcl", "flow/post_cts.tcl", "flow/gate_enables.tcl"],
+    ("cts", ["flow/pre_cts.tcl", "flow/post_cts.tcl", "flow/clock_balance.tcl", "flow/gate_enables.tcl"],
      ["4_1_*", "4_cts.*"]),
     ("grt", [],
      ["5_1_*", "route.guide"]),
