@@ -8,14 +8,16 @@ set block [ord::get_db_block]
 
 # EVERY NET
 # When the route of the changed nets fails, every signal net is routed again
-# along its global route (DRT-1231 in runs release, close and final).
+# along its global route (DRT-1231 in runs release, close and final). Clock
+# nets keep their wires, so that the tree stays as the round's repair read it
+# from extraction.
 if { $::env(ECO_ROUTE_ALL) } {
   foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+    if { ![$net isSpecial] && [$net getSigType] != "CLOCK" && [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: every signal net is routed again"
+  puts "eco: every signal net but the clock nets is routed again"
 }
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_${round}_drc.rpt -verbose 1
