@@ -68,15 +68,17 @@ final:
 
 # ECO ON THE ROUTED DATABASE
 # Rounds on the extracted wires of the one before: clock tree edits, then
-# setup and hold repair at SS, TT and FF, then a detailed route of the
-# changed nets only and extraction, each session on a saved database of its
+# setup and hold repair at SS, TT and FF, then a detailed route and
+# extraction, each session on a saved database of its
 # own, until a round changes nothing. The result replaces the routed
-# database. The router stopped on scan pins without access (DRT-1231) in
-# the route of changed nets in runs close and final, so the scan nets of
-# unchanged flops beside changed cells are routed again too, and a round
-# whose route still fails routes every signal net again along the kept
-# global routes.
+# database. The route of the changed nets alone stopped on a scan pin
+# without access (DRT-1231) after 50 to 55 minutes in every run that tried
+# it (release, close, final and balance), in balance with the scan nets of
+# the flops beside changed cells routed again too. So by default each round
+# routes every signal net again along the kept global routes, and the clock
+# nets keep their wires; ECO_ROUTE_ALL=0 tries the changed nets first.
 ECO_ROUNDS ?= 4
+ECO_ROUTE_ALL ?= 1
 ECO_RUN = $(ORFS) CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' run
 ECO_SCRIPTS = flow/eco_common.tcl flow/eco_extract.tcl flow/eco_clocks.tcl flow/eco_repair.tcl \
 	flow/eco_route.tcl
@@ -94,7 +96,8 @@ $(FLOW_RESULTS)/5_2_route_eco.odb: $(FLOW_RESULTS)/5_2_route_pre_eco.odb $(ECO_S
 		$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_clocks.tcl RUN_LOG_NAME_STEM=5_2_eco_$${round}_clocks; \
 		$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_$${round}_repair; \
 		test -f $(FLOW_RESULTS)/5_2_eco_$${round}_placed.odb || break; \
-		ECO_ROUTE_ALL=0 $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_$${round}_route \
+		{ [ "$(ECO_ROUTE_ALL)" = 0 ] && ECO_ROUTE_ALL=0 $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+			RUN_LOG_NAME_STEM=5_2_eco_$${round}_route; } \
 			|| ECO_ROUTE_ALL=1 $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_$${round}_route_all; \
 		ECO_ODB=5_2_eco_$$round.odb ECO_SPEF=5_2_eco_$$round.spef $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
 			RUN_LOG_NAME_STEM=5_2_eco_$${round}_extract; \
