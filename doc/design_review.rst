@@ -486,12 +486,16 @@ covers it.
        constant in both modes). A route that still fails falls back to
        routing every net.
      - The ECO stage of run ``close``.
-     - Open: in run ``final`` no scan enable net was routed again, and the
-       route of the changed nets passed two passes, then stopped on a scan
-       input pin of an unchanged flop whose nets all kept their wires
-       (DRT-1231), once an optimisation pass had ripped them up. Every pin
-       that has stopped it is a scan enable or scan input pin of an
-       ``SDFHx1``. A failed route falls back to routing every net
+     - Open. In run ``final`` the route of the changed nets stopped on a
+       scan input pin of an unchanged flop whose nets all kept their wires
+       (DRT-1231), once an optimisation pass had ripped them up. In run
+       ``balance``, with the scan nets of flops beside changed cells routed
+       again too, it stopped the same way on a flop 2 um from any change.
+       Every stopping pin is a scan enable or scan input pin of an
+       ``SDFHx1``. Each round now routes every signal net but the clock
+       nets by default; that route was not completed in run ``balance``
+       (half the speed of run ``final``'s), whose sign-off has no ECO
+       round
    * - C4
      - The ECO's clock edits moved a register onto its bank gate's output
        net, 90 um away, and its clock pin read 69.8 ps at TT.
@@ -533,13 +537,13 @@ covers it.
        because the mean latency rose by 24.5 ps.
      - Trial of the clock-tree stage from run ``held``'s placement (3
        threads).
-     - Open. A second trial from run ``final``'s placement balanced the
-       subtrees down (late gates hung above the shared delay buffers, early
-       ones given chains, port subtrees and their followers 34 ps early,
-       SRAMs rejoined through a buffer): 4,346 hold buffers at the tree and
-       362 at global route against 5,682 and 713, no port register over
-       47.05 ps, not yet routed or in the flow (runs, Hold buffers at the
-       clock tree)
+     - In the flow since run ``balance``: the gate subtrees are balanced
+       to the mean after the tree (late gates hung above the shared delay
+       buffers, early ones given buffers, port subtrees and their followers
+       34 ps early, SRAMs behind a buffer): 4,346 hold buffers at the tree
+       and 362 at global route against 5,682 and 713 in run ``final``
+       (runs, Hold buffers at the clock tree); ECO hold buffers not yet
+       counted, since no ECO round of run ``balance`` was routed
    * - C7
      - Five port registers of 2,284 were more than 47.05 ps from the mean
        ``clk`` latency at SS, the worst 65.9 ps early (a scan chain end in
@@ -551,7 +555,10 @@ covers it.
        run ``final``), the delay buffers go ahead of the leaf's buffer.
      - Sign-off's ``clocks`` check of the next full run.
      - Open: in run ``final`` the ingest registers are within the rule,
-       and 2 late bank write-data registers are not (97.1 ps at SS)
+       and 2 late bank write-data registers are not (97.1 ps at SS). Run
+       ``balance``'s tree leaves none over at the tree stage; routed, with
+       no ECO round, 16 are over (arbiter request registers, 61.1 ps
+       early), which the ECO's clock edits delay
    * - C8
      - Two-user power was 58.2% of full load on the final netlist of run
        ``release``, and full load itself was understated (C1).
@@ -559,6 +566,8 @@ covers it.
      - Measured again against the corrected full load.
      - ``make power-estimate`` on the clock-tree database of run ``close``,
        then the power report of the next full run.
-     - 39.0% on the final netlist of run ``close`` (before its ECO), idle
-       6.9%; 39.2% and idle 7.0% on run ``final``'s final netlist after one
-       ECO round
+     - Open. 39.0% on the final netlist of run ``close`` (before its ECO),
+       idle 6.9%; 39.2% and idle 7.0% on run ``final``'s final netlist
+       after one ECO round; 41.3% and idle 10.3% on run ``balance``'s,
+       with the balanced tree (262 more clock-tree cells in its trial;
+       clock share of the two-user total 39.6%) and no ECO round

@@ -168,5 +168,16 @@ subtrees that capture from it move with it.
 
 The trial was not routed, and its clock power, routed slew and shift-mode
 timing were not measured. Register clock pins over 60 ps at TT (14, in a
-bank's capture subtree) were the same in both. It is not yet in the flow:
-run ``final`` was built before it.
+bank's capture subtree) were the same in both.
+
+In the flow
+-----------
+
+The trial's two scripts went into the flow at ``ddb10e9``
+(``flow/clock_balance.tcl``, sourced by ``flow/post_cts.tcl``). Run
+``balance`` (runs, Run balance), from synthesis on 12 threads, gave the
+trial's figures again: 4,316 + 30 hold buffers at the tree, 362 at global
+route, setup -6.0 ps after the global route's repair. Routed and extracted,
+before any ECO round, it read -3.9 ps of setup at SS and -5.3 / -3.7 /
+-10.3 ps of hold at SS / TT / FF (run ``final``: -21.0 ps; +9.4 / +4.6 /
+-4.0 ps, with 1,687 more hold buffers).

@@ -161,3 +161,12 @@ unless the record says otherwise.
      - 0
      - 0
      - 42,307
+   * - balance (balance.rst, paths_balance.rst, hold_buffers.rst)
+     - ``ddb10e9`` to route, ``35d8085`` ECO stage with ``ECO_ROUNDS=0``
+     - GDS of the routed database with no ECO round (the round's route of changed nets stopped on DRT-1231, its route of every net was stopped for time); ``make signoff-record``: SIGNOFF FAIL (clocks: slew 80.65 ps at TT, 16 port registers; slack and electrical open), ``power-report`` fails at 41.3% two-user
+     - -3.9 (extracted, before the ECO); -6.0 at global route
+     - -0.007
+     - -11.0 (SS), -9.8 (TT), -15.9 (FF)
+     - 0
+     - 0
+     - 42,307

@@ -10,71 +10,70 @@ project's own Tcl.
 
 ![Routed svm_slice: two rows of four macros in facing pairs, write side west, read side east; signal wires shown, fill and supplies hidden](doc/routed.png)
 
-The picture is the final database of run `final` after one ECO round (runs, Run final). Its
-global-route congestion map is in `doc/congestion.png`.
+The picture is the final database of run `balance`, routed with no ECO round
+(runs, Run balance). Its global-route congestion map is in `doc/congestion.png`.
 
 ## Status
 
 The design is **not signed off**, and release 1.0 is not cut.
 
-The last complete sign-off on record is run `release`, one `make
-signoff-record` from a clean checkout of `5e3cac8` (RTL of `59133c1`):
-`SIGNOFF FAIL`. The RTL of this commit is `075dd45`.
-
-Run `final` built this RTL from synthesis with the flow of `2816340` and the
-ECO stage of `94d6c32` (runs, Run final). Its ECO's route of the changed
-nets stopped after 55 minutes on a scan input pin without access
-(DRT-1231), the fallback route of every net took 63 minutes, and the stage
-was stopped by hand after its first round. The round-1 database was
-finished by hand and read with `signoff run --out`, not recorded:
-`SIGNOFF FAIL`, 24 checks passed, and what fails is timing after the route
-of every net (setup -7.6 ps, hold down to -37.9 ps at SS), two late port
-registers and one data pin's slew; `record` fails because the reading's
-figures are not those of the recorded run. The static drop and the
-clock-pin slew pass, so their pending rows are removed. Figures below
-marked `final` come from that reading, in the clone at `94d6c32`. A `make final` from this commit runs the ECO
-in up to four rounds and builds a different database.
+The last sign-off on record is run `balance`: `ECO_ROUNDS=0 make
+signoff-record` at `35d8085`, in a clone whose stages from synthesis to
+detailed routing were built from an empty build folder at `ddb10e9` and
+kept by their stamps (no later commit changes their inputs). The RTL is
+`075dd45`. Its ECO round could not be completed within the session: the
+route of the changed nets stopped on a scan input pin without access
+(DRT-1231) after 50 minutes, and the route of every signal net that now
+replaces it ran at half the speed of run `final`'s. So the recorded
+database is the routed one before any ECO round, and it is not the
+database that `make final` builds by default. Result: `SIGNOFF FAIL`, 25
+checks passed; `clocks` fails (clock-pin slew and port registers);
+`slack` and `electrical` are open; `make power-report` fails on the
+two-user ratio (41.3%).
 
 Closed:
 - RTL of every unit at full size, a testbench of twelve runs written from
   the specification, coverage and mutants in CI, and proofs that the three
   surviving faults cannot be seen at the ports (Proofs of the surviving faults).
-- Static drop: with M9 straps of 2 um every 3.125 um and M8 straps of
-  1.8 um, run `final` drops 1.48% on VDD and 1.60% on VSS at 89.0 mW of
-  full load, against 2.4% (2.48% with the first grid; runs, Static drop by
-  layer).
+- Static drop: run `balance` drops 1.53% on VDD and 1.77% on VSS at 89.7 mW
+  of full load, against 2.4% (M9 straps of 2 um every 3.125 um, M8 of
+  1.8 um; runs, Static drop by layer).
 - The global route's estimate follows extraction: 4.9 ps optimistic on
   average over the 200 worst endpoints of run `final`, 155 within 10 ps
   (`flow/parasitics.tcl`); the repair margin before routing is 15 ps.
-- Power on run `final`'s final netlist: idle 7.0% and two users 39.2% of
-  full load (at most 15% and 40%), `make power-report`.
-- `ctrl_clk` latency: -8.0 / 1.8 ps from the `clk` mean at SS / FF on run
-  `final`'s final database (`make check-latency`, within 30 ps); no clock
-  pin over 60 ps at TT.
+- Clock tree: the gate subtrees are balanced to the mean after the tree
+  (`flow/clock_balance.tcl`). Run `balance`: 4,346 hold buffers at the tree
+  and 362 at global route (5,682 and 713 in run `final`), and -3.9 ps setup
+  after detailed routing before any ECO (-21.0 ps in run `final`).
+- `ctrl_clk` latency: -19.9 / -0.6 ps from the `clk` mean at SS / FF on run
+  `balance`'s final database (`make check-latency`, within 30 ps).
 - Hand-off views: `make views` builds GDS, LEF (M7 reserved tracks left
-  open), Liberty at SS, TT and FF, the netlist, SPEF and an SDC for each
-  mode, and checks them (built on run `final`).
-- Memory BIST on run `final`'s final netlist: all eight banks pass in 2,585
-  cycles with six March elements; planted faults are reported as exactly
-  their banks (runs, Memory BIST on the final netlist, from `make
-  bist-record`).
+  open), Liberty at SS, TT and FF (one session a corner), the netlist, SPEF
+  and an SDC for each mode, and checks them (built on run `balance`).
+- Memory BIST on the final netlist: all eight banks pass in 2,585 cycles
+  with six March elements, and planted faults are reported as exactly
+  their banks (run `balance`; record of run `final` in runs, Memory BIST on
+  the final netlist).
 
 Open:
-- The ECO's route of the changed nets. It no longer routes scan enable nets
-  again, but in run `final` it stopped on `SI` of an unchanged scan flop
-  once an optimisation pass had ripped up its wires; every pin that has
-  stopped it is `SE` or `SI` of an `SDFHx1`. The fallback route of every net moves hold that the repair had
-  met (run `final`: -37.9 ps at SS after +1.0 ps in the repair's view), and
-  each route takes about an hour.
-- Setup and hold (run `final` after one ECO round: -7.6 ps; -37.9 / -4.5 /
-  -10.1 ps at SS / TT / FF) and one data pin at 337.6 ps against 320 ps.
-- Port rule: 2 late bank write-data registers over 47.05 ps in run `final`.
-- Hold buffers: 5,682 at the clock tree and 713 at global route in run
-  `final`. A trial from its placement that balances the gate subtrees down
-  and holds the port subtrees 34 ps early cut them to 4,346 and 362 (runs,
-  Hold buffers at the clock tree); it is not yet in the flow.
-- Release 1.0 needs one clean `make signoff` that passes; until then the
-  integration notes and the power report quote run `final`'s reading.
+- The ECO. Its route of the changed nets stopped on DRT-1231 in every run
+  that tried it, each time at a scan enable or scan input pin of an
+  `SDFHx1` whose wires an optimisation pass had ripped up, in run `balance`
+  2 um from any change. Each round now routes every signal net but the
+  clock nets; in run `balance` that route ran at half run `final`'s speed
+  and was stopped for time, so one ECO round needs about two hours.
+- Timing of run `balance` before the ECO: setup -3.9 ps at SS (4
+  endpoints); hold -11.0 / -9.8 / -15.9 ps at SS / TT / FF, every worst path
+  from a `scan_in` port into a scan input pin; 90 data pins over 320 ps at
+  SS (worst 395.7 ps).
+- Clocks of run `balance` before the ECO: 64 clock pins over 60 ps at TT
+  (80.65 ps), which the ECO's slew buffers cleared in run `final`; 16 port
+  registers over 47.05 ps (arbiter request registers, 61.1 ps early).
+- Two-user power: 41.3% of full load on run `balance`'s netlist (39.2% on
+  run `final`'s), against 40%; idle 10.3%. The balanced tree's share was
+  not broken down.
+- Release 1.0 needs one clean `make signoff` that passes; the integration
+  notes and the power report still quote run `final`.
 
 ## Targets
 
@@ -84,24 +83,25 @@ Open:
 | Read latency without contention | at most 6 cycles | 6 | bench `test=workload`, this commit |
 | Mutants caught, all / control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20; the three survivors proved equivalent at the ports | `make function`, `make prove-survivors`, this commit |
 | Coverage, lines / branches | 90% / 90% | 100% / 99.46% | `make function`, this commit |
-| Synthesised cells | about 50,000 | 60,939 (sign-off `size`) | `final` |
+| Synthesised cells | about 50,000 | 60,939 (sign-off `size`) | `balance` |
 | Core utilisation at first synthesis | 46% | 46.5%, aspect 1.298 | `final` |
 | Die area | at most 44,082 um2 | 44,082 um2 (184.606 x 238.788 um) | `flow/config.mk` |
-| `ctrl_clk` mean latency against `clk`, SS / FF | within 30 ps | -8.0 / 1.8 ps | `make check-latency`, `final` |
-| Setup WNS at SS | 0 | -7.6 ps (6 endpoints) after one ECO round; -24.0 ps in `release` | sign-off `slack`, `final` |
-| Hold WNS, SS / TT / FF | 0 | -37.9 / -4.5 / -10.1 ps after one ECO round | sign-off `slack`, `final` |
-| Global-route overflow | 0 | 0 (M3 46.8%) | `final` |
-| Router violations | 0 | 0 | sign-off `routing`, `final` |
-| Idle / two-user standard-cell power of full load | at most 15% / 40% | 7.0% / 39.2% | `make power-report`, `final` |
-| Full-load power at TT | none stated | 24.5 mW cells, 56.4 mW with 6.4 macros on (estimate) | `make power-report`, `final` |
-| Static drop at full load | 2.4% per rail (3% at 1.25 times full load) | VDD 1.48%, VSS 1.60% at 89.0 mW (estimate) | sign-off `ir`, `final` |
-| Clock-pin slew at TT | at most 60 ps | none over | sign-off `clocks`, `final` |
-| Port registers against the mean clock latency | 47.05 ps | 2 of 2,280 over, worst 97.1 ps at SS | sign-off `clocks`, `final` |
-| Data slew | Liberty's 320 ps | 337.6 ps on one pin | sign-off `electrical`, `final` |
-| DRC / LVS | no class beyond a stock block's | pass / pass | sign-off `drc`, `lvs`, `final` |
-| Gate simulation, BIST included | every run on both netlists | 24 of 24 | sign-off `gatesim`, `final` |
-| Memory BIST on the final netlist | all eight macros, a planted fault found | 2,585 cycles, 6 March elements, all pass; planted faults reported as banks 2 and 5, and as all eight | `make bist-record`, `final` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (24 passed) | `signoff run --out`, `final`, not recorded; `release` is the last record |
+| `ctrl_clk` mean latency against `clk`, SS / FF | within 30 ps | -19.9 / -0.6 ps | `make check-latency`, `balance` |
+| Setup WNS at SS | 0 | -3.9 ps (4 endpoints), no ECO round | sign-off `slack`, `balance` |
+| Hold WNS, SS / TT / FF | 0 | -11.0 / -9.8 / -15.9 ps, no ECO round | sign-off `slack`, `balance` |
+| Hold buffers, tree / global route | none stated | 4,346 / 362 | `balance` |
+| Global-route overflow | 0 | 0 (M3 47.8%) | `balance` |
+| Router violations | 0 | 0 | sign-off `routing`, `balance` |
+| Idle / two-user standard-cell power of full load | at most 15% / 40% | 10.3% / 41.3% | `make power-report`, `balance` |
+| Full-load power at TT | none stated | 25.3 mW cells, 57.2 mW with 6.4 macros on (estimate) | `make power-report`, `balance` |
+| Static drop at full load | 2.4% per rail (3% at 1.25 times full load) | VDD 1.53%, VSS 1.77% at 89.7 mW (estimate) | sign-off `ir`, `balance` |
+| Clock-pin slew at TT | at most 60 ps | 80.65 ps, 64 pins over, no ECO round (none over after one round in `final`) | sign-off `clocks`, `balance` |
+| Port registers against the mean clock latency | 47.05 ps | 16 of 2,280 over, worst 61.1 ps at SS, no ECO round | sign-off `clocks`, `balance` |
+| Data slew | Liberty's 320 ps | 395.7 ps, 90 pins over at SS, no ECO round | sign-off `electrical`, `balance` |
+| DRC / LVS | no class beyond a stock block's | pass / pass | sign-off `drc`, `lvs`, `balance` |
+| Gate simulation, BIST included | every run on both netlists | 24 of 24 | sign-off `gatesim`, `balance` |
+| Memory BIST on the final netlist | all eight macros, a planted fault found | 2,585 cycles, 6 March elements, all pass; planted faults reported as their banks | `make bist-record`, `balance` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (25 passed) | `make signoff-record`, `balance` |
 
 ## Project checks
 
