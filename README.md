@@ -146,9 +146,9 @@ It runs `signoff run signoff/svm_slice.toml --only lock,design,bench,coverage,mu
 and then `make prove-survivors` on cores 12 to 14, while the flow runs
 through detailed placement on cores 0 to 11 with the placed-design and
 floorplan checks and `signoff run --early`. It ends with `ci: N passed, N
-failed`. `.ci/run` from a clean clone of `0ac943d` with no home folder and
-nothing else running passed its four steps in 19 min 23 s; from a clean
-clone of `5da75e8`, beside run `final`'s route, in 37 min 29 s.
+failed`. `.ci/run` from a clean clone of `e7e8185` with no home folder and
+nothing else running passed its four steps in 21 min 8 s (19 min 23 s at
+`0ac943d`; 37 min 29 s at `5da75e8` beside a flow run).
 
 `make signoff` rebuilds the layout (`make final`: synthesis to routing, the
 ECO stage, fill and GDS), then runs `signoff run signoff/svm_slice.toml`
