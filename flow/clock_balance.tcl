@@ -7,14 +7,18 @@
 # its own entry.
 #
 # Subtrees whose registers capture from the data inputs, and those that
-# capture mainly from them, are held 34 ps early at SS. Their hold against
+# capture mainly from them, are held 20 ps early at SS. Their hold against
 # the port counts from the mean arrival, with no common clock path, and the
-# port rule allows 47.05 ps, of which the ingest subtree's own spread takes
-# about 10 ps.
+# port rule allows 47.05 ps. Routing moved them about 15 ps further ahead of
+# the mean: in run balance the tree held its earliest port register 47.8 ps
+# ahead (offset 34 ps), and sign-off read 61.1 ps. So the tree keeps every
+# port register within 32 ps of the mean, and the flow's hold repair covers
+# the ports with the smaller offset.
 set block [ord::get_db_block]
 set ::balance_dbu [$block getDbUnitsPerMicron]
 set ::balance_cell BUFx4_ASAP7_75t_L
-set ::port_offset_slow 34.0
+set ::port_offset_slow 20.0
+set ::port_rule_slow 32.0
 
 proc balance_driver { net } {
   foreach iterm [$net getITerms] {
@@ -359,7 +363,7 @@ balance_report balanced $means
 # PORT RULE
 # A buffer step is 24 ps at SS, coarser than the room that the port rule
 # leaves, so the buffer that a port gate drives is made smaller, one size at
-# a time, while its earliest register is more than 46 ps ahead of the mean.
+# a time, while its earliest register is more than 32 ps ahead of the mean.
 set sizes {BUFx16f BUFx12f BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
 set resized 0
 for { set step 0 } { $step < 8 } { incr step } {
@@ -381,7 +385,7 @@ for { set step 0 } { $step < 8 } { incr step } {
   set mean [expr { $sum / $total }]
   set changed 0
   dict for {entry time} $earliest {
-    if { $mean - $time <= 46.0 || ![string match ICG* [[[$entry getInst] getMaster] getName]] } {
+    if { $mean - $time <= $::port_rule_slow || ![string match ICG* [[[$entry getInst] getMaster] getName]] } {
       continue
     }
     foreach load [[[[$entry getInst] findITerm GCLK] getNet] getITerms] {

@@ -3,6 +3,8 @@
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+
+source $::env(SVM_ROOT)/flow/clock_leaves.tcl
 estimate_parasitics -placement
 
 source $::env(SVM_ROOT)/flow/clock_balance.tcl
