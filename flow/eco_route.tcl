@@ -7,17 +7,19 @@ load_design 5_2_eco_${round}_placed.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 
 # EVERY NET
-# When the route of the changed nets fails, every signal net is routed again
-# along its global route (DRT-1231 in runs release, close and final). Clock
-# nets keep their wires, so that the tree stays as the round's repair read it
-# from extraction.
+# When the route of the changed nets fails, every net is routed again along
+# its global route (DRT-1231 in runs release, close, final and balance). The
+# clock nets lose their wires too: while any net keeps its wires, OpenROAD's
+# detailed router (FlexDR) runs its first three passes in an incremental
+# mode, and run balance's route of every net but the clock nets went at
+# half the speed of run final's, which kept none. Extraction after the route reads the tree again.
 if { $::env(ECO_ROUTE_ALL) } {
   foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getSigType] != "CLOCK" && [$net getWire] != "NULL" } {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: every signal net but the clock nets is routed again"
+  puts "eco: every net is routed again"
 }
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_${round}_drc.rpt -verbose 1

@@ -75,8 +75,8 @@ final:
 # without access (DRT-1231) after 50 to 55 minutes in every run that tried
 # it (release, close, final and balance), in balance with the scan nets of
 # the flops beside changed cells routed again too. So by default each round
-# routes every signal net again along the kept global routes, and the clock
-# nets keep their wires; ECO_ROUTE_ALL=0 tries the changed nets first.
+# routes every net again, clock nets too, along the kept global routes;
+# ECO_ROUTE_ALL=0 tries the changed nets first.
 ECO_ROUNDS ?= 4
 ECO_ROUTE_ALL ?= 1
 ECO_RUN = $(ORFS) CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' run
