@@ -19,8 +19,8 @@ proc leaf_centre { box } {
 }
 
 # Fixed cells (taps, macros) and the buffers already moved, by 2 um bin
-set leaf_bin [expr { 2 * $leaf_dbu }]
-set leaf_fixed {}
+set ::leaf_bin [expr { 2 * $leaf_dbu }]
+set ::leaf_fixed {}
 proc leaf_add_fixed { x0 y0 x1 y1 } {
   for { set bx [expr { $x0 / $::leaf_bin }] } { $bx <= $x1 / $::leaf_bin } { incr bx } {
     for { set by [expr { $y0 / $::leaf_bin }] } { $by <= $y1 / $::leaf_bin } { incr by } {
