@@ -230,32 +230,13 @@ set ::mean_slow $::target_slow
 puts [format "subtree target %.1f ps at FF, %.1f ps at SS; %d port subtrees %.1f ps earlier at SS" \
   $::target_fast $::target_slow [dict size $::port_entries] $::port_offset_slow]
 
-# An early gate subtree gets its buffers behind the gate, between its GCLK
-# and the subtree, so that they stop with the gate: in run balance, 225 of
-# them ahead of the gates took 1.12 mW at TT in every workload, idle
-# included, which was 43% of the idle standard-cell power. Each gate's count
-# is kept, so that its SRAM, which joins the net ahead of the gate, gets the
-# same delay in its own buffers (post_cts.tcl). Ungated registers get them at
-# their entry.
 set ::balance_index 0
-set ::balance_gate_delay {}
 proc balance_insert { entry count cell } {
-  set inst [$entry getInst]
-  lassign [$inst getLocation] x y
-  set location [list [expr { $x / double($::balance_dbu) }] [expr { $y / double($::balance_dbu) }]]
-  if { [string match ICG* [[$inst getMaster] getName]] } {
-    for { set i 0 } { $i < $count } { incr i } {
-      set gated_net [[$inst findITerm GCLK] getNet]
-      insert_buffer -net [$gated_net getName] -buffer_cell $cell -location $location \
-        -buffer_name clock_balance_$::balance_index
-      incr ::balance_index
-    }
-    dict incr ::balance_gate_delay [$inst getName] $count
-    return
-  }
-  set pin [get_pins "[$inst getName]/[[$entry getMTerm] getName]"]
+  set pin [get_pins "[[$entry getInst] getName]/[[$entry getMTerm] getName]"]
+  lassign [[$entry getInst] getLocation] x y
   for { set i 0 } { $i < $count } { incr i } {
-    insert_buffer -load_pins $pin -buffer_cell $cell -location $location \
+    insert_buffer -load_pins $pin -buffer_cell $cell \
+      -location [list [expr { $x / double($::balance_dbu) }] [expr { $y / double($::balance_dbu) }]] \
       -buffer_name clock_balance_$::balance_index -net_name clock_balance_net_$::balance_index
     incr ::balance_index
   }
@@ -381,9 +362,8 @@ balance_report balanced $means
 
 # PORT RULE
 # A buffer step is 24 ps at SS, coarser than the room that the port rule
-# leaves, so the buffer that drives a port gate's subtree (below any
-# balance buffers behind the gate) is made smaller, one size at a time,
-# while its earliest register is more than 32 ps ahead of the mean.
+# leaves, so the buffer that a port gate drives is made smaller, one size at
+# a time, while its earliest register is more than 32 ps ahead of the mean.
 set sizes {BUFx16f BUFx12f BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
 set resized 0
 for { set step 0 } { $step < 8 } { incr step } {
@@ -408,20 +388,7 @@ for { set step 0 } { $step < 8 } { incr step } {
     if { $mean - $time <= $::port_rule_slow || ![string match ICG* [[[$entry getInst] getMaster] getName]] } {
       continue
     }
-    set subtree_net [[[$entry getInst] findITerm GCLK] getNet]
-    while { [llength [$subtree_net getITerms]] == 2 } {
-      set next NULL
-      foreach load [$subtree_net getITerms] {
-        if { [$load isInputSignal] && [string match *clock_balance_* [[$load getInst] getName]] } {
-          set next [[[$load getInst] findITerm Y] getNet]
-        }
-      }
-      if { $next == "NULL" } {
-        break
-      }
-      set subtree_net $next
-    }
-    foreach load [$subtree_net getITerms] {
+    foreach load [[[[$entry getInst] findITerm GCLK] getNet] getITerms] {
       set inst [$load getInst]
       if { ![$load isInputSignal] || ![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_L$} [[$inst getMaster] getName] -> size] } {
         continue

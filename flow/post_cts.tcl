@@ -33,24 +33,14 @@ dict for {macro net_name} $::macro_clock_nets {
   lappend macro_pins $clock_pin
   puts "macro $macro clocked from [$clock_net getName] through a buffer"
 }
-# The balance buffers of an early data gate stand behind the gate, so the
-# SRAM gets as many of its own ahead of the one at its pin.
 estimate_parasitics -placement
 set macro_buffers 0
 foreach clock_pin $macro_pins {
-  set macro [[$clock_pin getInst] getName]
-  regexp {^(.*u_bank)/} $macro -> bank
-  set delay 0
-  if { [dict exists $::balance_gate_delay "$bank/u_data_gate/u_icg"] } {
-    set delay [dict get $::balance_gate_delay "$bank/u_data_gate/u_icg"]
-  }
   set box [$clock_pin getBBox]
-  for { set i 0 } { $i <= $delay } { incr i } {
-    insert_buffer -load_pins [get_pins "$macro/clk"] -buffer_cell BUFx4_ASAP7_75t_L \
-      -location [list [expr { [$box xCenter] / double($dbu) }] [expr { [$box yCenter] / double($dbu) }]] \
-      -buffer_name macro_clock_$macro_buffers -net_name macro_clock_net_$macro_buffers
-    incr macro_buffers
-  }
+  insert_buffer -load_pins [get_pins "[[$clock_pin getInst] getName]/clk"] -buffer_cell BUFx4_ASAP7_75t_L \
+    -location [list [expr { [$box xCenter] / double($dbu) }] [expr { [$box yCenter] / double($dbu) }]] \
+    -buffer_name macro_clock_$macro_buffers -net_name macro_clock_net_$macro_buffers
+  incr macro_buffers
 }
 estimate_parasitics -placement
 
