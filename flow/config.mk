@@ -87,7 +87,6 @@ export SETUP_SLACK_MARGIN = 15
 
 # ROUTING, ECO AND GDS
 # The routed database is kept as it left the router, for the ECO stage.
-export PRE_GLOBAL_ROUTE_TCL = $(SVM_ROOT)/flow/pre_grt.tcl
 export POST_DETAIL_ROUTE_TCL = $(SVM_ROOT)/flow/eco.tcl
 
 # The SRAM abstract has no layout, so the GDS holds an empty cell for it.
