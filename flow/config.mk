@@ -84,6 +84,8 @@ export HOLD_SLACK_MARGIN = 10
 # run release's routed database (32.8 ps with the kit's values), so repair
 # before routing aims 15 ps above zero.
 export SETUP_SLACK_MARGIN = 15
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(SVM_ROOT)/flow/grt_repair.tcl
 
 # ROUTING, ECO AND GDS
 # The routed database is kept as it left the router, for the ECO stage.

@@ -34,7 +34,7 @@ STAGES = [
     ("cts", ["flow/pre_cts.tcl", "flow/post_cts.tcl", "flow/clock_leaves.tcl", "flow/clock_balance.tcl",
              "flow/gate_enables.tcl"],
      ["4_1_*", "4_cts.*"]),
-    ("grt", [],
+    ("grt", ["flow/grt_repair.tcl"],
      ["5_1_*", "route.guide"]),
     ("route", ["flow/eco.tcl"],
      ["5_2_route_pre_eco.odb"]),
