@@ -492,10 +492,13 @@ covers it.
        ``balance``, with the scan nets of flops beside changed cells routed
        again too, it stopped the same way on a flop 2 um from any change.
        Every stopping pin is a scan enable or scan input pin of an
-       ``SDFHx1``. Each round now routes every signal net but the clock
-       nets by default; that route was not completed in run ``balance``
-       (half the speed of run ``final``'s), whose sign-off has no ECO
-       round
+       ``SDFHx1``. In the router's source (FlexDR), a net that keeps its
+       wires enters a worker of the first three passes through those wires,
+       and the router stops when none of its pin's access points lies in
+       the worker's box. Each round now routes every net again, clock nets
+       included, since kept wires also put those passes in the router's
+       incremental mode (run ``balance``'s route of every net but the clock
+       nets ran at half run ``final``'s speed). Not yet run
    * - C4
      - The ECO's clock edits moved a register onto its bank gate's output
        net, 90 um away, and its clock pin read 69.8 ps at TT.
@@ -558,7 +561,9 @@ covers it.
        and 2 late bank write-data registers are not (97.1 ps at SS). Run
        ``balance``'s tree leaves none over at the tree stage; routed, with
        no ECO round, 16 are over (arbiter request registers, 61.1 ps
-       early), which the ECO's clock edits delay
+       early), which the ECO's clock edits delay. The tree now holds the
+       port subtrees 20 ps early and every port register within 32 ps, for
+       about 1,200 more hold buffers (runs, Run leaves); not yet routed
    * - C8
      - Two-user power was 58.2% of full load on the final netlist of run
        ``release``, and full load itself was understated (C1).
@@ -570,4 +575,54 @@ covers it.
        idle 6.9%; 39.2% and idle 7.0% on run ``final``'s final netlist
        after one ECO round; 41.3% and idle 10.3% on run ``balance``'s,
        with the balanced tree (262 more clock-tree cells in its trial;
-       clock share of the two-user total 39.6%) and no ECO round
+       clock share of the two-user total 39.6%) and no ECO round. Of run
+       ``balance``'s 10.47 mW at two users, 1.12 mW is the 281 balance
+       buffers ahead of the gates, which toggle in every workload. Behind
+       the gates they cost the gates' enables their timing (runs, Run
+       leaves), so they stay ahead
+   * - C9
+     - 64 register clock pins read 80.65 ps of slew at TT in run
+       ``balance``. Eight leaf buffers of bank 6's capture subtree stood
+       east of the bank's SRAM, 20 um from their registers in the channel
+       west of it, and 92 leaf buffers stood more than 10 um from their
+       registers' centre.
+     - Medium
+     - After the tree, a leaf buffer more than 8 um from its registers'
+       centre is fixed on the site of the register nearest that centre, and
+       the cells there are legalised around it (``flow/clock_leaves.tcl``).
+     - Run alone on run ``balance``'s tree: 136 leaves moved, other cells
+       at most 1.5 um, 2 leaves left over 10 um.
+     - Open: in the flow, not yet routed
+   * - C10
+     - 90 data pins over Liberty's 320 ps at SS in run ``balance`` after
+       extraction, none at global route.
+     - Low
+     - A 20% slew margin at global route split the SRAM address registers'
+       loads and broke their hold (runs, Run leaves), so it was taken out.
+       The ECO's ``repair_design`` on extracted wires covers the class.
+     - The ECO stage of the next full run.
+     - Open
+   * - C11
+     - Hold from the scan inputs read up to 26 ps worse at sign-off than in
+       the flow (-15.9 ps at FF in run ``balance``).
+     - Low
+     - The flow's SDC asks 25 ps more hold of the scan inputs.
+     - Sign-off's ``slack`` check of the next full run.
+     - Open: in the flow, not yet routed
+   * - C12
+     - The global-route hold repair ran without end in run ``leaves``: once
+       only endpoints that it cannot mend were left (a scan input on a net
+       whose other loads are setup-critical, an SRAM address pin), it added
+       buffers elsewhere, 1,700 in 900 passes.
+     - Serious
+     - The flow's own repair at global route (``flow/grt_repair.tcl``):
+       failing scan inputs on shared nets get a buffer of their own, the
+       hold pass is bounded by a buffer count of 1% of the instances (its
+       pass limit did not stop it), and each endpoint left gets a hold
+       buffer ahead of its pin.
+     - The global-route stage of run ``leaves``'s clock tree (runs, Run
+       leaves).
+     - The stage ends: hold +1.7 ps after 801 bounded and 6 mend buffers.
+       A mend buffer broke one endpoint's setup (-47.4 ps), so endpoints
+       with less than 40 ps of setup slack are now left to the ECO. Not
+       yet routed

@@ -25,6 +25,7 @@ Figures
 -------
 
 The table gives the current RTL (``075dd45``) on the final netlist of run
+``balance`` (routed, no ECO round, runs, Run balance), on that of run
 ``final`` after one ECO round (its round-1 database, finished by hand, runs,
 Run final), on the final netlist of run ``close`` before its ECO, and on the
 final netlist of run ``release`` (RTL of ``59133c1``), all measured with the
@@ -34,40 +35,95 @@ full-load workload above.
    :header-rows: 1
 
    * - Workload
+     - Run ``balance`` (mW)
      - Run ``final`` (mW)
      - Run ``close`` (mW)
      - Run ``release`` (mW)
      - Macros on per cycle
    * - Idle, standard cells
+     - 2.61
      - 1.72
      - 1.68
      - 1.68
      - 0
    * - Two users, standard cells
+     - 10.47
      - 9.60
      - 9.51
      - 12.63
      - 2.31
    * - Full load, standard cells
+     - 25.33
      - 24.50
      - 24.39
      - 25.34
      - 6.38
    * - Full load with macros (estimate)
+     - 57.2
      - 56.4
      - 56.3
      - 57.2
      -
    * - Idle / full load
-     - 7.0% (at most 15%)
+     - 10.3% (at most 15%)
+     - 7.0%
      - 6.9%
      - 6.6%
      -
    * - Two users / full load
-     - 39.2% (at most 40%)
+     - 41.3% (at most 40%)
+     - 39.2%
      - 39.0%
      - 49.8%
      -
+
+Where the two-user power goes
+-----------------------------
+
+On run ``balance``'s netlist, the largest rows of the two-user figure are
+these (``make power-report``, standard cells at TT):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Idle (mW)
+     - Two users (mW)
+     - Full load (mW)
+   * - Clock tree (buffers with flat names)
+     - 0.92
+     - 2.75
+     - 6.33
+   * - ``g_bank[*]`` (without the macros)
+     - 0.54
+     - 1.57
+     - 3.61
+   * - ``u_write_queue``
+     - 0.57
+     - 1.16
+     - 1.51
+   * - ``u_east_rotate``
+     - 0.05
+     - 1.04
+     - 2.74
+   * - ``u_normalizer``
+     - 0.21
+     - 0.81
+     - 2.14
+   * - Hold and repair buffers
+     - 0.01
+     - 0.57
+     - 1.82
+
+The 281 buffers that balance the gate subtrees stand ahead of the gates, so
+they toggle in every workload: 1.12 mW at TT, which is 43% of the idle
+figure and 11% of the two-user one. Run ``final``, without the balance, read
+39.2%. Behind the gates they would stop with them, but each gate's clock
+then comes earlier than its enable, and on run ``balance``'s placement the
+repair after the tree ended at -1.09 ns on a bank's data-gate enable (runs,
+Run leaves). The output and carry registers already draw about a quarter of
+their full-load power at two users, so gating masked user slices there
+would save little.
 
 Sign-off's ``power`` check reads the same full-load workload on the final
 layout: 89.0 mW for run ``final``, 88.9 mW for run ``close`` and 89.7 mW

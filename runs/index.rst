@@ -170,3 +170,14 @@ unless the record says otherwise.
      - 0
      - 0
      - 42,307
+   * - leaves (leaves.rst)
+     - ``cb6ea82``, then ``13fefcd`` from synthesis
+     - Global-route hold repair, stalled both times and stopped; trials of
+       the balance buffers behind the gates, of the port offset and of the
+       flow's own global-route repair
+     - +14.9 after the global-route setup repair (``13fefcd``)
+     - 0.0
+     - -19.4 when the hold repair stalled (1,520 endpoints before it)
+     - 0
+     - not routed
+     - 42,307

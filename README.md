@@ -18,18 +18,21 @@ The picture is the final database of run `balance`, routed with no ECO round
 The design is **not signed off**, and release 1.0 is not cut.
 
 The last sign-off on record is run `balance`: `ECO_ROUNDS=0 make
-signoff-record` at `35d8085`, in a clone whose stages from synthesis to
-detailed routing were built from an empty build folder at `ddb10e9` and
-kept by their stamps (no later commit changes their inputs). The RTL is
-`075dd45`. Its ECO round could not be completed within the session: the
-route of the changed nets stopped on a scan input pin without access
-(DRT-1231) after 50 minutes, and the route of every signal net that now
-replaces it ran at half the speed of run `final`'s. So the recorded
-database is the routed one before any ECO round, and it is not the
-database that `make final` builds by default. Result: `SIGNOFF FAIL`, 25
-checks passed; `clocks` fails (clock-pin slew and port registers);
-`slack` and `electrical` are open; `make power-report` fails on the
-two-user ratio (41.3%).
+signoff-record` at `35d8085`, with synthesis to detailed routing built from
+an empty build folder at `ddb10e9`, on the routed database with no ECO
+round. Result: `SIGNOFF FAIL`, 25 checks passed; `clocks` fails (clock-pin
+slew and port registers); `slack` and `electrical` are open; `make
+power-report` fails on the two-user ratio (41.3%). The figures below come
+from that run.
+
+The flow has changed since (runs, Run leaves): leaf clock buffers are placed
+amid their registers, port subtrees are held 20 ps early and within 32 ps of
+the mean, the scan inputs carry 25 ps more hold in the flow's SDC, the
+global-route repair runs in the flow's own hook with a bounded hold pass,
+and the ECO's route destroys the clock wires too. Run `leaves` tried these
+from an empty build folder and stopped twice in the stock global-route hold
+repair, which never ended once an endpoint was left that it could not mend.
+No full run of the current flow has reached sign-off.
 
 Closed:
 - RTL of every unit at full size, a testbench of twelve runs written from
@@ -41,10 +44,6 @@ Closed:
 - The global route's estimate follows extraction: 4.9 ps optimistic on
   average over the 200 worst endpoints of run `final`, 155 within 10 ps
   (`flow/parasitics.tcl`); the repair margin before routing is 15 ps.
-- Clock tree: the gate subtrees are balanced to the mean after the tree
-  (`flow/clock_balance.tcl`). Run `balance`: 4,346 hold buffers at the tree
-  and 362 at global route (5,682 and 713 in run `final`), and -3.9 ps setup
-  after detailed routing before any ECO (-21.0 ps in run `final`).
 - `ctrl_clk` latency: -19.9 / -0.6 ps from the `clk` mean at SS / FF on run
   `balance`'s final database (`make check-latency`, within 30 ps).
 - Hand-off views: `make views` builds GDS, LEF (M7 reserved tracks left
@@ -57,21 +56,19 @@ Closed:
 
 Open:
 - The ECO. Its route of the changed nets stopped on DRT-1231 in every run
-  that tried it, each time at a scan enable or scan input pin of an
-  `SDFHx1` whose wires an optimisation pass had ripped up, in run `balance`
-  2 um from any change. Each round now routes every signal net but the
-  clock nets; in run `balance` that route ran at half run `final`'s speed
-  and was stopped for time, so one ECO round needs about two hours.
+  that tried it, at a scan enable or scan input pin of an `SDFHx1`. Each
+  round now routes every net again, which takes about as long as the first
+  detailed route (not yet run with the clock wires destroyed too).
 - Timing of run `balance` before the ECO: setup -3.9 ps at SS (4
   endpoints); hold -11.0 / -9.8 / -15.9 ps at SS / TT / FF, every worst path
   from a `scan_in` port into a scan input pin; 90 data pins over 320 ps at
   SS (worst 395.7 ps).
 - Clocks of run `balance` before the ECO: 64 clock pins over 60 ps at TT
-  (80.65 ps), which the ECO's slew buffers cleared in run `final`; 16 port
+  (80.65 ps, leaf buffers across a macro from their registers); 16 port
   registers over 47.05 ps (arbiter request registers, 61.1 ps early).
-- Two-user power: 41.3% of full load on run `balance`'s netlist (39.2% on
-  run `final`'s), against 40%; idle 10.3%. The balanced tree's share was
-  not broken down.
+- Two-user power: 41.3% of full load on run `balance`'s netlist, against
+  40%; idle 10.3%. Of the 10.47 mW at two users, 1.12 mW is the balance
+  buffers ahead of the clock gates, which toggle in every workload.
 - Release 1.0 needs one clean `make signoff` that passes; the integration
   notes and the power report still quote run `final`.
 
@@ -148,7 +145,8 @@ through detailed placement on cores 0 to 11 with the placed-design and
 floorplan checks and `signoff run --early`. It ends with `ci: N passed, N
 failed`. `.ci/run` from a clean clone of `e7e8185` with no home folder and
 nothing else running passed its four steps in 21 min 8 s (19 min 23 s at
-`0ac943d`; 37 min 29 s at `5da75e8` beside a flow run).
+`0ac943d`). Beside a flow run it takes longer: 31 min 3 s at `13fefcd`,
+with the flow's clock tree and global route on the same cores.
 
 `make signoff` rebuilds the layout (`make final`: synthesis to routing, the
 ECO stage, fill and GDS), then runs `signoff run signoff/svm_slice.toml`
