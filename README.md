@@ -143,10 +143,11 @@ It runs `signoff run signoff/svm_slice.toml --only lock,design,bench,coverage,mu
 and then `make prove-survivors` on cores 12 to 14, while the flow runs
 through detailed placement on cores 0 to 11 with the placed-design and
 floorplan checks and `signoff run --early`. It ends with `ci: N passed, N
-failed`. `.ci/run` from a clean clone of `e7e8185` with no home folder and
-nothing else running passed its four steps in 21 min 8 s (19 min 23 s at
-`0ac943d`). Beside a flow run it takes longer: 31 min 3 s at `13fefcd`,
-with the flow's clock tree and global route on the same cores.
+failed`. `.ci/run` from a clean clone of `1b07a7a` with no home folder and
+nothing else running passed its four steps in 24 min 32 s (21 min 8 s at
+`e7e8185`, 19 min 23 s at `0ac943d`). Beside a flow run it takes longer:
+31 min 3 s at `13fefcd`, with the flow's clock tree and global route on the
+same cores.
 
 `make signoff` rebuilds the layout (`make final`: synthesis to routing, the
 ECO stage, fill and GDS), then runs `signoff run signoff/svm_slice.toml`
