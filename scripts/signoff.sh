@@ -47,8 +47,24 @@ step check-xprop make check-xprop
 step check-scan make check-scan
 step power-report make power-report
 
+# RELEASE BARS
+# The same checks with the release bars, in a folder of their own, started
+# once the project's checks are done. Any open item fails it.
+mkdir -p build/signoff_release
+signoff run signoff/svm_slice.toml -j "${RELEASE_JOBS:-6}" --release --out build/signoff_release/svm_slice \
+  > build/signoff_release/run.log 2>&1 &
+release_pid=$!
+
+release_result() {
+  local status=0
+  wait "$release_pid" || status=$?
+  tail -n 3 build/signoff_release/run.log
+  return "$status"
+}
+
 step signoff signoff_result
 step bist-record make bist-record
+step release release_result
 
 echo "failed steps: ${failed_steps[*]:-none}"
 echo "signoff: $passed passed, $failed failed"
