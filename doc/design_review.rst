@@ -1,13 +1,14 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before design work began,
-by working concrete cases through it and recomputing its budgets. Every
-finding below was fixed in the plan, and the design specification carries the
-fix. A second reading found three further cases, listed last.
+The plan was reviewed before design work began, by working concrete cases
+through it and recomputing its budgets. Every finding of the first two tables
+was fixed in the plan, and the design specification carries the fix. Later
+readings found the cases in the last four tables.
 
-Each row names the bench run or layout run that covers it, and its status
-says what has been run. "Planned" marks a case whose run has not been made.
+Each row names the testbench run or layout run that covers it, and its status
+says what has been run. "Open" marks a case whose fix has not yet been shown
+by a run, and "Not built" a fix that was not made.
 
 Serious findings
 ----------------
@@ -33,7 +34,8 @@ Serious findings
        the synchroniser's asynchronous output, so it falls at the assertion.
      - ``test=resets`` (reset in the cycle before and in the cycle of a
        handshake, on each port).
-     - Bench passes (``test=resets``, both cases); a planted fault fails it
+     - Testbench passes (``test=resets``, both cases). That a planted fault
+       fails it is argued, not recorded.
    * - S2
      - The last row of a quad issues in cycle i and its commit flips the
        pointer at i+2. The next slot's row issues at i+1 with the old pointer
@@ -49,7 +51,8 @@ Serious findings
        behind the marker row) and ``exponent_late_pointer`` (a read of the
        quad in every cycle around the commit), and the Murphi model of the
        versioning protocol.
-     - Bench passes; a planted fault fails it; models pass
+     - Testbench passes and the models pass. That a planted fault fails the
+       testbench is argued, not recorded.
    * - S3
      - With a queue of 2 at the peak rate, row k+1 arrives as row k reaches
        its 8-cycle wait. The queue reads full and a second slot is forced at
@@ -63,7 +66,8 @@ Serious findings
      - ``test=workload`` with strobes (``FIGURE min_reads_per_8_cycles``),
        ``test=random`` with rows in bursts, ``test=versioning`` cases
        ``force_on_full``, ``gap_nine`` and ``bound_burst``.
-     - Bench passes (minimum 7); a planted fault fails ``test=random``
+     - Testbench passes (minimum 7). That a planted fault fails
+       ``test=random`` is argued, not recorded.
    * - S4
      - BIST is started under traffic. Reads during the 2,560-cycle test return
        March data as valid, queued rows are lost with their mask bits set,
@@ -75,7 +79,8 @@ Serious findings
        stops it, clears every valid bit and mask and sets ``CLEARED``.
      - ``test=bist`` (start under full traffic), ``test=resets`` (reset in
        mid-BIST).
-     - Bench passes; a planted fault fails it
+     - Testbench passes. That a planted fault fails it is argued, not
+       recorded.
    * - S5
      - From a random start a unit's enable flops come up 0, its clock gate
        stays closed through reset, and its valid bits and pointers keep
@@ -85,9 +90,11 @@ Serious findings
      - Serious
      - Every gate's enable is ORed with its domain's reset, and the minimum
        reset length counts the gate levels.
-     - Every bench run on the synthesised and final netlists from random
+     - Every testbench run on the synthesised and final netlists from random
        starts, and the four-state reset run in Icarus.
-     - Bench passes from random starts; gate-level runs not yet made
+     - Testbench passes on the RTL and on both netlists from random starts
+       (sign-off ``gatesim``, run ``balance``). The four-state reset run
+       passes (``make check-xprop``, run ``balance``).
    * - S6
      - Slot s misses antenna 15 of a quad and slot s+1 misses antenna 7. With
        the masks kept across strobes, the mask is full at the second strobe,
@@ -97,7 +104,8 @@ Serious findings
        and sets its bit in ``SLOT_STATUS``.
      - ``test=versioning``, case ``keep_partial_mask`` (two slots, each
        missing a different row of one quad).
-     - Bench passes; a planted fault fails it; models pass
+     - Testbench passes and the models pass. That a planted fault fails the
+       testbench is argued, not recorded.
    * - S7
      - A channel serves two banks, so only the butterfly stage between them
        can stay inside it. A second stage among channels puts 1,024 nets over
@@ -120,7 +128,9 @@ Serious findings
        straps are at least 1.6 um, M5 is fine over the macros, and the drop is
        budgeted per layer.
      - First placed database static drop, with the bump feed points.
-     - Placed drop 2.54% (vectorless) and routed drop 2.28% at sign-off, run base
+     - Run base dropped 2.54% placed (vectorless), over the 2.4% limit, and
+       2.28% routed at sign-off. The grid was then widened (C1), and run
+       ``balance`` drops 1.53% on VDD and 1.77% on VSS.
 
 Minor findings
 --------------
@@ -143,14 +153,14 @@ Minor findings
      - First placed database static drop.
      - Covered by the drops of run base (S8)
    * - M2
-     - The kit's macro model ORs a write into the old data, and a stuck-bit
-       test needs a model that the bench can steer.
+     - The PDK's macro model ORs a write into the old data, and a stuck-bit
+       test needs a model that the testbench can steer.
      - Minor
      - The project's own macro model overwrites, gives unknown data after a
        cycle without ``ce_in`` and takes a stuck bit from a plusarg.
      - ``test=bist``, ``test=bist_fault`` (a stuck bit, and a coupling fault
        that only a March C- in the stated address order finds).
-     - Bench passes ``test=bist_fault`` with the project's model
+     - Testbench passes ``test=bist_fault`` with the project's model
    * - M3
      - A one-cycle pulse on ``clk`` is missed by ``ctrl_clk`` when it falls
        between aligned edges, and a one-cycle pulse on ``ctrl_clk`` is seen
@@ -159,8 +169,9 @@ Minor findings
      - Crossing events are levels or act only at the aligned ``clk`` edge.
        Sticky bits are set on the ``clk`` side.
      - ``test=axi`` (register writes and status reads in both phases),
-       ``test=resets``.
-     - Bench passes ``test=bist`` and ``test=axi`` (start pulse at the aligned edge checked)
+       ``test=bist`` (the ``START`` pulse at the aligned edge).
+     - Testbench passes ``test=axi`` and ``test=bist``, with the ``START``
+       pulse checked at the aligned edge
    * - M4
      - With ``scan_en`` held at 1 in the flow, OpenSTA passes no edge through
        the clock gates, and shift hold between differently gated branches is
@@ -170,13 +181,14 @@ Minor findings
        holds it at 1.
      - Timing sign-off of mode ``shift``, and the shift simulation through
        every chain.
-     - Mode ``shift`` timed at sign-off in run base, where its only hold misses were the ``ctrl_clk`` paths of M9; ``make check-scan`` passes
+     - Mode ``shift`` was timed at sign-off in run base, where its only hold
+       misses were the ``ctrl_clk`` paths of M9. ``make check-scan`` passes.
    * - M5
      - A row and a strobe in the same cycle had no stated order.
      - Minor
      - The row belongs to the slot that the strobe closes.
      - ``test=versioning``.
-     - Bench passes ``test=versioning``
+     - Testbench passes ``test=versioning``
    * - M6
      - The normaliser was sized for 64 complex values a row, where a row has
        32 (64 components).
@@ -184,7 +196,7 @@ Minor findings
      - Sized for 32 complex values, 64 components.
      - ``test=random`` (full-scale and zero rows, bit-exact against the
        model).
-     - Bench passes ``test=random``
+     - Testbench passes ``test=random``
    * - M7
      - A 12 um channel is 69 to 75% full at the write-data pins after hold
        buffering.
@@ -199,7 +211,9 @@ Minor findings
      - The two-user workload is masked row reads, and the capture, carry and
        output registers are gated per lane.
      - ``test=two_user`` and its power figure.
-     - Lane gates shut for the six zero users, but two-user power is 64.3% of full load against 40% (run base, ``runs/power_base.rst``); open
+     - Open. Lane gates shut for the six zero users. Two-user power was
+       64.3% of full load in run base (runs, Power of run base by unit) and
+       is 41.3% in run ``balance`` (C8), against 40%.
    * - M9
      - The ``clk`` and ``ctrl_clk`` trees have no common path, so their
        latencies can differ by a whole insertion delay.
@@ -207,7 +221,8 @@ Minor findings
      - The ``ctrl_clk`` root is delayed to within 30 ps of the mean ``clk``
        latency.
      - Timing sign-off of mode ``func``, hold between the clocks.
-     - Mean latencies -7.6 ps (SS) and -14.6 ps (FF) apart after the tree (run base); hold between the clocks meets after the ECO (run eco)
+     - Mean latencies -7.6 ps (SS) and -14.6 ps (FF) apart after the tree
+       (run base). Hold between the clocks meets after the ECO (run eco).
    * - M10
      - Hold was to be checked at the fast corner only.
      - Minor
@@ -242,17 +257,19 @@ Second reading
        other domain.
      - ``test=resets`` (reset in each phase of the 2:1 clock relation during
        AXI accesses).
-     - Bench passes ``test=resets`` (resets in each phase of the 2:1 relation)
+     - Testbench passes ``test=resets`` (resets in each phase of the 2:1
+       relation)
    * - R2
      - A commit lags its strobe by up to tens of cycles, and the inversion
        engine cannot tell when it has taken effect, so it reads a matrix that
        mixes two slots.
      - Serious
      - ``rd_rsp_commit`` on the read port, high on the first response ordered
-       after new commits, and a strobe-to-commit bound of 40 cycles at the
-       peak row rate.
+       after new commits, and the strobe-to-commit bounds that the interface
+       specification states (section Slots and commits).
      - ``test=versioning``, ``test=workload``.
-     - Bench passes ``test=versioning`` and ``test=workload`` (bound 12 cycles at the peak rate)
+     - Testbench passes ``test=versioning`` and ``test=workload``, which
+       check those bounds at every strobe
    * - R3
      - Hold between ``clk`` and ``ctrl_clk`` is signed off with no allowance
        for skew between the two clock ports at the chip level.
@@ -261,7 +278,9 @@ Second reading
        functional SDC adds it to the setup and hold uncertainty of paths
        between the two clocks in both directions.
      - Timing sign-off of mode ``func``.
-     - In the functional SDC; with it, the paths between the clocks missed hold by up to 19.9 ps in run base and meet by 4.7 ps at FF after the ECO (run eco)
+     - The allowance is in the functional SDC. With it, the paths between the
+       clocks missed hold by up to 19.9 ps in run base and meet by 4.7 ps at
+       FF after the ECO (run eco).
    * - R4
      - A unit gate on the root clock feeds the gates of each register bank.
        The tree builder balances the deepest branch (four gate levels in the
@@ -273,8 +292,9 @@ Second reading
      - Every gate sits on the root clock. A unit's enable is ANDed into each
        bank gate's enable where it was not already implied, so every register
        sees the same clock edges as before.
-     - Bench runs on the changed RTL, runs cts-stitch and the sign-off timing.
-     - Bench passes; the last gating miss (``u_ingest/u_data_gate``, run
+     - Testbench runs on the changed RTL, runs cts-stitch and the sign-off
+       timing.
+     - Testbench passes. The last gating miss (``u_ingest/u_data_gate``, run
        cts-stitch) was met once its enable cells moved beside the gate (run
        cts-gate)
 
@@ -289,7 +309,7 @@ two normaliser passes at 16 lanes, the write queue's head flags, BIST compare
 timing, resets of ``clk`` alone in mid-traffic and unknown values after
 reset, and found them sound. The return to zero of bank capture and carry
 registers that it also covered was later taken out, because it raised power
-(``runs/power_rtl.rst``).
+(runs, Power change after freeze).
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +329,7 @@ registers that it also covered was later taken out, because it raised power
      - The interface specification and the integration notes require both
        resets after a shift, before functional traffic. Every flag resets
        to 1.
-     - Documents only; no bench run shifts and then runs traffic.
+     - Documents only. No testbench run shifts and then runs traffic.
      - Stated in both documents
    * - P2
      - Per-user gates on the ingest registers put a 144-input OR tree from
@@ -322,16 +342,16 @@ registers that it also covered was later taken out, because it raised power
        with the data, so the per-user gates start at the normaliser, whose
        enables start at registers.
      - Gating checks of the next run.
-     - Ingest gate met at the clock-tree stage of run ``power``; sign-off
-       not run
+     - The ingest gate met its check at the clock-tree stage of run
+       ``power``. No sign-off was run on it
    * - P3
-     - The change alone cannot reach 40%: the unit breakdown of run base
-       estimated 47.6% after all of its changes.
+     - The change alone cannot reach 40%, since the unit breakdown of run
+       base estimated 47.6% after all of its changes.
      - Medium
      - The two-user target stays in the pending list until a run measures it.
      - ``make power-estimate`` on the clock-tree database, then the power
        report of the next full run.
-     - 58.4% on the clock-tree database of run ``power``; open
+     - Open. 58.4% on the clock-tree database of run ``power``
 
 Held selects
 ------------
@@ -340,8 +360,8 @@ The second power change holds the selects that lanes share in the read
 rotation, the exponent store and the normaliser (specification, section
 Power). Each load rule was worked through the RTL before the run, with the
 two-user workload's row reads under mask 0x03 and rows whose zero users change
-as cases. The naive rule of each of P4 to P7 was then put into a copy of the
-RTL and run on the bench, and each was caught.
+as cases. For each of P4 to P7, the rule without the fix was then put into a
+copy of the RTL and run on the testbench, and each was caught.
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +384,7 @@ RTL and run on the bench, and each was caught.
        position serves next.
      - ``test=two_user``, ``test=workload``, ``test=random`` (two seeds),
        ``test=versioning``.
-     - Bench passes; the naive rule fails all five runs
+     - Testbench passes. The rule without the fix fails all five runs
    * - P5
      - With key 4, lanes 0 and 1 come through positions 4 and 5 of the stage
        on key bit 1. A copy loaded for its own lane keeps a stale key bit
@@ -373,7 +393,7 @@ RTL and run on the bench, and each was caught.
      - Position ``m`` of that stage loads for lane ``m ^ {key[2], 0, 0}``.
        Position ``l`` of the stage on key bit 2 loads for lane ``l``.
      - The runs of P4.
-     - Bench passes; the naive rule fails all five runs
+     - Testbench passes. The rule without the fix fails all five runs
    * - P6
      - A row read of antenna 5 under mask 0x03 gives both lanes entry 5 of
        the group. A group select held per lane would load the selects of
@@ -383,7 +403,7 @@ RTL and run on the bench, and each was caught.
        enabled or a row read of an antenna with ``a[2:0] = i``. The row
        entry select loads with every row read that has an enabled lane.
      - The runs of P4.
-     - Bench passes; the naive rule fails all five runs
+     - Testbench passes. The rule without the fix fails all five runs
    * - P7
      - User 5 is nonzero in one row and zero in the next, so its normaliser
        output register is clocked once to take zero. Lanes held on the zero
@@ -394,8 +414,8 @@ RTL and run on the bench, and each was caught.
        loads, which includes the load that returns it to zero.
      - ``test=random`` (zero users that change from row to row),
        ``test=two_user`` (the first rows after reset), ``test=versioning``.
-     - Bench passes; the naive rule fails these four runs and passes
-       ``test=workload``, which has no zero users
+     - Testbench passes. The rule without the fix fails these four runs and
+       passes ``test=workload``, which has no zero users
    * - P8
      - Queueing rows in user order and rotating at the bank write puts three
        multiplexer levels, and a key bit with 1,024 loads, between the
@@ -415,16 +435,16 @@ RTL and run on the bench, and each was caught.
      - The two-user target stays in the pending list until a run meets it.
      - ``make power-estimate`` on the clock-tree database, then the power
        report of the next full run.
-     - 48.2% on the clock-tree database (9.26 of 19.19 mW, against 58.4% for
-       the RTL before the change); open
+     - Open. 48.2% on the clock-tree database of run ``held`` (9.26 of
+       19.19 mW, against 58.4% for the RTL before the change)
 
 Closure findings
 ----------------
 
-The sign-off of run ``release``, its power records and the bench were read
-again against the specification before the closure runs. Each case below has
-its fix in the flow, the bench or the project's checks, and the run that
-covers it.
+The sign-off of run ``release``, its power records and the testbench were
+read again against the specification before the closure runs. Each case below
+has its fix in the flow, the testbench or the project's checks, and the run
+that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -448,8 +468,8 @@ covers it.
      - ``test=workload`` (7 reads in every 8 cycles, latency 6), the power
        report, and sign-off's ``power`` and ``ir`` on the layout of run
        ``release``.
-     - Bench passes. On run ``release`` two users read 49.8% of full load
-       (58.2% before) and the drop 2.44% / 2.49% at 89.7 mW; run ``close``
+     - Testbench passes. On run ``release`` two users read 49.8% of full load
+       (58.2% before) and the drop 2.44% / 2.49% at 89.7 mW. Run ``close``
        dropped 2.48% on VDD at 88.9 mW. M9 and M8 held most of it, and
        with wider straps run ``final`` drops 1.48% / 1.60% at 89.0 mW
    * - C2
@@ -459,19 +479,19 @@ covers it.
        stage report and the repair also read different views (-3.2 against
        +30.5 ps setup in run ``held``).
      - Medium
-     - Traced on run ``release``: routed wires are shorter than their guides,
+     - Traced on run ``release``. Routed wires are shorter than their guides,
        but extraction puts each wire's capacitance at its far end, routed
-       select nets climb through chains of vias, and the kit's per-unit RC
+       select nets climb through chains of vias, and the PDK's per-unit RC
        differs from extraction. The stage report left out the M5 clock
        wires that the repair used (all of the -3.2 against +30.5 ps).
        ``flow/parasitics.tcl`` sets the extracted capacitance per layer, a
        higher M3 resistance and the M5 clock wires for every session.
-     - Re-reading run ``release``: the estimate of the 200 worst endpoints
+     - Read again on run ``release``, the estimate of the 200 worst endpoints
        is 7.0 ps optimistic on average (32.8 ps before). Run ``final``,
-       built with it: -21.3 ps at global route's estimate against -21.0 ps
-       extracted on its routed database, 4.9 ps optimistic on average over
-       the 200 worst endpoints, 155 of them within 10 ps.
-     - Fixed (run ``final``); the repair margin before routing is now 15 ps
+       built with it, read -21.3 ps at global route's estimate against
+       -21.0 ps extracted on its routed database, 4.9 ps optimistic on
+       average over the 200 worst endpoints, with 155 of them within 10 ps.
+     - Fixed (run ``final``). The repair margin before routing is now 15 ps
    * - C3
      - The ECO routed every signal net again, which moved the worst paths by
        about 20 ps and undid its own hold repair (run ``release``).
@@ -498,7 +518,7 @@ covers it.
        the worker's box. Each round now routes every net again, clock nets
        included, since kept wires also put those passes in the router's
        incremental mode (run ``balance``'s route of every net but the clock
-       nets ran at half run ``final``'s speed). Not yet run
+       nets ran at half run ``final``'s speed). This is not yet run
    * - C4
      - The ECO's clock edits moved a register onto its bank gate's output
        net, 90 um away, and its clock pin read 69.8 ps at TT.
@@ -509,7 +529,7 @@ covers it.
        after the moves (a bank's data gate saw 122 ps at the global route of
        run ``final``, which also cost it 88 ps of gating setup time).
      - Sign-off's ``clocks`` check of the next full run.
-     - Run ``final`` after one ECO round: no clock pin over 60 ps at TT
+     - No clock pin over 60 ps at TT in run ``final`` after one ECO round
    * - C5
      - The ``ctrl_clk`` root delay was set on placement estimates, and on the
        final layout its mean latency was 57.2 ps ahead of the ``clk`` mean at
@@ -521,16 +541,16 @@ covers it.
        wires. ``make check-latency`` reads both means at SS and FF on the
        final database and fails past 30 ps (it fails on run ``release`` with
        57.2 ps).
-     - ``make check-latency`` in ``make signoff``; the ECO log of run
+     - ``make check-latency`` in ``make signoff``, and the ECO log of run
        ``close``.
-     - Run ``close``: 4.5 / 7.7 ps at SS / FF on the extracted wires of its
-       routed database; run ``final``'s final database: -8.0 / 1.8 ps
+     - 4.5 / 7.7 ps at SS / FF on the extracted wires of run ``close``'s
+       routed database, and -8.0 / 1.8 ps on run ``final``'s final database
    * - C6
      - About 7,000 hold buffers (5,146 at the tree, 1,305 at global route and
        595 in the ECO of run ``release``) against about 60,000 logic cells.
        Gated and ungated branches of the tree arrive up to 141 ps apart.
      - Medium
-     - Traced on run ``held``'s tree: 59% of the hold buffers pad input-port
+     - Traced on run ``held``'s tree. Of the hold buffers, 59% pad input-port
        paths into the ingest registers, where the 5% derate on about 260 ps
        of latency has no common path against the mean arrival. About 1,800
        follow skew between gate subtrees (write-queue slice gates to bank
@@ -540,13 +560,14 @@ covers it.
        because the mean latency rose by 24.5 ps.
      - Trial of the clock-tree stage from run ``held``'s placement (3
        threads).
-     - In the flow since run ``balance``: the gate subtrees are balanced
-       to the mean after the tree (late gates hung above the shared delay
+     - In the flow since run ``balance``. The gate subtrees are balanced to
+       the mean after the tree (late gates hung above the shared delay
        buffers, early ones given buffers, port subtrees and their followers
-       34 ps early, SRAMs behind a buffer): 4,346 hold buffers at the tree
-       and 362 at global route against 5,682 and 713 in run ``final``
-       (runs, Hold buffers at the clock tree); ECO hold buffers not yet
-       counted, since no ECO round of run ``balance`` was routed
+       34 ps early, SRAMs behind a buffer). Run ``balance`` has 4,346 hold
+       buffers at the tree and 362 at global route, against 5,682 and 713 in
+       run ``final`` (runs, Hold buffers at the clock tree). Its ECO hold
+       buffers are not yet counted, since no ECO round of run ``balance``
+       was routed
    * - C7
      - Five port registers of 2,284 were more than 47.05 ps from the mean
        ``clk`` latency at SS, the worst 65.9 ps early (a scan chain end in
@@ -557,13 +578,14 @@ covers it.
        registers share a leaf (1,156 ingest registers 35 to 58 ps early in
        run ``final``), the delay buffers go ahead of the leaf's buffer.
      - Sign-off's ``clocks`` check of the next full run.
-     - Open: in run ``final`` the ingest registers are within the rule,
+     - Open. In run ``final`` the ingest registers are within the rule,
        and 2 late bank write-data registers are not (97.1 ps at SS). Run
-       ``balance``'s tree leaves none over at the tree stage; routed, with
-       no ECO round, 16 are over (arbiter request registers, 61.1 ps
+       ``balance``'s tree leaves none over at the tree stage. Routed, with
+       no ECO round, it has 16 over (arbiter request registers, 61.1 ps
        early), which the ECO's clock edits delay. The tree now holds the
        port subtrees 20 ps early and every port register within 32 ps, for
-       about 1,200 more hold buffers (runs, Run leaves); not yet routed
+       about 1,200 more hold buffers (runs, Run leaves). This is not yet
+       routed
    * - C8
      - Two-user power was 58.2% of full load on the final netlist of run
        ``release``, and full load itself was understated (C1).
@@ -571,11 +593,12 @@ covers it.
      - Measured again against the corrected full load.
      - ``make power-estimate`` on the clock-tree database of run ``close``,
        then the power report of the next full run.
-     - Open. 39.0% on the final netlist of run ``close`` (before its ECO),
-       idle 6.9%; 39.2% and idle 7.0% on run ``final``'s final netlist
-       after one ECO round; 41.3% and idle 10.3% on run ``balance``'s,
-       with the balanced tree (262 more clock-tree cells in its trial;
-       clock share of the two-user total 39.6%) and no ECO round. Of run
+     - Open. Two users read 39.0% and idle 6.9% on the final netlist of run
+       ``close`` (before its ECO), and 39.2% and 7.0% on run ``final``'s
+       after one ECO round. Run ``balance``'s, with the balanced tree and no
+       ECO round, reads 41.3% and 10.3%. The balance added 262 clock-tree
+       cells in its trial, and the clock tree draws 39.6% of the two-user
+       total. Of run
        ``balance``'s 10.47 mW at two users, 1.12 mW is the 281 balance
        buffers ahead of the gates, which toggle in every workload. Behind
        the gates they cost the gates' enables their timing (runs, Run
@@ -592,7 +615,7 @@ covers it.
        the cells there are legalised around it (``flow/clock_leaves.tcl``).
      - Run alone on run ``balance``'s tree: 136 leaves moved, other cells
        at most 1.5 um, 2 leaves left over 10 um.
-     - Open: in the flow, not yet routed
+     - Open. The fix is in the flow and not yet routed
    * - C10
      - 90 data pins over Liberty's 320 ps at SS in run ``balance`` after
        extraction, none at global route.
@@ -608,10 +631,10 @@ covers it.
      - Low
      - The flow's SDC asks 25 ps more hold of the scan inputs.
      - Sign-off's ``slack`` check of the next full run.
-     - Open: in the flow, not yet routed
+     - Open. The fix is in the flow and not yet routed
    * - C12
      - The global-route hold repair ran without end in run ``leaves``: once
-       only endpoints that it cannot mend were left (a scan input on a net
+       only endpoints that it cannot repair were left (a scan input on a net
        whose other loads are setup-critical, an SRAM address pin), it added
        buffers elsewhere, 1,700 in 900 passes.
      - Serious
@@ -622,7 +645,7 @@ covers it.
        buffer ahead of its pin.
      - The global-route stage of run ``leaves``'s clock tree (runs, Run
        leaves).
-     - The stage ends: hold +1.7 ps after 801 bounded and 6 mend buffers.
-       A mend buffer broke one endpoint's setup (-47.4 ps), so endpoints
-       with less than 40 ps of setup slack are now left to the ECO. Not
-       yet routed
+     - The stage ends with hold at +1.7 ps, after 801 hold buffers from the
+       bounded pass and 6 ahead of the endpoints left. One of those 6 broke
+       an endpoint's setup (-47.4 ps), so endpoints with less than 40 ps of
+       setup slack are now left to the ECO. This change is not yet routed

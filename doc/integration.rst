@@ -86,8 +86,9 @@ The ready and valid outputs (``in_ready``, ``rd_req_ready``, ``rd_rsp_valid``
 and the AXI ready and valid outputs) fall as soon as their reset asserts,
 through the synchroniser's clear and one gate, without a clock. A neighbour
 that keeps running while this block is reset therefore sees them fall at an
-arbitrary point in its cycle. To keep that fall timed, the top level should assert ``rst_n`` from a flop on ``clk`` and ``ctrl_rst_n`` from a
-flop on ``ctrl_clk`` whenever the neighbours are not reset with the block.
+arbitrary point in its cycle. To keep that fall timed, the top level should
+assert ``rst_n`` from a flop on ``clk`` and ``ctrl_rst_n`` from a flop on
+``ctrl_clk`` whenever the neighbours are not reset with the block.
 
 Supply and bumps
 ----------------
@@ -111,10 +112,10 @@ checkerboard. The top level must provide the following:
 
 The block's static drop limit (2.4% per rail at full load, from 3% at 1.25
 times full load) is budgeted with every M9 strap under a pad as a feed point,
-and the whole limit is used at the block level. One feed point per bump instead of the
-pad would roughly double the drop. On the final database of run ``final``
-the block drops 1.48% on VDD and 1.60% on VSS at 89.0 mW of full-load power
-(macros at the statement of work's 5 mW each), which leaves 0.8% per rail of
+and the whole limit is used at the block level. One feed point per bump
+instead of the pad would roughly double the drop. On the final database of
+run ``final`` the block drops 1.48% on VDD and 1.60% on VSS at 89.0 mW of
+full-load power (5 mW for each enabled macro), which leaves 0.8% per rail of
 the limit for the pad and its cuts.
 
 Routing over the block
@@ -189,11 +190,11 @@ exact pin positions from the LEF and should place theirs opposite.
 
 The inversion engine reads a response exactly six cycles after its request is
 accepted, with no back-pressure. It learns that a slot strobe has taken
-effect from ``rd_rsp_commit``. A commit follows its strobe by at most 40
-cycles while rows arrive at most once every 8 cycles (the interface
-specification, section Slots and commits). At that row rate at least 7 of
-every 8 consecutive requests are accepted, so the engine's schedule must
-allow ``rd_req_ready`` to fall for one cycle in 8.
+effect from ``rd_rsp_commit``. The interface specification, section Slots
+and commits, bounds the time from a strobe to its commit, both while rows
+arrive at most once every 8 cycles and with rows in bursts. At that peak row
+rate at least 7 of every 8 consecutive requests are accepted, so the engine's
+schedule must allow ``rd_req_ready`` to fall for one cycle in 8.
 
 Scan
 ----
@@ -243,7 +244,7 @@ Hand-off views
    * - Netlist
      - Final Verilog with the scan chains stitched
    * - SPEF
-     - Extracted parasitics. The kit has one set of extraction rules, so one
+     - Extracted parasitics. The PDK has one set of extraction rules, so one
        file serves every corner
    * - SDC
      - One per mode, ``func`` and ``shift``, with the port budgets above

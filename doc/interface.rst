@@ -3,8 +3,7 @@ Interface of svm_slice
 
 The slice stores channel estimates for 16 antennas by 8 users over 8 group
 quads (32 subcarrier groups), in two copies, and returns them as row or column
-vectors. This note gives everything that can be seen at the ports and in the
-registers. A testbench can be written from it alone.
+vectors.
 
 Conventions
 -----------
@@ -342,10 +341,11 @@ rises, the AXI ready outputs rise within 5 ``ctrl_clk`` cycles.
 Registers
 ---------
 
-AXI4-Lite with 32-bit data and an 8-bit byte address. Write address and write
-data may arrive in either order. One write and one read can be outstanding at
-a time, and both complete independently. Core registers live in the ``clk``
-domain. The response codes are OKAY (0) and SLVERR (2).
+The registers are reached over AXI4-Lite with 32-bit data and an 8-bit byte
+address. Write address and write data may arrive in either order. One write
+and one read can be outstanding at a time, and both complete independently.
+Core registers live in the ``clk`` domain. The response codes are OKAY (0) and
+SLVERR (2).
 
 .. list-table::
    :header-rows: 1

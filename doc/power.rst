@@ -1,9 +1,9 @@
 Power of svm_slice
 ==================
 
-The statement of work bounds idle standard-cell power to 15% of full load and
-two-user power to 40% of full load. We measure all three workloads with
-``make power-report``: the testbench's ``test=idle``, ``test=two_user`` and
+The specification limits idle standard-cell power to 15% of full load and
+two-user power to 40%. We measure all three workloads with
+``make power-report``. The testbench's ``test=idle``, ``test=two_user`` and
 ``test=workload`` runs are simulated on the final netlist with Verilator, cut
 to their steady windows, and read by OpenSTA at TT with the extracted
 parasitics of the final database. ``make power-estimate`` does the same on an
@@ -17,19 +17,23 @@ peak rate whose other six users are zero. Idle runs both clocks with no
 traffic.
 
 The design has one supply pair, so all standard-cell and macro power is drawn
-from VDD and returns on VSS. Macro power rests on the abstract SRAM model:
-each enabled macro counts the statement of work's 5 mW in the cycles in which
-its ``ce_in`` is high. Every figure that includes it is an estimate.
+from VDD and returns on VSS. Macro power rests on the abstract SRAM model,
+in which each enabled macro counts the specification's 5 mW in the cycles in
+which its ``ce_in`` is high. Every figure that includes it is an estimate.
 
 Figures
 -------
 
-The table gives the current RTL (``075dd45``) on the final netlist of run
-``balance`` (routed, no ECO round, runs, Run balance), on that of run
-``final`` after one ECO round (its round-1 database, finished by hand, runs,
-Run final), on the final netlist of run ``close`` before its ECO, and on the
-final netlist of run ``release`` (RTL of ``59133c1``), all measured with the
-full-load workload above.
+Every column is measured with the full-load workload above, on the final
+netlist of its run:
+
+- Run ``balance`` has the current RTL (``075dd45``), routed with no ECO round
+  (runs, Run balance).
+- Run ``final`` has the same RTL after one ECO round. Its round-1 database
+  was taken on to fill and GDS with the flow's ``finish`` target (runs, Run
+  final).
+- Run ``close`` has the same RTL before its ECO.
+- Run ``release`` has the RTL of ``59133c1``.
 
 .. list-table::
    :header-rows: 1
@@ -116,9 +120,9 @@ these (``make power-report``, standard cells at TT):
      - 1.82
 
 The 281 buffers that balance the gate subtrees stand ahead of the gates, so
-they toggle in every workload: 1.12 mW at TT, which is 43% of the idle
-figure and 11% of the two-user one. Run ``final``, without the balance, read
-39.2%. Behind the gates they would stop with them, but each gate's clock
+they toggle in every workload. They draw 1.12 mW at TT, which is 43% of the
+idle figure and 11% of the two-user one. Run ``final``, without the balance,
+read 39.2%. Behind the gates they would stop with them, but each gate's clock
 then comes earlier than its enable, and on run ``balance``'s placement the
 repair after the tree ended at -1.09 ns on a bank's data-gate enable (runs,
 Run leaves). The output and carry registers already draw about a quarter of
@@ -126,14 +130,15 @@ their full-load power at two users, so gating masked user slices there
 would save little.
 
 Sign-off's ``power`` check reads the same full-load workload on the final
-layout: 89.0 mW for run ``final``, 88.9 mW for run ``close`` and 89.7 mW
-for run ``release`` (estimates, macros included). Its ``ir`` check holds
-the static drop at that power to 2.4% per rail (3% at 1.25 times full
-load). The first grid dropped 2.48% on VDD on run ``close``'s layout and
-2.44% / 2.49% on run ``release``'s; with 2 um M9 straps every 3.125 um and
-1.8 um M8 straps, run ``final`` drops 1.48% on VDD and 1.60% on VSS
-(``signoff run --out`` on its final database). Before the workload was
-corrected it read about five of eight users and gave 86.2 mW.
+layout: 89.0 mW for run ``final``, 88.9 mW for run ``close`` and 89.7 mW for
+run ``release`` (estimates, macros included). Its ``ir`` check holds the
+static drop at that power to 2.4% per rail (3% at 1.25 times full load). The
+first grid dropped 2.48% on VDD on run ``close``'s layout and 2.44% / 2.49% on
+run ``release``'s. With 2 um M9 straps every 3.125 um and 1.8 um M8 straps,
+run ``final`` drops 1.48% on VDD and 1.60% on VSS (``signoff run --out`` on
+its final database). Before the workload was corrected (design review, section
+Closure findings), it read about five of eight users, and the ``power`` check
+of run ``release`` gave 86.2 mW.
 
 The full-load workload reads 6.38 macros per cycle rather than eight,
 because forced write slots, strobes and reads of quads that have not yet
@@ -235,8 +240,8 @@ clock pins of flops are part of each flop's internal power.
      - 0.622
      - 1.546
 
-The current RTL's held selects (design review P4 to P7) take most of the east
-and channel rotations' two-user power away. Its clock-tree database read
-39.2% (``make power-estimate``, placement estimates) against 39.0% on the
-final netlist. The ECO adds buffers, so the figure is to be read again on
-the netlist after a completed ECO.
+The current RTL's held selects (design review, section Held selects) take most
+of the east and channel rotations' two-user power away. Run ``close``'s
+clock-tree database read 39.2% (``make power-estimate``, placement estimates)
+against 39.0% on its final netlist. The ECO adds buffers, so the figure is to
+be read again on the netlist after a completed ECO.

@@ -1,15 +1,16 @@
 Proofs of the surviving faults
 ==============================
 
-Three control faults of sign-off's ``mutants`` check survive every bench run.
-Control 98 inverts bit 1 of the MBIST element register on the hold arm of
-its multiplexer, which acts in every state but DRAIN and MARCH. Another
-(drawn as 102 in run ``release`` and 103 at this commit) holds bank 3's
-``traffic_zero`` at 0 in its zero select. Control 90 holds ``take`` at 1 in the
-normaliser's marker register, so the marker follows ``in_marker`` in cycles
-without a transfer. Sign-off set fault 90 aside by its own rule in the
-second pass of run ``release`` and counted it as a survivor in the first pass
-and at this commit, on the same RTL. ``make prove-survivors`` proves with
+Three control faults of sign-off's ``mutants`` check survive every testbench
+run. Control 98 inverts bit 1 of the MBIST element register on the hold arm
+of its multiplexer, which acts in every state but DRAIN and MARCH. Another
+(drawn as 102 in run ``release`` and as 103 by ``make function`` at
+``28a130c``) holds bank 3's ``traffic_zero`` at 0 in its zero select.
+Control 90 holds ``take`` at 1 in the normaliser's marker register, so the
+marker follows ``in_marker`` in cycles without a transfer. Sign-off set fault
+90 aside by its own rule in the second pass of run ``release``, and counted
+it as a survivor in the first pass and in ``make function`` at ``28a130c``,
+on the same RTL. ``make prove-survivors`` proves with
 SymbiYosys (smtbmc and z3) that none of the three can be seen at the ports
 of ``svm_slice``. It takes about 2 minutes on three cores, and CI runs it.
 

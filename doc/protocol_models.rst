@@ -92,7 +92,7 @@ The models leave out memory BIST and its drain, the resets, the AXI
 registers, ``rd_rsp_commit`` (it is computed at issue from a commit count and
 adds no ordering), the 16-lane normaliser, the read pipeline after the macro
 edge (a fixed delay), and user masks, lanes, tiles and data values. Those are
-covered by the Python reference model and the testbench.
+left to the testbench.
 
 Bounds
 ------
@@ -102,8 +102,8 @@ row is issued at most 12 cycles after it is accepted and a strobe commits at
 most 12 cycles after it is sampled. A bound of 11 fails. With rows in bursts,
 which the ``in_ready`` credit limits to four rows inside the write path, the
 bound is 33 cycles, and 32 fails. A strobe with nothing in flight commits
-exactly 4 cycles after it is sampled. The bound of 40 cycles first set in the
-design review (R2) therefore holds, with margin.
+exactly 4 cycles after it is sampled. These are the bounds that the interface
+specification states (section Slots and commits).
 
 The worst case at the peak rate is a row accepted in cycle 0 with a request in
 every cycle. It reaches the queue at the end of cycle 3, ``rd_req_ready`` is
@@ -188,15 +188,15 @@ made precise was also tried the other way. Every such run fails in a few steps.
      - Four rows back to back, the strobe with the fourth, which commits 33
        cycles after it.
 
-Bench cases
------------
+Testbench cases
+---------------
 
 Each counterexample is a named case of the testbench, which prints ``case
 NAME`` as it starts and ends. The cases sit in the run ``test=versioning``, and
 ``+case=NAME`` added to that run's plusargs runs one of them alone. The
 design has the 16-lane normaliser, which is one cycle longer than the modelled
 one, so every case sweeps the offsets at which the counterexample's events
-meet. The responses are checked against the bench's reference of every
+meet. The responses are checked against the testbench's reference of every
 committed slot, data and exponents together, and ``rd_rsp_commit``,
 ``SLOT_STATUS``, ``QUAD_STATE`` and ``COMMIT_COUNT`` against the interface
 specification.
@@ -206,7 +206,7 @@ specification.
    :widths: 22 20 14 44
 
    * - Model run
-     - Bench case
+     - Testbench case
      - Run
      - What fails if the design behaves as the counterexample
    * - ``messages_keep_partial_mask``
@@ -280,14 +280,14 @@ The run ``test=versioning`` also holds the cases ``next_slot_random``,
 strobes with no row between them (counted once) and the 4-cycle commit with
 nothing in flight.
 
-Each case was shown to fail on the behaviour of its counterexample by
-building the bench against a copy of the RTL with that behaviour put in (the
+We argue that each case fails on the behaviour of its counterexample (the
 mask kept, the marker set on the head row, the commit delayed by a cycle, the
 exponent copy taken from the pointer at the macro edge, the marker set on a
-row that leaves, a full queue forcing a slot, forced slots 9 cycles apart). Each
-named case then failed alone. For the two bounds, a copy that forces a write
-slot one cycle later fails ``bound_peak``, and forced slots 9 cycles apart fail
-``bound_burst``.
+row that leaves, a full queue forcing a slot, forced slots 9 cycles apart).
+For the two bounds, a copy of the RTL that forces a write slot one cycle later
+would fail ``bound_peak``, and forced slots 9 cycles apart would fail
+``bound_burst``. No run of the testbench against such a copy of the RTL is
+recorded.
 
 At 16 lanes a row at the peak rate issues 13 cycles after it is accepted,
 one cycle later than in the model, and its bank write lands at the end of

@@ -242,7 +242,7 @@ The throughput follows from this rule:
 - The queue then holds one or two rows, and 4 entries leave room for a strobe
   marker and for the two-cycle row at 16 normaliser lanes.
 
-The requirement of 7 reads in 8 cycles is met with no margin, so the bench
+The requirement of 7 reads in 8 cycles is met with no margin, so the testbench
 measures it as the minimum over every window of 8 cycles, not as an average.
 
 The bound on the time from acceptance to the bank write follows from the
@@ -555,8 +555,8 @@ lower edges lie at y = 52.66 um and 144.48 um on the die.
 
 Scan replaces each flop by ``SDFHx1`` (0.3645 um2), which adds about
 12,200 x 0.073 = 890 um2 and brings the start to about 48%. Hold buffers at
-the macro inputs, the clock tree and repair add the rest of the 50,000 cells
-in the statement of work.
+the macro inputs, the clock tree and repair add the rest of the estimated
+50,000 cells.
 
 Macro rows and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -573,8 +573,8 @@ There each pin row holds, for each of the two banks, a write-data scan flop
 (1.35 um), a BIST multiplexer (0.49 um) and about five ``BUFx2`` for the
 50 ps hold that the macro asks (1.35 um), or about 6.4 um for the pair. A
 15 um channel less two 2 um halos leaves 11 um of rows, so it is about 58%
-full there. A 12 um channel would be about 80% full (the design review
-estimated 69 to 75% in finding M7).
+full there. A 12 um channel would be about 80% full (the design review,
+section Minor findings, estimated 69 to 75%).
 
 .. list-table::
    :header-rows: 1
@@ -742,7 +742,7 @@ rail lie over the die.
        each rail. A single V7 cut from below may not land on M8 of 1.805 um
        or more
    * - M9
-     - Vertical straps of 2.0 um, the kit's largest width, VDD and VSS
+     - Vertical straps of 2.0 um, the PDK's largest width, VDD and VSS
        alternating every 3.125 um, so that three straps of each rail lie
        under every pad of that rail
 
@@ -754,11 +754,11 @@ VDD on the layout of run ``close``, and M9 and M8 held most of the drop
 Drop budget
 ~~~~~~~~~~~
 
-The statement of work allows 3% per rail at 1.25 times full-load power.
-Sign-off runs at full-load power, so the specification's limit is
-3% / 1.25 = 2.4%. At the typical corner (0.70 V) that is 16.8 mV for each
-rail. The bumps land on the block's own M9 straps, so only the pad and its cuts
-lie between bump and block, and the whole limit stands at this level.
+The limit is 3% per rail at 1.25 times full-load power. Sign-off runs at
+full-load power, so the limit there is 3% / 1.25 = 2.4%. At the typical corner
+(0.70 V) that is 16.8 mV for each rail. The bumps land on the block's own M9
+straps, so only the pad and its cuts lie between bump and block, and the whole
+limit stands at this level.
 
 Full load is a read every cycle with writes at the peak rate, with 5 mW for
 each enabled macro. The macros draw 40 mW and the cells about 20 mW, about
@@ -770,8 +770,9 @@ bump of a rail over a macro row then supplies 5,000 um2 x 3.4 mA / 1,000 um2
 The drop for a macro row, roughly and per rail:
 
 - In the first grid, M9 and M8 act as one mesh with about 2.3 ohm a square
-  (0.4 ohm a square metal, 1.6 um straps at 10 um and 8.64 um pitch). Spreading 17 mA from a pad
-  of 11.3 um equivalent radius over a circle of 39.9 um (5,000 um2) drops
+  (0.4 ohm a square metal, 1.6 um straps at 10 um and 8.64 um pitch).
+  Spreading 17 mA from a pad of 11.3 um equivalent radius over a circle of
+  39.9 um (5,000 um2) drops
   17 mA x 2.3 ohm / 2 pi x (ln(39.9 / 11.3) - 0.46), about 5 mV.
 - Each M8 and M6 strap pair over a macro row carries about 3 mA, through
   stacks (two cuts of 8.2 ohm in V6 and in V7) every 2.16 um, about 47 in
@@ -814,12 +815,12 @@ The drop for a macro row, roughly and per rail:
      - about 7 mV (1.0%)
      - 16.8 mV (2.4%)
 
-The sign-off command's notes on this kit (closing, section asap7 at 20,000
+The sign-off command's notes on this PDK (closing, section asap7 at 20,000
 cells and more) give a case of a 16 um pad at 1.6 W/mm2 with 1.3%, which
-scales to about 2.0% at 2.4 W/mm2, twice the estimate above. We therefore give most of the
-budget to M8 and M9, and the first placed database decides. With one feed
-point per bump instead of a pad, the same case scales to about 4%, which is why
-the pad is a requirement.
+scales to about 2.0% at 2.4 W/mm2, twice the estimate above. We therefore give
+most of the budget to M8 and M9, and the first placed database decides. With
+one feed point per bump instead of a pad, the same case scales to about 4%,
+which is why the pad is a requirement.
 
 Power
 -----
@@ -897,13 +898,13 @@ the leakage budget of the radio unit.
 Test
 ----
 
-Full scan in 16 chains. The ``ctrl_clk`` flops (about 150) form chain 0 and
-the ``clk`` flops (about 12,100) are balanced over chains 1 to 15, about 810
-each. No chain mixes clocks, so no lockup latch is needed. The first two flops
-of each reset synchroniser stay off the chains, since no scan flop has an
-asynchronous clear, and no chain ends on one. ``SDFHx1`` has only an inverted
-output, so chains may invert, and the shift simulation allows for it. The
-chains are stitched by location after placement, and the RTL has the scan
+The design has full scan in 16 chains. The ``ctrl_clk`` flops (about 150) form
+chain 0 and the ``clk`` flops (about 12,100) are balanced over chains 1 to 15,
+about 810 each. No chain mixes clocks, so no lockup latch is needed. The first
+two flops of each reset synchroniser stay off the chains, since no scan flop
+has an asynchronous clear, and no chain ends on one. ``SDFHx1`` has only an
+inverted output, so chains may invert, and the shift simulation allows for it.
+The chains are stitched by location after placement, and the RTL has the scan
 ports with ``scan_out`` tied low.
 
 Memory BIST runs March C- (10 operations a word, 2,560 cycles or 2.4 us) on
@@ -915,7 +916,7 @@ and clearing rules are those of the Versioning section.
 
 The project's own macro model overwrites on a write, drives unknown values on
 ``rd_out`` after a cycle without ``ce_in``, and takes a stuck bit from a
-plusarg, so a bench run sees BIST fail.
+plusarg, so a testbench run sees BIST fail.
 
 Verification
 ------------
@@ -925,7 +926,7 @@ reference model come first. Two small Murphi models check the versioning
 protocol (rows, strobes, reads and the queue) and the arbitration pipeline
 cycle by cycle before that RTL is written. They are cut to the smallest size
 at which rows, strobes and reads collide, and every counterexample becomes a
-bench case. ``make model`` runs them outside CI.
+testbench case. ``make model`` runs them outside CI.
 
 The self-checking testbench is written from the interface specification and
 compares every response with the model. It has these runs, under 40 s
@@ -954,7 +955,7 @@ together:
    * - ``test=versioning``
      - Commits at every boundary, strobes close together, incomplete quads,
        reads around each commit, ``rd_rsp_commit``
-   * - ``test=reset``
+   * - ``test=resets``
      - Each reset alone and both, at the minimum length, in mid-traffic, in
        each phase of the 2:1 clock relation during AXI accesses, during BIST,
        and an access in the first cycle after each release

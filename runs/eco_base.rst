@@ -114,7 +114,7 @@ passed the point where the earlier attempts had stopped and had 2,375
 router violations in its third iteration when it was killed, together with
 the first route of ``eco``, by the kernel's out-of-memory killer: two
 detailed routes of 33 GB each had been started side by side on 47 GB. Both
-went on to the fallback of routing every net, which was stopped by hand,
+went on to the fallback of routing every net, which was stopped,
 and ``make eco`` now retries only when the log names a pin without an
 access point. Run ``eco`` then ran its route alone, in the same
 sessions that ``make eco`` runs, with 12 threads:

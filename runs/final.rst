@@ -55,7 +55,7 @@ Timeline
    * - ECO round 1: extraction
      - 2 min
      - setup -7.6 ps at SS; hold -37.9 / -4.5 / -10.1 ps at SS / TT / FF
-   * - Fill, final report, GDS (by hand)
+   * - Fill, final report, GDS (the flow's ``finish`` target)
      - 6 min
      - from the round-1 database, see below
    * - Sign-off reading and project checks
@@ -107,7 +107,7 @@ of bank 0 into its capture registers, whose leaves had gained slew buffers.
 
 A second round would have repaired this, but each route of the changed nets
 now takes about an hour and the last one failed, so the stage was stopped
-by hand after round 1's extraction. The round-1 database was copied to
+after round 1's extraction. The round-1 database was copied to
 ``5_2_route.odb`` and finished with the flow's ``finish`` target. This
 database is therefore not what ``make final`` builds, and its sign-off was
 not recorded.

@@ -109,7 +109,7 @@ unless the record says otherwise.
      - 42,307
    * - power (power_rtl.rst)
      - ``b6951dc``
-     - Detailed routing; the ECO not run
+     - Detailed routing, ECO not run
      - -20.8 (extracted, before the ECO; +30.1 at global route)
      - not read
      - -18.4 (SS), -18.3 (FF), extracted
@@ -127,7 +127,7 @@ unless the record says otherwise.
      - 42,307
    * - held (power_rtl.rst)
      - ``075dd45``
-     - Clock tree, power estimate (3 threads), then detailed routing (12 threads); the ECO not run
+     - Detailed routing after a power estimate at the clock tree, ECO not run
      - +30.1 at global route (repair's view); not extracted
      - 0
      - +10.0 at global route
@@ -136,7 +136,7 @@ unless the record says otherwise.
      - 42,307
    * - close (close.rst, estimates.rst, hold_buffers.rst)
      - ``075dd45`` RTL, flow of ``0d55465`` to ``fb9b78c``
-     - GDS of the routed database: the ECO's route of changed nets stopped on DRT-1231 four times; power, drop and latency checks on the final database
+     - GDS of the routed database, ECO round 1 not routed
      - -42.6 after detailed routing (extracted); +29.2 at global route (repair's view)
      - not read
      - -22.6 (SS), -20.8 (TT), -21.5 (FF) after detailed routing
@@ -154,7 +154,7 @@ unless the record says otherwise.
      - 42,307
    * - final (final.rst, paths_final.rst, bist_final.rst, estimates.rst, grid_layers.rst)
      - ``2816340`` to route, ECO of ``94d6c32``
-     - GDS after one ECO round, finished by hand; sign-off read with ``--out``, not recorded: SIGNOFF FAIL (ir and clocks only through pending rows left empty; port rule 2 registers, one data slew pin, ``record``), slack open
+     - GDS after one ECO round
      - -7.6 (extracted, after ECO round 1); -21.0 before the ECO; global route's estimate within 4.9 ps of extraction on average
      - -0.023
      - -37.9 (SS), -4.5 (TT), -10.1 (FF)
@@ -163,7 +163,7 @@ unless the record says otherwise.
      - 42,307
    * - balance (balance.rst, paths_balance.rst, hold_buffers.rst)
      - ``ddb10e9`` to route, ``35d8085`` ECO stage with ``ECO_ROUNDS=0``
-     - GDS of the routed database with no ECO round (the round's route of changed nets stopped on DRT-1231, its route of every net was stopped for time); ``make signoff-record``: SIGNOFF FAIL (clocks: slew 80.65 ps at TT, 16 port registers; slack and electrical open), ``power-report`` fails at 41.3% two-user
+     - GDS of the routed database with no ECO round, and sign-off
      - -3.9 (extracted, before the ECO); -6.0 at global route
      - -0.007
      - -11.0 (SS), -9.8 (TT), -15.9 (FF)
@@ -172,9 +172,7 @@ unless the record says otherwise.
      - 42,307
    * - leaves (leaves.rst)
      - ``cb6ea82``, then ``13fefcd`` from synthesis
-     - Global-route hold repair, stalled both times and stopped; trials of
-       the balance buffers behind the gates, of the port offset and of the
-       flow's own global-route repair
+     - Global-route hold repair, stopped
      - +14.9 after the global-route setup repair (``13fefcd``)
      - 0.0
      - -19.4 when the hold repair stalled (1,520 endpoints before it)

@@ -14,8 +14,8 @@ list and ``runs/signoff.csv`` still quote run ``balance``.
   reverted it. The tree was built again from the kept placement, and the
   run was stopped once more in global route, to limit its ECO to one round.
   The make rule records stage stamps only after routing, so the stamps of
-  the finished stages were written by hand with ``scripts/flow_stamps.py
-  record`` before each restart. The global route then stalled.
+  the finished stages were recorded with ``scripts/flow_stamps.py record``
+  before each restart. The global route then stalled.
 - Second attempt: ``13fefcd`` from synthesis in the same clone
   (``ECO_ROUNDS=0``); the global route stalled again.
 

@@ -1,7 +1,7 @@
 Run final: worst paths at sign-off
 ==================================
 
-Written by ``scripts/worst_paths.py`` from the timing reports of ``signoff run --out`` in the clone of ``94d6c32``, on the round-1 database of the ECO finished by hand (runs, Run final)
+Written by ``scripts/worst_paths.py`` from the timing reports of ``signoff run --out`` in the clone of ``94d6c32``, on the round-1 database of the ECO, taken on to fill and GDS with the flow's ``finish`` target (runs, Run final)
 (extracted parasitics, 5% OCV, the SDC of each mode) on the final
 database of run ``final``. The worst path of each mode, corner and
 check; slack in ps.

@@ -6,7 +6,6 @@ import re
 import shlex
 import subprocess
 import sys
-import time
 from pathlib import Path
 
 # Sign-off's gatesim runs every bench entry from all ones and from three random starts.
@@ -206,18 +205,49 @@ def table(header, rows):
     return lines + [rule]
 
 
-def real_path(path):
-    real = Path(path).resolve()
-    return "" if str(real) == path else f" (``{real}``)"
+# Paths in the record are given from the project root. The build folder is often a link into a
+# cache, so its target maps back to build/.
+def project_prefixes(roots):
+    prefixes = {}
+    for root in roots:
+        root_path = Path(root)
+        build = root_path / "build"
+        if build.exists():
+            prefixes[str(build.resolve())] = "build"
+        prefixes[str(root_path.resolve())] = ""
+        prefixes[str(root_path.absolute())] = ""
+    return sorted(prefixes.items(), key=lambda item: len(item[0]), reverse=True)
 
 
-def checkout_text(root):
+def project_path(text, prefixes):
+    for prefix, replacement in prefixes:
+        if text == prefix:
+            return replacement or "."
+        if text.startswith(prefix + "/"):
+            rest = text[len(prefix) + 1:]
+            return f"{replacement}/{rest}" if replacement else rest
+    return text
+
+
+def project_command(command, roots, prefixes):
+    for root in roots:
+        if command.startswith(f"cd {root} && "):
+            command = command[len(f"cd {root} && "):]
+            break
+    for prefix, replacement in prefixes:
+        command = command.replace(prefix + "/", f"{replacement}/" if replacement else "")
+    return command
+
+
+def commit_text(root):
     try:
         described = subprocess.run(["git", "-C", root, "describe", "--always", "--dirty"],
                                    capture_output=True, text=True, check=True).stdout.strip()
     except (OSError, subprocess.CalledProcessError):
-        return f"{root}, not a git checkout"
-    return f"{root} at {described} when this record was written"
+        return "not a git checkout"
+    if described.endswith("-dirty"):
+        return f"``{described[:-len('-dirty')]}``, with uncommitted changes to tracked files, when this record was written"
+    return f"``{described}`` when this record was written"
 
 
 def main():
@@ -285,7 +315,6 @@ def main():
         commands[(" ".join(plusargs), start)] = (cmd_path, root, binary)
     results = []
     roots = set()
-    newest = 0.0
     for entry, words in runs:
         faulty = "+test=bist_fault" in words
         for start in STARTS:
@@ -295,12 +324,22 @@ def main():
                 problems.append(f"no gatesim log of '{entry}' from start {start} in {logs}")
                 continue
             cmd_path, root, binary = found
-            roots.add(root)
+            if root:
+                roots.add(root)
             if "binary" in netlist and binary != netlist["binary"]:
                 problems.append(f"{cmd_path.name}: runs {binary}, not the final netlist's bench {netlist['binary']}")
-            newest = max(newest, log_path.stat().st_mtime)
             record = parse_log(log_path, faulty, problems)
             results.append((entry, start, log_path, cmd_path.read_text().strip(), record))
+
+    # PATHS FROM THE PROJECT ROOT
+    prefixes = project_prefixes(sorted(roots) + [str(Path.cwd())])
+    shown = {key: project_path(str(netlist[key]), prefixes) for key in ("odb", "final", "flat", "binary") if key in netlist}
+    shown["logs"] = project_path(str(logs), prefixes)
+    commands = [project_command(command, sorted(roots), prefixes) for _, _, _, command, _ in results]
+    outside = sorted({path for path in shown.values() if path.startswith("/")}
+                     | {word for command in commands for word in shlex.split(command) if word.startswith("/")})
+    for path in outside:
+        problems.append(f"{path} is outside the project root and its build folder")
 
     if problems:
         for problem in problems:
@@ -312,20 +351,21 @@ def main():
 
     # RECORD
     lines = ["Memory BIST on the final netlist", "=" * 32, "",
-             f"Written by ``scripts/bist_record.py`` from the gate simulation of the final netlist by the sign-off gatesim check, logs in ``{logs}``, "
-             f"the last written at {time.strftime('%Y-%m-%d %H:%M', time.localtime(newest))}. "
+             "Written by ``scripts/bist_record.py`` from the gate simulation of the final netlist by the sign-off "
+             f"gatesim check, with its logs in ``{shown['logs']}``. "
              "Each bank's status is the BIST_STATUS register read over AXI4-Lite after the test. "
-             "The cycles run from the START write to the cycle in which in_ready and rd_req_ready are high again.", "",
+             "The cycles run from the START write to the cycle in which in_ready and rd_req_ready are high again. "
+             "Paths are given from the project root, where the command lines run.", "",
              "Netlist", "-------", "",
-             f"- Database: ``{netlist['odb']}``" + real_path(netlist["odb"]),
-             f"- Netlist written from it: ``{netlist['final']}`` (sha256 ``{netlist['final_digest']}``)",
-             f"- Flattened netlist simulated: ``{netlist['flat']}`` (sha256 ``{netlist['flat_digest']}``)",
-             f"- Bench binary: ``{netlist['binary']}``",
-             "- Checkout: " + ", ".join(checkout_text(root) for root in sorted(roots)), ""]
+             f"- Database: ``{shown['odb']}``",
+             f"- Netlist written from it: ``{shown['final']}`` (sha256 ``{netlist['final_digest']}``)",
+             f"- Flattened netlist simulated: ``{shown['flat']}`` (sha256 ``{netlist['flat_digest']}``)",
+             f"- Testbench binary: ``{shown['binary']}``",
+             "- Commit: " + ", ".join(commit_text(root) for root in sorted(roots)), ""]
     stuck_runs = 0
     for entry, words in runs:
-        entry_results = [result for result in results if result[0] == entry]
-        records = [result[4] for result in entry_results]
+        entry_results = [(result, command) for result, command in zip(results, commands) if result[0] == entry]
+        records = [result[4] for result, _ in entry_results]
         faults = sorted({fault_text(record) for record in records})
         if "+test=bist_fault" in words:
             stuck_runs += 1
@@ -338,9 +378,9 @@ def main():
         header = ["Start", "BIST_STATUS"] + [f"Bank {bank}" for bank in BANKS] + ["Failed", "Elements", "Cycles"]
         rows = [[START_NAMES[start], f"{record['status']:08x}"] + [record["banks"][bank] for bank in BANKS]
                 + [bank_text(record["failed"]), record["elements"], record["cycles"]]
-                for _, start, _, _, record in entry_results]
+                for (_, start, _, _, record), _ in entry_results]
         lines += table(header, rows) + ["", "Command lines:", "", "::", ""]
-        lines += [f"    {command}" for _, _, _, command, _ in entry_results] + [""]
+        lines += [f"    {command}" for _, command in entry_results] + [""]
     out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text("\n".join(lines))
     print("\n".join(lines))

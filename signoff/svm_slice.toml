@@ -107,11 +107,11 @@ name = "*clk"
 driver = "BUFx4_ASAP7_75t_L"
 
 # POWER AND DROP
-# Full load runs every bank on every cycle, so each macro adds the
-# statement of work's 5 mW. The feed points are every M9 strap of a rail
-# under each 20 um bump pad; flow/post_pdn.tcl writes them for the built
-# grid as power_sources.toml in the flow's reports, and they are copied here
-# from it (make check-sources compares the two).
+# Full load enables about 6.4 banks a cycle in test=workload, and each
+# enabled macro adds the specified 5 mW. The feed points are every M9 strap
+# of a rail under each 20 um bump pad; flow/post_pdn.tcl writes them for the
+# built grid as power_sources.toml in the flow's reports, and they are copied
+# here from it (make check-sources compares the two).
 [power]
 mode = "func"
 workload = "test=workload"
