@@ -12,9 +12,7 @@ set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # SCAN INPUTS
-# Hold from a scan input counts from the reference register's clock arrival,
-# and routing moves the first registers of the chains against it: in run
-# balance these paths read up to 26 ps worse at sign-off than in the flow's
-# last view (-15.9 ps at FF). The flow repairs them against 25 ps more hold.
+# The scan inputs are repaired against 25 ps more hold, because routing moves
+# the chain heads against the reference register's clock arrival.
 set_input_delay {*}$core -min -25 $core_scan_in
 set_input_delay {*}$control -min -25 [get_ports scan_in[0]]

@@ -1,24 +1,10 @@
 # GATE SUBTREE BALANCE
-# The tree builder balances the gate subtrees with delay buffers in whole
-# steps, shared at branch points, and left their register latencies 206 ps
-# apart at SS. Each subtree is brought here to the mean latency of the others
-# as built: a late one is hung again above enough of those delay buffers,
-# behind a buffer of its own at the branch, and an early one gets buffers at
-# its own entry.
-#
-# Subtrees whose registers capture from the data inputs, and those that
-# capture mainly from them, are held 20 ps early at SS. Their hold against
-# the port counts from the mean arrival, with no common clock path, and the
-# port rule allows 47.05 ps. Routing moved them about 15 ps further ahead of
-# the mean: in run balance the tree held its earliest port register 47.8 ps
-# ahead (offset 34 ps), and sign-off read 61.1 ps. So the tree keeps every
-# port register within 32 ps of the mean, and the flow's hold repair covers
-# the ports with the smaller offset.
+# Each gate subtree is brought to the mean latency of the others. Port
+# subtrees are held 20 ps early at SS, because sign-off counts their hold
+# from the mean arrival.
 set block [ord::get_db_block]
 set ::balance_dbu [$block getDbUnitsPerMicron]
 set ::balance_cell BUFx4_ASAP7_75t_L
-set ::port_offset_slow 20.0
-set ::port_rule_slow 32.0
 
 proc balance_driver { net } {
   foreach iterm [$net getITerms] {
@@ -137,7 +123,7 @@ dict for {entry row} $means {
 set rule_entries $::port_entries
 
 # Subtrees that capture mainly from the port registers follow them, so that
-# the offset does not move on to their own hold
+# the offset does not move on to their own hold.
 set port_launch {}
 dict for {iterm entry} $::balance_entries {
   if { [dict exists $::port_entries $entry] } {
@@ -187,7 +173,7 @@ proc balance_report { label means } {
 balance_report "as built" $means
 
 # Port subtrees follow the mean as it stands, the others the target. The
-# hold of the port subtrees binds at FF, but the rule at SS, so only SS
+# hold of the port subtrees binds at FF, but the skew limit at SS, so only SS
 # counts for them.
 proc balance_goal { entry } {
   if { [dict exists $::port_entries $entry] } {
@@ -211,7 +197,9 @@ proc balance_mean { means } {
 }
 
 # TARGET
-# The mean latency of the other subtrees, as the tree builder left them
+set ::port_offset_slow 20.0
+
+# Mean of the other subtrees as built
 set weight 0
 set ::target_fast 0.0
 set ::target_slow 0.0
@@ -243,7 +231,9 @@ proc balance_insert { entry count cell } {
 }
 
 # LATE SUBTREES
-# A first guess of one BUFx4 in front of a gate
+# A late subtree is hung again above enough of the delay buffers that the
+# tree builder shared at its branch points. The first guess of a step is one
+# BUFx4 delay.
 set step_fast 13.4
 set step_slow 23.1
 set hung {}
@@ -280,7 +270,7 @@ dict for {entry row} $means {
 }
 
 # Each moved entry gets a buffer of its own at the branch, which drives its
-# wire, so that the branch keeps its load
+# wire, so that the branch keeps its load.
 proc balance_hang { hung } {
   estimate_parasitics -placement
   foreach row $hung {
@@ -360,10 +350,13 @@ for { set pass 1 } { $pass <= 2 } { incr pass } {
 }
 balance_report balanced $means
 
-# PORT RULE
-# A buffer step is 24 ps at SS, coarser than the room that the port rule
-# leaves, so the buffer that a port gate drives is made smaller, one size at
-# a time, while its earliest register is more than 32 ps ahead of the mean.
+# PORT-REGISTER SKEW LIMIT
+# The limit is 32 ps at SS rather than sign-off's 47 ps, because routing
+# moves the port registers further ahead of the mean. A buffer step of 24 ps
+# is coarser than that, so the buffer that a port gate drives is made
+# smaller, one size at a time, while its earliest register is over the limit.
+set ::port_rule_slow 32.0
+
 set sizes {BUFx16f BUFx12f BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
 set resized 0
 for { set step 0 } { $step < 8 } { incr step } {

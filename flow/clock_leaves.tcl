@@ -1,12 +1,7 @@
 # LEAF BUFFERS AMID THEIR REGISTERS
-# The tree builder places each leaf buffer at its cluster's centre, and the
-# legaliser then moves it to the nearest free site. Where the channels beside
-# the SRAM columns are full, that site lay across a macro: in run balance,
-# eight leaf buffers of bank 6's capture subtree stood 20 um east of their
-# registers, and 64 register clock pins saw 80.65 ps of slew at TT, against
-# 60 ps. A leaf buffer more than 8 um from the centre of its registers is
-# fixed here on the site of the register nearest that centre, and the cells
-# that it covers are legalised around it.
+# A leaf buffer over 8 um from its registers' centre is fixed on the site of
+# the register nearest that centre, because the legaliser can push it across
+# a macro. The cells that it covers are legalised around it.
 set block [ord::get_db_block]
 set leaf_dbu [$block getDbUnitsPerMicron]
 set leaf_limit [expr { 8 * $leaf_dbu }]

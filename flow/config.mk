@@ -79,10 +79,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SVM_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
-# With the extracted layer values of flow/parasitics.tcl, the global route's
-# estimate read 7 ps optimistic on average over the 200 worst endpoints of
-# run release's routed database (32.8 ps with the kit's values), so repair
-# before routing aims 15 ps above zero.
+# Repair before routing aims 15 ps above zero, because the global route reads
+# a few ps optimistic against extraction.
 export SETUP_SLACK_MARGIN = 15
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(SVM_ROOT)/flow/grt_repair.tcl
@@ -95,7 +93,6 @@ export POST_DETAIL_ROUTE_TCL = $(SVM_ROOT)/flow/eco.tcl
 export GDS_ALLOW_EMPTY = fakeram.*
 
 # REPORTS
-# The stock metrics time every path again at each stage, which took minutes
-# here; the project's own reports and sign-off give the figures.
+# The stock metrics time every path again at each stage, so they are skipped.
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(SVM_ROOT)/flow/final_report.tcl

@@ -1,8 +1,6 @@
-# CLOCK TREE EDITS ON THE ROUTED DATABASE
-# These are plain database edits, after which the resizer stops on stale
-# parasitics (EST-0104), so they have a session of their own ahead of the
-# repair. Arrivals and slews are read on the extracted wires of the last
-# round, at the slow corner unless stated.
+# CLOCK TREE EDITS
+# These edits run in a session of their own, because the resizer stops on
+# stale parasitics (EST-0104) after database edits.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SVM_ROOT)/flow/eco_common.tcl
 set round $::env(ECO_ROUND)
@@ -91,12 +89,10 @@ proc eco_distance { inst other } {
 }
 
 # CTRL_CLK ROOT DELAY
-# The integration notes hold the two clocks' mean latencies at the registers
-# within 30 ps of each other at SS and FF. The root delay was set at the
-# tree on placement estimates, and the extracted wires lengthen the larger
-# clk tree more (57.2 ps at SS in run release), so buffers are added at the
-# ctrl_clk port, or taken from its delay chain, one at a time while the
-# worse of the two corners improves.
+# The ctrl_clk mean latency is held within 30 ps of clk's at SS and FF, since
+# the two trees share no path. Root buffers are added or removed one at a
+# time, because extracted wires lengthen the clk tree more than the estimates
+# did.
 proc latency_gaps {} {
   return [list [expr { [mean_clock_arrival clk slow] - [mean_clock_arrival ctrl_clk slow] }] \
                [expr { [mean_clock_arrival clk fast] - [mean_clock_arrival ctrl_clk fast] }]]
@@ -190,11 +186,9 @@ for { set step 0 } { $step < 12 && [worst_gap $gaps] > 10.0 } { incr step } {
 }
 
 # OUTPUT LANE GATES
-# The read-data registers sit behind their lane gates, and the tree builder
-# placed some lanes up to 94 ps after the mean clk latency, while port
-# registers must be within 47 ps of it (run base). A late lane's gate moves
-# up the tree, one buffer at a time, until its registers are predicted within
-# 10 ps of the mean. A buffer left without loads is removed.
+# A late lane gate moves up the tree until its registers are predicted within
+# 10 ps of the mean, because the read-data registers behind it are port
+# registers.
 set clock_mean [mean_clock_arrival clk slow]
 set moves {}
 
@@ -252,10 +246,8 @@ foreach gate [$eco_block getInsts] {
 # PORT REGISTERS
 # Registers at the ports must also be clocked within 47 ps of the mean. A
 # late port register's clock pin moves up its own branch of the tree, as the
-# lane gates do, but never above its clock gate. An early one gets delay
-# buffers of its own ahead of its clock pin (the scan chain ends in run
-# release, up to 65.9 ps early). The read-data registers move with their
-# lane gates above.
+# lane gates do, but never above its clock gate. The read-data registers
+# move with their lane gates above.
 proc eco_is_buffer { inst } {
   set master [[$inst getMaster] getName]
   return [expr { [string match BUF* $master] || [string match HB* $master] }]
@@ -332,11 +324,10 @@ foreach clock_pin $port_clock_pins {
     continue
   }
 
-  # A register pin moves only onto a buffer's net within 40 um, so that its
-  # new wire keeps the clock-pin slew. Run release moved one onto its bank
-  # gate's output net, 90 um away, and read 69.8 ps there. Where no such net
-  # is early enough, a buffer beside the register takes its clock from the
-  # first net up the branch that is 5 ps ahead of the mean.
+  # A register pin moves only onto a buffer net within 40 um, to keep its
+  # clock-pin slew. Where no such net is early enough, a buffer beside the
+  # register takes its clock from the first net up the branch that is 5 ps
+  # ahead of the mean.
   set target ""
   set feed ""
   foreach candidate [eco_up_nets $clock_pin $arrival] {
@@ -396,14 +387,10 @@ foreach {clock_pin feed} $late_buffers {
 # about 15 ps each, rather than from the timer.
 
 # EARLY LEAF NETS
-# Where the early port registers share a leaf net, the delay buffers go
-# ahead of the leaf's buffer, so that the whole leaf moves together. Run
-# final had 1,156 ingest registers 35 to 58 ps early on their leaves, and
-# a chain for each register would have added 3,400 buffers. The median
-# early register of the leaf comes to about 27 ps before the mean, inside
-# the port rule with room, since an early ingest register needs less hold
-# delay on its input; no register on the leaf ends more than 30 ps after
-# the mean.
+# The delay buffers go ahead of a shared leaf buffer, so the whole leaf moves
+# together and the buffer count stays small. The leaf's median register is
+# left about 27 ps early, since an early ingest register needs less hold
+# delay on its input.
 set early_by_net [dict create]
 foreach early $early_pins {
   lassign $early clock_pin arrival
@@ -460,13 +447,10 @@ foreach early $early_pins {
 }
 
 # CLOCK PIN SLEW
-# Sign-off holds clock pins to 60 ps at the typical corner. Registers and
-# clock gates over 52 ps at the slow corner get a buffer of their own beside
-# them, one for each net, so that the far end of a long leaf wire is driven
-# afresh. A slow clock at a gate also lengthens its setup time: 88 ps at a
-# bank's data gate with 122 ps of slew at the global route of run final. The
-# macros keep their clock as the tree stage joined it. This follows the
-# moves above, so that a net that gained a pin is read with it.
+# Registers and clock gates over 52 ps of slew at SS get a buffer of their
+# own, one for each net, because sign-off holds clock pins to 60 ps at TT.
+# This follows the moves above, so that a net that gained a pin is read with
+# it. The macros keep their clock as the tree stage joined it.
 set clock_sinks [all_registers -clock_pins]
 foreach inst [$eco_block getInsts] {
   if { [string match "ICG*" [[$inst getMaster] getName]] } {

@@ -1,8 +1,6 @@
 # ROUTED DATABASE AND PARASITICS
-# The resizer needs the global router's view of each net it changes, while
-# timing is read from the SPEF extracted from the routed database. The flow's
-# dont-use list is set as in every stage before, since run eco, which had
-# none, took HB4xp67 delay cells for hold.
+# The dont-use list is set again, since the ECO otherwise takes HB4xp67 delay
+# cells for hold.
 proc eco_load { odb spef } {
   load_design $odb 5_1_grt.sdc
   set_dont_use $::env(DONT_USE_CELLS)
@@ -51,9 +49,8 @@ proc eco_net_pins { block } {
 }
 
 # LEGALISATION
-# Only new and resized cells may move. The router twice stopped on a pin
-# without an access point (DRT-1231) after legalisation had moved 787 cells
-# for the new ones (run base).
+# Only new and resized cells may move, because the router can stop on a
+# moved cell's pin without an access point (DRT-1231).
 proc eco_legalise { block cells_before } {
   set locked {}
   foreach inst [$block getInsts] {
@@ -113,14 +110,9 @@ proc eco_clear_wires { block cells_before pins_before } {
 }
 
 # NEIGHBOURS OF CHANGED CELLS
-# The route of changed nets stopped on a scan pin without an access point
-# (DRT-1231) in runs release, close and final, each time on an SE or SI pin
-# of a scan flop beside new cells, once an optimisation pass ripped up the
-# kept wires there (in run final an unchanged flop 0.3 um from a new cell).
-# The scan data and enable nets of unchanged scan flops within half a micron
-# of a changed cell lose their wires too and are routed again with it; scan
-# enable is held constant in both modes, and a scan data net joins two
-# neighbouring flops.
+# The scan nets of unchanged flops within half a micron of a changed cell are
+# routed again too, because the router stops on their SE and SI pins once
+# their kept wires are ripped up.
 proc eco_clear_neighbours { block changed } {
   set dbu [$block getDbUnitsPerMicron]
   set margin [expr { $dbu / 2 }]

@@ -8,10 +8,9 @@ set block [ord::get_db_block]
 # SCAN ENABLE
 # Sign-off holds scan_en constant in both modes, so its buffer tree carries
 # no timed path, only slew and load limits, which were repaired before
-# routing. The repair leaves the tree as routed, since the route of changed
-# nets stopped on scan enable pins without access points (DRT-1231) whenever
-# a scan enable net was among them (runs release and close). Scan flops are
-# on the dont-use list, so the repair cannot resize them either.
+# routing. The repair leaves the tree as routed, since the router stops on
+# scan enable pins without access points (DRT-1231) when a scan enable net is
+# among the changed nets.
 set scan_nets [list [[$block findBTerm scan_en] getNet]]
 set scan_cells {}
 for { set i 0 } { $i < [llength $scan_nets] } { incr i } {
@@ -41,13 +40,12 @@ set hold [eco_worst min]
 puts [format "eco: round %d before repair, setup %.1f ps, hold %.1f ps" $round $setup $hold]
 
 # REPAIR
-# Slack here is read on the extracted wires at SS, TT and FF, and only the
-# nets that a round changes are routed again, so small margins suffice. New
-# nets are timed on their global routes, hence the larger setup margin.
-# Hold comes last, so that a
-# setup repair cannot undo it, and covers the shift paths too, since the
-# flow's constraints leave scan_en free. Gate cloning is left out, since it
-# rewires nets far from the path.
+# Slack here is read on the extracted wires at SS, TT and FF, and unchanged
+# nets keep their global routes, so small margins suffice. New nets are timed
+# on their global routes, hence the larger setup margin. Hold comes last, so
+# that a setup repair cannot undo it, and covers the shift paths too, since
+# the flow's constraints leave scan_en free. Gate cloning is left out, since
+# it rewires nets far from the path.
 repair_design -slew_margin 10 -cap_margin 10
 if { $setup < 0.0 } {
   repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_gate_cloning
@@ -68,10 +66,8 @@ if { $changes == 0 && $clock_edits == 0 } {
   puts "eco: round $round changes nothing"
   exit
 }
-# The incremental global route of the new nets stopped on a heap underflow
-# (GRT-0183) in run final's first round, after 3,400 clock delay buffers had
-# crowded the ingest area. A failure is followed by a global route of every
-# net; the kept wires stay as they are.
+# A failed incremental route falls back to a global route of every net, since
+# it can stop on a heap underflow (GRT-0183). The kept wires stay as they are.
 if { [catch { global_route -end_incremental -allow_congestion } message] } {
   puts "eco: incremental global route failed ($message), every net is routed globally again"
   global_route -allow_congestion

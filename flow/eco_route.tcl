@@ -7,12 +7,10 @@ load_design 5_2_eco_${round}_placed.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 
 # EVERY NET
-# When the route of the changed nets fails, every net is routed again along
-# its global route (DRT-1231 in runs release, close, final and balance). The
-# clock nets lose their wires too: while any net keeps its wires, OpenROAD's
-# detailed router (FlexDR) runs its first three passes in an incremental
-# mode, and run balance's route of every net but the clock nets went at
-# half the speed of run final's, which kept none. Extraction after the route reads the tree again.
+# With ECO_ROUTE_ALL set, every wire is removed, clock nets too, because kept
+# wires put the detailed router in its slow incremental mode. Every net is
+# then routed again along its global route, and extraction after the route
+# reads the tree again.
 if { $::env(ECO_ROUTE_ALL) } {
   foreach net [$block getNets] {
     if { ![$net isSpecial] && [$net getWire] != "NULL" } {

@@ -67,17 +67,16 @@ final:
 		$(ORFS) finish && $(STAMPS) record finish && exit $$status
 
 # ECO ON THE ROUTED DATABASE
-# Rounds on the extracted wires of the one before: clock tree edits, then
-# setup and hold repair at SS, TT and FF, then a detailed route and
-# extraction, each session on a saved database of its
-# own, until a round changes nothing. The result replaces the routed
-# database. The route of the changed nets alone stopped on a scan pin
-# without access (DRT-1231) after 50 to 55 minutes in every run that tried
-# it (release, close, final and balance), in balance with the scan nets of
-# the flops beside changed cells routed again too. So by default each round
-# routes every net again, clock nets too, along the kept global routes;
-# ECO_ROUTE_ALL=0 tries the changed nets first.
+# Each round works on the extracted wires of the one before, with clock tree
+# edits, setup and hold repair at SS, TT and FF, a detailed route and
+# extraction, each session on a saved database of its own. The rounds end
+# when one changes nothing, and the result replaces the routed database.
 ECO_ROUNDS ?= 4
+
+# Each round routes every net again by default, clock nets too, along the
+# kept global routes, because a route of the changed nets alone stops on scan
+# pins without access points (DRT-1231). ECO_ROUTE_ALL=0 tries the changed
+# nets first.
 ECO_ROUTE_ALL ?= 1
 ECO_RUN = $(ORFS) CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' run
 ECO_SCRIPTS = flow/eco_common.tcl flow/eco_extract.tcl flow/eco_clocks.tcl flow/eco_repair.tcl \

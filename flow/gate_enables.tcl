@@ -1,10 +1,7 @@
 # CLOCK GATE ENABLES
-# In run cts-stitch, placement left the enable cells of the ingest gate
-# beside the rest of the ingest control, about 90 um from its ICG, and the
-# long ENA wire's 159 ps slew failed the gating check by 95.7 ps. Each gate that still fails gets the cells of its
-# worst enable path moved beside it. Their other loads are driven through a
-# buffer placed beside the gate too, so that the long wires back to those
-# loads hang on the buffer and not on the path to the gate.
+# Each gate that fails gets the cells of its worst enable path moved beside
+# it, because a long ENA wire fails the gating check. Their other loads hang
+# on a buffer beside the gate, off the path to the gate.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set enable_moves 0

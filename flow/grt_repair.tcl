@@ -1,12 +1,7 @@
 # REPAIR ON GLOBAL ROUTES
-# The stock repair at this stage is switched off (SKIP_INCREMENTAL_REPAIR),
-# since its hold pass never ended in run leaves: once only endpoints that it
-# cannot mend were left (a scan input whose driver also feeds setup-critical
-# logic, an SRAM address pin), it added buffers elsewhere without end, 1,700
-# in 900 passes: a buffer that splits a weak driver's load speeds up the
-# path as much as it delays it. Its pass limits do not stop it, so here the
-# hold pass is bounded by a buffer count, and each endpoint left gets a hold
-# buffer of its own ahead of its pin.
+# The stock hold repair never ends once only endpoints that it cannot fix are
+# left, so it is switched off (SKIP_INCREMENTAL_REPAIR) and the hold pass here
+# is bounded by a buffer count.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_design -verbose
@@ -54,8 +49,8 @@ if { [catch { repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_bu
 }
 estimate_parasitics -global_routing
 
-# An endpoint with less than 40 ps of setup slack is left to the ECO: a
-# mend buffer on bank 2's write_data_q[86] took its setup to -47.4 ps.
+# Endpoints with under 40 ps of setup slack are left to the ECO, because a
+# hold buffer at the endpoint can break their setup.
 set mended 0
 set left {}
 for { set pass 0 } { $pass < 4 } { incr pass } {

@@ -10,11 +10,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # GLOBAL ROUTE ESTIMATES
-# Capacitance per layer is the extracted one of run release. M3 carries the
-# wide select nets, whose routed wires reach their far loads through chains
-# of vias, and the extractor puts each wire's capacitance at its far end, so
-# M3 gets 48 ohm/um where extraction shows 31 ohm/um per wire. The values
-# are set per corner to leave the database layers alone.
+# Capacitance per layer is taken from extraction. M3 gets 48 ohm/um, because
+# its wide select nets reach their far loads through chains of vias. The
+# values are set per corner to leave the database layers alone.
 foreach scene [sta::scenes] {
   set_layer_rc -corner $scene -layer M2 -resistance 4.679E-02 -capacitance 1.740E-01
   set_layer_rc -corner $scene -layer M3 -resistance 4.795E-02 -capacitance 1.700E-01

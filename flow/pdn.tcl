@@ -24,10 +24,10 @@ set bump_x [expr { ($die_width - ($bump_columns - 1) * $bump_pitch) / 2 }]
 # areas get the same pitch. M8 lies over M6 and joins it by stacks on free
 # M7 tracks, added once the grid is built, because M7 carries no straps
 # between the reserved tracks. M8 and M9 carry most of the static drop. M9
-# straps take the kit's largest width, 2 um; M8 straps stay under 1.805 um,
-# above which a single V7 cut from below is not allowed. M9 straps alternate every
-# 3.125 um, eight of each rail to a bump pitch, so that every pad covers
-# three of each rail.
+# straps take the kit's largest width, 2 um. M8 straps stay under 1.805 um,
+# above which a single V7 cut from below is not allowed. M9 straps alternate
+# every 3.125 um, eight of each rail to a bump pitch, so that every pad
+# covers three of each rail.
 set m6_offset 1.0
 set m9_pitch 6.25
 set m9_offset [expr { $bump_x - $m9_pitch / 4 - $core_x }]

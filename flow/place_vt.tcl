@@ -1,7 +1,7 @@
 # SLVT SHARE
-# Synthesis maps a third of the cells to SLVT, against a limit of 25% for the
-# leakage budget. Paths with positive slack are slowed back to LVT and RVT
-# until the share is below 24%.
+# Paths with positive slack are slowed back to LVT and RVT until the share is
+# below 24%, because synthesis leaves about a third of the cells SLVT, over
+# the specification's 25% limit.
 proc slvt_share { } {
   set cells 0
   set slvt 0
@@ -21,9 +21,8 @@ proc slvt_share { } {
 set share [slvt_share]
 puts [format "SLVT share after repair: %.1f%%" $share]
 if { $share > 24.0 } {
-  # Power recovery ends after 500 tries in a row that leave a path negative.
-  # With the worst path at -6.2 ps it stopped after 1,670 cells at 25.4%
-  # (run power), so setup is repaired to zero first.
+  # Setup is repaired to zero first, because power recovery gives up after
+  # 500 tries in a row that leave a path negative.
   repair_timing -setup -setup_margin 0 -skip_last_gasp
   repair_timing -recover_power 100
 

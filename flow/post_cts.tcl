@@ -14,8 +14,8 @@ source $::env(SVM_ROOT)/flow/clock_balance.tcl
 # clocked a gate and a subtree ahead of the registers on its inputs and
 # outputs. That gives its input hold the margin that the macro needs, and its
 # read the time, while input setup has most of a cycle. A buffer at the clock
-# pin keeps the macro's pin capacitance off the gate's net, where it delayed
-# that gate's subtree by about 20 ps at SS.
+# pin keeps the macro's pin capacitance off the gate's net, where it would
+# delay that gate's subtree.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set macro_pins {}
@@ -45,10 +45,9 @@ foreach clock_pin $macro_pins {
 estimate_parasitics -placement
 
 # CTRL_CLK ROOT DELAY
-# The integration notes hold the two clocks' mean latencies at the registers
-# within 30 ps of each other at SS and FF, so the small ctrl_clk tree is
-# delayed at its root by a chain of buffers until it meets the mean clk
-# latency.
+# The ctrl_clk mean latency is held within 30 ps of clk's at SS and FF, since
+# the two trees share no path. A chain of buffers at the root delays the small
+# ctrl_clk tree until it meets the mean clk latency.
 proc latency_gap { corner } {
   return [expr { [mean_clock_arrival clk $corner] - [mean_clock_arrival ctrl_clk $corner] }]
 }

@@ -1,9 +1,7 @@
 # MACRO CLOCK PINS
-# The tree builder gives the SRAMs a branch of their own, clocked after the
-# bank registers that drive them. Run flat (runs, Run cts-stitch), with that
-# branch, needed 14,302 hold buffers; run stitch, without it and with scan
-# chains ordered by clock net, 3,544. Their clock pins leave the tree here and join it
-# again after the tree is built (post_cts.tcl).
+# The SRAM clock pins are taken off the tree, since the branch that the tree
+# builder gives them comes late and costs hold buffers. post_cts.tcl joins
+# them again.
 set ::macro_clock_nets [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   if { ![[$inst getMaster] isBlock] } {

@@ -38,11 +38,10 @@ foreach inst [$block getInsts] {
 }
 
 # ORDER
-# Flops that share a clock net stay together, since the tree gives each such
-# net its own branch, and in run flat (runs, Run cts-stitch) neighbours on
-# different branches were up to 174 ps apart at FF on shift paths. The groups follow each other in
-# bands 10 um tall, west to east and back again, and so do the flops inside
-# each group, so that every chain covers one compact area of the core.
+# Flops of one clock net stay together, because neighbours on different
+# branches are far apart in clock arrival. Groups and flops follow 10 um
+# bands, west to east and back, so that every chain covers one compact area
+# of the core.
 proc serpentine_key { x y band } {
   set row [expr { int($y / $band) }]
   return [list $row [expr { $row % 2 == 0 ? $x : -$x }]]

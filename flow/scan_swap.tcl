@@ -3,11 +3,11 @@ set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # SCAN FLOPS
-# scan_replace does not serve ASAP7, so each DFFHQN becomes the SDFH of the
-# same drive and Vt by hand. SDFH has only QN, like DFFHQN, so no inverter
-# moves. The scan input is tied to the flop's own output until the chains
-# are stitched after global placement. The flops of the reset synchronisers
-# stay plain and off the chains.
+# scan_replace does not serve ASAP7, so each DFFHQN is swapped here for the
+# SDFH of the same drive and Vt. SDFH has only QN, like DFFHQN, so no
+# inverter moves. The scan input is tied to the flop's own output until the
+# chains are stitched after global placement. The flops of the reset
+# synchronisers stay plain and off the chains.
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]

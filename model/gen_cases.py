@@ -1,25 +1,3 @@
-# Writes two $readmemh files under tests/cases/, each opening with a comment
-# line that names this generator.
-#
-# normalizer_vectors.hex: one line per row, "IN EXPONENT OUT" in hex, with
-# IN the 1152-bit in_data (288 digits), EXPONENT 4 bits (1 digit) and OUT the
-# 1024-bit normalised row (256 digits, word of user u at [128u +: 128]).
-#
-# read_cases.hex: one line per step, "HEADER DATA RESPONSE EXPONENTS" in hex
-# (8, 288, 256 and 8 digits). HEADER bits 3:0 are the step, 7:4 the antenna
-# or rd_req_index, 10:8 the quad, 11 rd_req_column, 19:12 rd_req_user_mask
-# and 20 the expected rd_rsp_commit. Steps:
-#   1 row: offer in_data DATA for the antenna and quad
-#   2 strobe: pulse slot_strobe after the rows before it were accepted
-#   3 read: expect rd_rsp_data RESPONSE and rd_rsp_exponent EXPONENTS
-#   4 drain: wait until every row is written and every strobe committed
-#     (40 cycles without rows are enough)
-#   5 registers: expect DATA = {COMMIT_COUNT, QUAD_STATE, SLOT_STATUS}
-#     (bits 39:24, 23:8 and 7:0)
-#   6 clear: write DATA to SLOT_STATUS
-# Reads may follow each other in consecutive cycles. Their responses do not
-# depend on timing, because every commit is drained before them.
-
 import os
 import random
 import sys
@@ -44,6 +22,9 @@ def hex_digits(value, bits):
 
 
 # NORMALISER VECTORS
+# normalizer_vectors.hex holds one line per row, "IN EXPONENT OUT" in hex,
+# with IN the 1152-bit in_data (288 digits), EXPONENT 4 bits (1 digit) and OUT
+# the 1024-bit normalised row (256 digits, word of user u at [128u +: 128]).
 
 def row_with_exponent(generator, exponent):
     bits = svm_ref.IN_BITS - 1 - exponent
@@ -104,6 +85,20 @@ def normalizer_vectors(generator, count=256):
 
 
 # READ CASES
+# read_cases.hex holds one line per step, "HEADER DATA RESPONSE EXPONENTS" in
+# hex (8, 288, 256 and 8 digits). HEADER bits 3:0 are the step, 7:4 the
+# antenna or rd_req_index, 10:8 the quad, 11 rd_req_column, 19:12
+# rd_req_user_mask and 20 the expected rd_rsp_commit. Steps:
+#   1 row: offer in_data DATA for the antenna and quad
+#   2 strobe: pulse slot_strobe after the rows before it were accepted
+#   3 read: expect rd_rsp_data RESPONSE and rd_rsp_exponent EXPONENTS
+#   4 drain: wait until every row is written and every strobe committed
+#     (40 cycles without rows are enough)
+#   5 registers: expect DATA = {COMMIT_COUNT, QUAD_STATE, SLOT_STATUS}
+#     (bits 39:24, 23:8 and 7:0)
+#   6 clear: write DATA to SLOT_STATUS
+# Reads may follow each other in consecutive cycles. Their responses do not
+# depend on timing, because every commit is drained before them.
 
 class Sequence:
     def __init__(self):

@@ -14,9 +14,9 @@ foreach corner {slow fast} {
 set_propagated_clock [all_clocks]
 
 # MEAN LATENCIES
-# The ctrl_clk tree has no common path with the clk tree, so the integration
-# notes hold their mean latencies at the registers within 30 ps of each
-# other, measured as the port budgets measure them.
+# The ctrl_clk mean latency must be within 30 ps of clk's at SS and FF, since
+# the two trees share no path. Both are measured as the port budgets measure
+# them.
 set limit 30.0
 set failures 0
 foreach corner {slow fast} {

@@ -20,10 +20,8 @@ step() {
   fi
 }
 
-# The function checks and the proofs of the surviving faults take about 7
-# minutes (run close) on three cores of their own, so the flow, which sets CI's length,
-# holds the other twelve with the thread count of the layout runs. Their logs
-# follow once both are done. A missing status file counts as a failure.
+# The function checks and proofs take three cores of their own, so the flow
+# keeps the other twelve. A missing status file counts as a failure.
 mkdir -p build/ci
 rm -f build/ci/function.status build/ci/prove.status
 taskset -c 12-14 bash -c '

@@ -24,8 +24,7 @@ TOP = "svm_slice"
 SCOPE = "power_dump/bench/dut/u_netlist"
 CLOCK = "clk"
 
-# The statement of work takes 5 mW per enabled macro, and bounds idle and
-# two-user standard-cell power at 15% and 40% of full load.
+# Specified macro power and the idle and two-user limits
 MACRO_MW = 5.0
 WORKLOADS = ("idle", "two_user", "workload")
 FULL_LOAD = "workload"

@@ -276,8 +276,7 @@ module svm_slice_tb;
     end
   endfunction
 
-  // Hand-worked rows that pin the bench normaliser to the interface specification, section
-  // Normalisation.
+  // Hand-worked rows of the normaliser rule
   function automatic void check_normaliser_rule();
     logic [1151:0] row;
     logic [1023:0] words;
@@ -1941,7 +1940,7 @@ module svm_slice_tb;
     wait_cycles(40);
 
     // Two slots of quad 5, each missing a different row, keep the committed data and set the
-    // sticky bit (design review, S6).
+    // sticky bit.
     request_mix = MIX_FOCUS;
     focus_quad = 5;
     focus_first = 7;
