@@ -50,8 +50,15 @@ repair_design -slew_margin 10 -cap_margin 10
 if { $setup < 0.0 } {
   repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_gate_cloning
 }
+# The hold pass is bounded by a buffer count, because it never ends once only
+# endpoints that it cannot fix are left. The bound ends it with RSZ-0060.
 if { [eco_worst min] < 0.0 } {
-  repair_timing -hold -hold_margin 5 -skip_last_gasp -skip_gate_cloning
+  if { [catch { repair_timing -hold -hold_margin 5 -skip_last_gasp -skip_gate_cloning -max_buffer_percent 1.0 } message] } {
+    if { ![string match "*RSZ-0060*" $message] } {
+      error $message
+    }
+    puts "eco: round $round hold repair stopped at its buffer bound"
+  }
 }
 puts [format "eco: round %d after repair, setup %.1f ps, hold %.1f ps on the global routes of new nets" \
   $round [eco_worst max] [eco_worst min]]
