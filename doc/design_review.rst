@@ -614,8 +614,10 @@ that covers it.
        centre is fixed on the site of the register nearest that centre, and
        the cells there are legalised around it (``flow/clock_leaves.tcl``).
      - Run alone on run ``balance``'s tree: 136 leaves moved, other cells
-       at most 1.5 um, 2 leaves left over 10 um.
-     - Open. The fix is in the flow and not yet routed
+       at most 1.5 um, 2 leaves left over 10 um. Run ``closing``, sign-off
+       ``clocks`` with no ECO round.
+     - Open. Run ``closing`` moved 135 of 625 leaves and left 6 pins over
+       60 ps (68.2 ps at TT), against 64 in run ``balance``
    * - C10
      - 90 data pins over Liberty's 320 ps at SS in run ``balance`` after
        extraction, none at global route.
@@ -624,14 +626,15 @@ that covers it.
        loads and broke their hold (runs, Run leaves), so it was taken out.
        The ECO's ``repair_design`` on extracted wires covers the class.
      - The ECO stage of the next full run.
-     - Open
+     - Open. Run ``closing`` had 122 pins over (359.4 ps) with no ECO round
    * - C11
      - Hold from the scan inputs read up to 26 ps worse at sign-off than in
        the flow (-15.9 ps at FF in run ``balance``).
      - Low
      - The flow's SDC asks 25 ps more hold of the scan inputs.
-     - Sign-off's ``slack`` check of the next full run.
-     - Open. The fix is in the flow and not yet routed
+     - Sign-off's ``slack`` check of run ``closing``.
+     - Open. The worst scan-input hold is -2.9 ps at FF on two pins in run
+       ``closing``, against -15.9 ps in run ``balance``
    * - C12
      - The global-route hold repair ran without end in run ``leaves``: once
        only endpoints that it cannot repair were left (a scan input on a net
@@ -648,4 +651,18 @@ that covers it.
      - The stage ends with hold at +1.7 ps, after 801 hold buffers from the
        bounded pass and 6 ahead of the endpoints left. One of those 6 broke
        an endpoint's setup (-47.4 ps), so endpoints with less than 40 ps of
-       setup slack are now left to the ECO. This change is not yet routed
+       setup slack are now left to the ECO. In run ``closing`` the stage
+       ended in 27 min with 801 + 73 + 1 hold buffers and four endpoints
+       left (-12.3 ps). Closed
+   * - C13
+     - In run ``closing``, 731 endpoints miss hold at FF after routing,
+       against a few at global route. The net of ``clkbuf_1_0_0_clk``
+       reaches its two loads 44 um west and 17 um south across an SRAM
+       column, but is routed about twice that length (3.06 kOhm, 29 fF
+       extracted), so the west write-side branch, with the ingest registers
+       and bank 2's data gate, arrives 65 to 90 ps late at FF.
+     - Serious
+     - The tree's trunk must be routed as it was estimated (straight, on M5
+       and above), or balanced against its routed wire. Not built.
+     - Run ``closing`` (runs, Run closing).
+     - Open

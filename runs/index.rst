@@ -179,3 +179,15 @@ unless the record says otherwise.
      - 0
      - not routed
      - 42,307
+   * - closing (closing.rst, paths_closing.rst, bist_closing.rst)
+     - ``678ff99``
+     - GDS of the routed database with no ECO round, and sign-off
+     - -22.8 (extracted); -20.2 at global route
+     - -0.215
+     - +11.0 (SS), -6.5 (TT), -17.9 (FF)
+     - 0
+     - 0
+     - 42,307
+
+Beside the flow runs, we ran each project check on a damaged copy of run
+``balance``'s build (runs, Project checks on damaged inputs).
