@@ -107,6 +107,42 @@ registers 90 ps after the write-queue slices that feed them. In
 ``balance`` the same branch was the capture side of the worst global-route
 hold path (design review C7).
 
+Trial: clock nets above M4 at global route
+------------------------------------------
+
+We routed run ``closing``'s clock-tree database globally twice, with no
+repair, and read the two worst hold paths at FF on the global-route
+estimates. Clock nets were allowed M4 to M7 (the platform's setting) in
+one and M5 to M7 in the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock layers
+     - ``clkbuf_2_0_0_clk`` stage at FF
+     - ``in_data[1150]`` hold
+     - ``write_data_q[86]`` hold
+     - Worst setup at SS
+   * - M4 to M7
+     - 44.4 ps
+     - +16.6 ps
+     - -6.6 ps
+     - -111.5 ps
+   * - M5 to M7
+     - 29.1 ps
+     - +46.6 ps
+     - +15.3 ps
+     - -1,450.2 ps
+
+Extraction after detailed routing gave the same stage 69.0 ps, so the
+global route already sees most of the trunk's detour, and detailed routing
+adds about 25 ps more. With every clock net held to M5 and above the trunk
+runs almost straight, but the design's timing falls apart (setup
+-1,450 ps, hold -367 ps at SS), which we did not read further. Only the
+trunk nets, and not the leaf nets, can be held above M4, or the subtrees
+must be balanced against the routed trunk. Neither is built yet (design
+review C13).
+
 What was not run
 ----------------
 
@@ -117,5 +153,8 @@ What was not run
 - The hand-off views, ``make check-final``, ``make check-latency`` (13.8 /
   17.3 ps at SS / FF, within 30 ps), ``make check-scan``, ``make
   check-xprop`` and the BIST record ran and passed on this database.
-- The release bars (``signoff run --release``) were run after the sign-off
-  in a folder of their own (below).
+- The release bars were run by hand after the sign-off, in the same clone
+  and a folder of their own (``signoff run signoff/svm_slice.toml --release
+  -j 4 --out build/signoff_release/svm_slice``). They end ``SIGNOFF FAIL``
+  with 26 checks passed and ``slack``, ``clocks`` and ``electrical``
+  failed, the open items of the recorded run.

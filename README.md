@@ -22,9 +22,10 @@ signoff-record` in a clean clone of `678ff99`, synthesis to detailed routing
 from an empty build folder, on the routed database with no ECO round (runs,
 Run closing). It ends `SIGNOFF OPEN` with 25 checks passed. The `slack`,
 `clocks` and `electrical` checks are open, and `make power-report` fails on
-the two-user ratio. The release bars (`signoff run --release`) fail on the
-same open items, so no release is cut. The figures below come from that run.
-The flow of the current commit differs from `678ff99` in comments, in the
+the two-user ratio. The release bars (`signoff run --release`, run in the same
+clone after it) end `SIGNOFF FAIL` with 26 checks passed and `slack`,
+`clocks` and `electrical` failed, so no release is cut. The figures below
+come from run `closing`. The flow of the current commit differs from `678ff99` in comments, in the
 order of the SDC commands (the same constraints) and in a bound on the ECO's
 hold pass, which a run with no ECO round does not use.
 
@@ -127,7 +128,8 @@ and then `make prove-survivors` on cores 12 to 14, while the flow runs
 through detailed placement on cores 0 to 11 with the placed-design and
 floorplan checks and `signoff run --early`. It ends with `ci: N passed, N
 failed`. `.ci/run` from a clean clone of `1b07a7a` with no home folder and nothing
-else running passed its four steps in 24 min 32 s.
+else running passed its four steps in 24 min 32 s. At `b2bce76` it passed
+in 30 min 16 s beside a sign-off run on four cores.
 
 `make signoff` rebuilds the layout (`make final`: synthesis to routing, the
 ECO stage, fill and GDS) with 12 threads (`FLOW_CPUS=0-11
