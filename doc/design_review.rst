@@ -666,3 +666,12 @@ that covers it.
        and above), or balanced against its routed wire. Not built.
      - Run ``closing`` (runs, Run closing).
      - Open
+   * - C14
+     - Mutant 4 of the whole-design draw survives every testbench run at
+       ``b2bce76``. It holds bank 3's ``bist_load``, the enable of the BIST
+       registers' clock gate, at 1.
+     - Medium
+     - A testbench run that tells the fault apart at the ports, or a proof
+       that no port sees it. Not built.
+     - ``make function`` at ``b2bce76``.
+     - Open
