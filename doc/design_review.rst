@@ -671,7 +671,9 @@ that covers it.
        ``b2bce76``. It holds bank 3's ``bist_load``, the enable of the BIST
        registers' clock gate, at 1.
      - Medium
-     - A testbench run that tells the fault apart at the ports, or a proof
-       that no port sees it. Not built.
-     - ``make function`` at ``b2bce76``.
-     - Open
+     - A proof that no port sees it (``formal/bank_bist_load.sby``). The
+       extra clock edges only shift the expected-bit pipeline, which every
+       compare refills before it reaches the last stage.
+     - ``make prove-survivors``.
+     - Closed. The proof passes by k-induction, and its bad task (no reset
+       at the start) fails

@@ -10,9 +10,11 @@ Control 90 holds ``take`` at 1 in the normaliser's marker register, so the
 marker follows ``in_marker`` in cycles without a transfer. Sign-off set fault
 90 aside by its own rule in the second pass of run ``release``, and counted
 it as a survivor in the first pass and in ``make function`` at ``28a130c``,
-on the same RTL. ``make prove-survivors`` proves with
-SymbiYosys (smtbmc and z3) that none of the three can be seen at the ports
-of ``svm_slice``. It takes about 2 minutes on three cores, and CI runs it.
+on the same RTL. At ``b2bce76`` the whole-design draw of ``make function``
+left a fourth survivor, fault 4, which holds bank 3's BIST clock-gate enable
+at 1. ``make prove-survivors`` proves with SymbiYosys (smtbmc and z3) that
+none of the four can be seen at the ports of ``svm_slice``. It took 3
+minutes at ``b2bce76`` with the fourth proof added, and CI runs it.
 
 The proofs read the RTL from ``rtl/`` with ``read_slang``. For each run,
 ``formal/mutate.py`` writes a renamed copy of the faulty module into the run
@@ -46,6 +48,9 @@ run and fails on any other outcome, a time-out or a missing tool.
    * - ``bank_zero``
      - If ``traffic_zero`` is set only for zero data, the bank with the stuck zero select matches the original at every macro pin, in the capture register, ``busy`` and ``bank_fail``. The fault only adds clock edges that reload the zero the write-data register already holds.
      - ``traffic_zero`` is free
+   * - ``bank_bist_load``
+     - The bank whose BIST clock-gate enable is held at 1 (fault 4 of the whole-design draw by ``make function`` at ``b2bce76``) matches the original at every macro pin, in the capture register, ``busy`` and ``bank_fail``. The extra edges only shift ``expect_pipe``, and the original's gate opens with ``bist_active``, three cycles before a compare reaches the last stage, so every compare sees the same expected bit.
+     - No reset at the start
 
 The three flag proofs chain from the ingest to the bank. They rest on these
 assumptions:

@@ -19,6 +19,10 @@ FAULTS = {
     "element_march_hold": ("svm_mbist", [
         (MARCH, MARCH + "          element[1] <= ~element[1];\n"),
     ]),
+    # The enable of the bank's BIST clock gate stuck at 1
+    "bank_bist_load": ("svm_bank", [
+        ("assign bist_load       = bist_active | (|compare_pipe) | clear_fail;", "assign bist_load       = 1'b1;"),
+    ]),
     # traffic_zero stuck at 0 in the bank's zero select
     "bank_zero": ("svm_bank", [
         ("bist_active ? ~bist_data : traffic_zero;", "bist_active ? ~bist_data : 1'b0;"),
