@@ -64,8 +64,8 @@ Open:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Reads in every 8-cycle window at the peak row rate | at least 7 | 7 | testbench `test=workload`, this commit |
-| Read latency without contention | at most 6 cycles | 6 | testbench `test=workload`, this commit |
+| Reads in every 8-cycle window at the peak row rate | at least 7 | 7 | testbench `test=workload` in sign-off `bench`, `closing` |
+| Read latency without contention | at most 6 cycles | 6 | testbench `test=workload` in sign-off `bench`, `closing` |
 | Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (the four survivors, 4, 90, 98 and 103, proved invisible at the ports) | `make function`, `make prove-survivors`, `b2bce76` |
 | Coverage, lines / branches | 90% / 90% | 100% / 99.46% | `make function`, `b2bce76` |
 | Synthesised cells | about 50,000 | 60,939 (sign-off `size`) | `closing` |
