@@ -127,9 +127,9 @@ It runs `signoff run signoff/svm_slice.toml --only lock,design,bench,coverage,mu
 and then `make prove-survivors` on cores 12 to 14, while the flow runs
 through detailed placement on cores 0 to 11 with the placed-design and
 floorplan checks and `signoff run --early`. It ends with `ci: N passed, N
-failed`. `.ci/run` from a clean clone of `1b07a7a` with no home folder and nothing
-else running passed its four steps in 24 min 32 s. At `b2bce76` it passed
-in 30 min 16 s beside a sign-off run on four cores.
+failed`. `.ci/run` from a clean clone of `cdb7855` with no home folder and nothing
+else running passed its four steps in 26 min 49 s (24 min 32 s at
+`1b07a7a`).
 
 `make signoff` rebuilds the layout (`make final`: synthesis to routing, the
 ECO stage, fill and GDS) with 12 threads (`FLOW_CPUS=0-11
