@@ -23,7 +23,8 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 # Stages are judged current by the content of their inputs (scripts/flow_stamps.py),
 # so that a fresh checkout keeps the results that its sources still give.
 STAMPS = python3 scripts/flow_stamps.py --results $(FLOW_RESULTS) --logs $(FLOW_LOGS) \
-	--settings '$(FLOW_DONT_USE) $(NORM_LANES)'
+	--settings '$(FLOW_DONT_USE) $(NORM_LANES)' \
+	--eco-settings 'rounds=$(ECO_ROUNDS) route_all=$(ECO_ROUTE_ALL) attempts=$(ECO_ROUTE_ATTEMPTS)'
 
 synth:
 	$(STAMPS) refresh

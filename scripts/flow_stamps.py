@@ -47,11 +47,15 @@ STAGES = [
 ]
 
 
-def stage_hashes(settings):
+# The ECO's own settings (rounds and routing mode) count in its stage alone,
+# so that a routed database serves ECO runs of any setting.
+def stage_hashes(settings, eco_settings):
     previous = hashlib.sha256(settings.encode()).hexdigest()
     hashes = []
     for name, inputs, _ in STAGES:
         digest = hashlib.sha256(previous.encode())
+        if name == "eco":
+            digest.update(eco_settings.encode())
         for relative in inputs:
             path = ROOT / relative
             digest.update(relative.encode())
@@ -81,11 +85,12 @@ def main():
     parser.add_argument("--results", required=True, type=Path)
     parser.add_argument("--logs", required=True, type=Path)
     parser.add_argument("--settings", default="", help="flow settings given on the command line")
+    parser.add_argument("--eco-settings", default="", help="ECO settings given on the command line")
     parser.add_argument("stages", nargs="*", help="stages to record")
     args = parser.parse_args()
 
     names = [name for name, _, _ in STAGES]
-    hashes = dict(zip(names, stage_hashes(args.settings)))
+    hashes = dict(zip(names, stage_hashes(args.settings, args.eco_settings)))
     stamps = args.results / "stamps"
 
     if args.command == "record":
