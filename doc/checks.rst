@@ -1,0 +1,56 @@
+Project checks
+==============
+
+These checks stand beside the sign-off command, which judges everything else.
+``make signoff`` runs each of them on the final database and netlists.
+Six were seen to fail on a damaged copy of their input (runs, Project checks
+on damaged inputs); ``check-m7`` and ``check-views`` have small inputs of their
+own in ``tests/cases/`` (``m7_tracks_*.def``, ``views_lef_*.lef``), where the
+clean one passes and each damaged one fails: ``python3
+scripts/check_m7_tracks.py FILE`` and ``python3 scripts/check_views.py --lef
+FILE`` with any two non-empty view files, run by hand at commit ``53ceda6``.
+``power-report`` fails on the two-user ratio of every run so far, and
+``prove-survivors`` was not run on a damaged input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it checks
+   * - ``make check-xprop``
+     - Four-state Icarus run of the RTL and of the synthesised and final
+       netlists after both resets. No ready, valid or response output is
+       unknown, and AXI accesses return the expected data.
+   * - ``make check-scan``
+     - The 16 chains of the placed database shifted through the final netlist
+       at 100 MHz. Each returns its pattern after exactly its length.
+   * - ``make check-latency``
+     - The mean ``clk`` and ``ctrl_clk`` latencies at the registers of the
+       final database, at SS and FF, within 30 ps.
+   * - ``make power-report``
+     - Idle, two-user and full-load power of the final netlist from the
+       testbench's activity, by unit, against 15% and 40% of full load (Power
+       of svm_slice).
+   * - ``make check-final``
+     - The final database against the floorplan and scan targets (SLVT share,
+       utilisation, macros, halos, taps, pins, layers, reserved M7 tracks and
+       chains).
+   * - ``make check-m7``
+     - No shape on a reserved M7 track and no signal on M8 or M9.
+   * - ``make check-sources``
+     - The feed points of the sign-off configuration equal those of the built
+       grid.
+   * - ``make check-views``
+     - Every hand-off view present and not empty, the LEF's pins on their
+       edges, obstructions on M1 to M9 and the reserved M7 tracks open (run
+       by ``make views``).
+   * - ``make bist-record``
+     - The memory BIST record of the final netlist from sign-off's gate
+       simulation. Every bank passes without a fault, and exactly the planted
+       banks fail with one.
+   * - ``make prove-survivors``
+     - Proofs that the surviving faults of sign-off's ``mutants`` check cannot
+       be seen at the ports (Proofs of the surviving faults).
+
+The static drop is sign-off's own ``ir`` check at full-load power against
+2.4% per rail. The block is one level, so there is no flat-timing script.

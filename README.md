@@ -102,26 +102,6 @@ Open:
 | Memory BIST on the final netlist | all eight macros, a planted fault found | all pass in 2,585 cycles from the START write, and planted faults are reported as their banks | `make bist-record`, `closing` |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (25 passed) | `make signoff-record`, `closing` |
 
-## Project checks
-
-These stand beside the sign-off command, which judges everything else.
-
-| Target | What it checks |
-|---|---|
-| `make check-xprop` | Four-state Icarus run of the RTL and of the synthesised and final netlists after both resets. No ready, valid or response output is unknown, and AXI accesses return the expected data. |
-| `make check-scan` | The 16 chains of the placed database shifted through the final netlist at 100 MHz. Each returns its pattern after exactly its length. |
-| `make check-latency` | The mean `clk` and `ctrl_clk` latencies at the registers of the final database, at SS and FF, within 30 ps. |
-| `make power-report` | Idle, two-user and full-load power of the final netlist from the testbench's activity, by unit, against 15% and 40% of full load (Power of svm_slice). |
-| `make check-final` | The final database against the floorplan and scan targets (SLVT share, utilisation, macros, halos, taps, pins, layers, reserved M7 tracks and chains). |
-| `make check-m7` | No shape on a reserved M7 track and no signal on M8 or M9. |
-| `make check-sources` | The feed points of the sign-off configuration equal those of the built grid. |
-| `make check-views` | Every hand-off view present and not empty, the LEF's pins on their edges, obstructions on M1 to M9 and the reserved M7 tracks open (run by `make views`). |
-| `make bist-record` | The memory BIST record of the final netlist from sign-off's gate simulation. Every bank passes without a fault, and exactly the planted banks fail with one. |
-| `make prove-survivors` | Proofs that the surviving faults of sign-off's `mutants` check cannot be seen at the ports (Proofs of the surviving faults). |
-
-The static drop is sign-off's own `ir` check at full-load power against
-2.4% per rail. The block is one level, so there is no flat-timing script.
-
 ## Tools
 
 The project needs the machine's installed tools: `signoff` (the project's
@@ -139,23 +119,23 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs `signoff run signoff/svm_slice.toml --only lock,design,bench,coverage,mutants`
-and then `make prove-survivors` on cores 12 to 14, while the flow runs
-through detailed placement on cores 0 to 11 with the placed-design and
-floorplan checks and `signoff run --early`. It ends with `ci: N passed, N
-failed`. `.ci/run` from a clean clone of `cdb7855` with no home folder and nothing
-else running passed its four steps in 26 min 49 s (24 min 32 s at
-`1b07a7a`). From a clean clone of `2dfad0c`, beside a detailed route on the
-same cores, it passed in 24 min 25 s, and from a clean clone of `5b500d3`
-with nothing else running in 15 min 56 s.
+and `make prove-survivors` on cores 12 to 14, while the flow runs through
+detailed placement on cores 0 to 11 with the placed-design and floorplan
+checks and `signoff run --early`, and ends with `ci: N passed, N failed`.
+From a clean clone of `5b500d3` with no home folder and nothing else
+running, `.ci/run` passed its four steps in 15 min 56 s.
 
-`make signoff` rebuilds the layout (`make final`: synthesis to routing, the
-ECO stage, fill and GDS) with 12 threads (`FLOW_CPUS=0-11
-FLOW_THREADS=12`). It then runs `signoff run signoff/svm_slice.toml` beside
-the hand-off views (`make views`), the project checks and the BIST record,
-and a second sign-off with `--release` in `build/signoff_release`. It ends
-with `signoff: N passed, N failed`. `make signoff-record` also renews
+`make signoff` rebuilds the layout with 12 threads (`make final`: synthesis
+to routing, the ECO stage, fill and GDS, `FLOW_CPUS=0-11 FLOW_THREADS=12`),
+then runs `signoff run signoff/svm_slice.toml` beside the hand-off views
+(`make views`), the project checks (doc/checks.rst: Project checks) and the
+BIST record, and last `signoff run --release` in `build/signoff_release`. It
+ends with `signoff: N passed, N failed`. `make signoff-record` also renews
 `runs/signoff.csv`, and `make paths RUN=name` writes the worst path of each
-mode, corner and check from the last sign-off as `runs/paths_name.rst`.
+mode, corner and check of the last sign-off as `runs/paths_name.rst`. Stages
+whose inputs are unchanged are kept from an earlier build
+(`scripts/flow_stamps.py`); `ECO_ROUNDS` sets the number of ECO rounds
+(default 4) and `ECO_ROUTE_ALL=0` routes only the nets that a round changed.
 
 | Folder | Contents |
 |---|---|
@@ -167,6 +147,6 @@ mode, corner and check from the last sign-off as `runs/paths_name.rst`.
 | `flow/` | ORFS configuration and the hook scripts of each stage |
 | `scripts/` | CI and sign-off drivers and the project's own checks |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
-| `doc/` | Specification, interface specification, integration notes, power, design review, proofs, pictures |
+| `doc/` | Specification, interface specification, integration notes, power, project checks, design review, proofs, pictures |
 | `runs/` | Table of runs, the record of each run that decided something, and `signoff.csv` |
 | `formal/` | Proofs of the surviving faults and their driver |
