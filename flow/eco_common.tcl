@@ -105,21 +105,26 @@ proc eco_clear_wires { block cells_before pins_before } {
   }
   set neighbours [eco_clear_neighbours $block $changed]
   puts "eco: [dict size $changed] cells new, moved or resized, $rewired nets rewired, $destroyed wires removed for routing again"
-  puts "eco: $neighbours scan nets of unchanged flops beside them removed for routing again"
+  puts "eco: $neighbours signal nets of those cells removed for routing again"
   return [expr { [dict size $changed] + $rewired }]
 }
 
 # NEIGHBOURS OF CHANGED CELLS
-# The scan nets of unchanged flops within half a micron of a changed cell are
-# routed again too, because the router stops on their SE and SI pins once
-# their kept wires are ripped up.
+# The signal nets of unchanged cells within half a micron of a changed cell
+# are routed again too. Kept wires at their pins crowd the pins of new cells
+# beside them: on one placement, a route of the changed nets alone kept 861
+# M1 spacing markers through two passes, where a route of every net had 27
+# (M1 carries no wire, so these are pin vias and their enclosures). The
+# router also stops on the SE and SI pins of kept scan nets once it rips them
+# up (DRT-1231). Clock nets keep their wires, so that the tree stays as
+# extracted, and so do the SRAMs' nets.
 proc eco_clear_neighbours { block changed } {
   set dbu [$block getDbUnitsPerMicron]
   set margin [expr { $dbu / 2 }]
   set size [expr { 2 * $dbu }]
   set bins [dict create]
   foreach inst [$block getInsts] {
-    if { [dict exists $changed [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]] } {
+    if { [dict exists $changed [$inst getName]] || [[$inst getMaster] isBlock] } {
       continue
     }
     set box [$inst getBBox]
@@ -129,7 +134,7 @@ proc eco_clear_neighbours { block changed } {
       }
     }
   }
-  set flops [dict create]
+  set neighbours [dict create]
   dict for {name flag} $changed {
     set box [[$block findInst $name] getBBox]
     set x0 [expr { [$box xMin] - $margin }]
@@ -144,21 +149,22 @@ proc eco_clear_neighbours { block changed } {
         foreach inst [dict get $bins $bx,$by] {
           set other [$inst getBBox]
           if { [$other xMax] >= $x0 && [$other xMin] <= $x1 && [$other yMax] >= $y0 && [$other yMin] <= $y1 } {
-            dict set flops [$inst getName] $inst
+            dict set neighbours [$inst getName] $inst
           }
         }
       }
     }
   }
   set destroyed 0
-  dict for {name inst} $flops {
-    foreach pin {SE SI} {
-      set net [[$inst findITerm $pin] getNet]
-      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+  dict for {name inst} $neighbours {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] != "CLOCK" && [$net getWire] != "NULL" } {
         odb::dbWire_destroy [$net getWire]
         incr destroyed
       }
     }
   }
+  puts "eco: [dict size $neighbours] unchanged cells beside them"
   return $destroyed
 }

@@ -49,7 +49,7 @@ if { $::env(ECO_ROUTE_ALL) } {
   puts "eco: every net is routed again"
 }
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_${round}_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_${round}_drc.rpt -drc_report_iter_step 1 -verbose 1
 global_connect
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco_${round}.odb
