@@ -183,7 +183,7 @@ unless the record says otherwise.
      - ``678ff99``
      - GDS of the routed database with no ECO round, and sign-off
      - -22.8 (extracted); -20.2 at global route
-     - -0.215
+     - -215.2
      - +11.0 (SS), -6.5 (TT), -17.9 (FF)
      - 0
      - 0
@@ -214,6 +214,15 @@ unless the record says otherwise.
      - +10.01 at global route after 395 hold buffers
      - 0
      - 35,048 after pass 0, no ``Rect Only``
+     - 42,307
+   * - trunk, second build signed off (trunk.rst)
+     - ``78d1742`` (flow inputs of ``ee255ff``)
+     - Sign-off with no ECO round: ``SIGNOFF FAIL``, 25 passed
+     - -20.3 (extracted, 28 endpoints); -1.54 at global route
+     - -117.6
+     - +4.5 (SS), -1.3 (TT), -2.6 (FF), 1 and 2 endpoints
+     - 0
+     - 0
      - 42,307
    * - ECO trial (eco_incremental.rst)
      - run ``closing``'s round-1 repair, ``eco_route.tcl`` of ``2dfad0c``

@@ -1,5 +1,5 @@
-Run trunk: the clock trunk rule from synthesis, stopped in detailed routing
-=========================================================================
+Run trunk: the clock trunk rule from synthesis to sign-off
+==========================================================
 
 Run ``trunk`` builds the trunk rule of the trunk trial (runs, Trunk trial)
 from synthesis. ``ECO_ROUNDS=0 JOBS=8 make signoff-record FLOW_CPUS=0-11
@@ -139,6 +139,106 @@ out as before, with the rule on the same 51 nets. The global-route stage
 Its first routing pass ran on a copy of the global-route database
 (``DETAILED_ROUTE_END_ITERATION=1``, 12 threads): 35,048 violations in
 19.4 min, with no ``Rect Only`` marker, against 36,277 in 27.4 min in run
-``closing``. The full route, extraction and sign-off of this build are still
-to be run. Its stage stamps through global route are recorded, so ``make
-signoff-record`` in the same clone starts at detailed routing.
+``closing``. Its stage stamps through global route were recorded, so the
+sign-off below started at detailed routing.
+
+Detailed routing and sign-off of the second build
+-------------------------------------------------
+
+The clone went to ``78d1742``, whose flow inputs through global route are
+those of ``ee255ff`` (later commits change documents only), and
+``ECO_ROUNDS=0 JOBS=8 make signoff-record FLOW_CPUS=0-11 FLOW_THREADS=12``
+ran in it from the kept global-route database, with no ECO round.
+
+The detailed route ended clean in 1 h 26.6 min, against 2 h 34 min in run
+``closing`` (``5_2_route.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+     - Time
+     - Run ``closing``
+   * - 0
+     - 35,048
+     - 19.4 min
+     - 36,277
+   * - 1
+     - 6,674
+     - 28.3 min
+     - 7,252
+   * - 2
+     - 5,093
+     - 19.8 min
+     - 5,836
+   * - 3
+     - 341
+     - 13.1 min
+     - 361
+   * - 4
+     - 7
+     - 4.6 min
+     - 56
+   * - 5 to 7
+     - 1, 1, 0
+     - 1.3 min
+     - 11, 9, 9 and on
+
+Wire length 844,651 um and 875,280 vias, against 856,079 um in run
+``closing``.
+
+Sign-off (``build/signoff/run.log``) ended ``SIGNOFF FAIL`` with 25 checks
+passed: ``clocks`` failed, ``slack`` and ``electrical`` stayed open, and
+``make power-report`` failed on the two-user ratio. The release bars
+(``build/signoff_release``) ended ``SIGNOFF FAIL`` with 26 passed and
+``slack``, ``clocks`` and ``electrical`` failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run ``trunk``
+     - Run ``closing``
+   * - Setup at SS
+     - -20.3 ps, 28 of 28,331 endpoints, -117.6 ps in all
+       (``u_ingest/item_data[399]`` to ``u_normalizer/row_exponent[1]``)
+     - -22.8 ps, 29 endpoints
+   * - Hold at SS / TT / FF
+     - +4.5 / -1.3 / -2.6 ps (0 / 1 / 2 endpoints, port ``rd_req_index[3]``
+       to ``u_arbiter/request_index[3]``)
+     - +11.0 / -6.5 / -17.9 ps (0 / 4 / 731 endpoints)
+   * - Data slew at SS / TT / FF
+     - 180 / 43 / 46 pins over 320 ps, worst 382.1 ps (``place10826/A``)
+     - 122 pins over at SS, worst 359.4 ps
+   * - Register clock-pin slew at TT
+     - 94.0 ps, 33 of 13,541 pins over 60 ps
+       (``g_bank[6].u_bank/capture_data[72]``)
+     - 68.2 ps, 6 pins over
+   * - Port registers against the mean latency at SS
+     - 0 of 2,280 over 47.05 ps (worst 26.6 ps)
+     - 1 over (47.25 ps)
+   * - ``clk`` minus ``ctrl_clk`` mean latency, SS / FF
+     - -20.5 / -6.2 ps (``make check-latency``)
+     - 13.8 / 17.3 ps
+   * - Static drop, VDD / VSS
+     - 1.42% / 1.72% at 89.8 mW (estimate)
+     - 1.48% / 1.76% at 90.0 mW
+   * - Idle / two-user standard-cell power of full load
+     - 9.9% / 41.0% (25.37 mW full load at TT)
+     - 10.2% / 41.2%
+
+The trunk rule removed the hold misses of run ``closing``: of 731
+endpoints at FF, two are left, both on one input port path and within
+2.6 ps. The setup miss at extraction is about 19 ps worse than the
+global-route stage read (-1.54 ps), so that gap (design review, the
+finding on global route against detailed route) remains. Slew and clock
+slew are larger than in run ``closing`` and are for the ECO's
+``repair_design`` and clock slew buffers, which this run did not use. The
+port registers now pass, so their pending row is removed.
+
+The worst path of each mode, corner and check is in runs, Run trunk: worst
+paths at sign-off. Memory BIST on the final netlist passed as in run
+``closing`` (all eight banks in 2,585 cycles, planted faults reported as
+their banks; ``make bist-record``). The routed picture and the congestion
+map of this run are ``doc/routed.png`` and ``doc/congestion.png``.
