@@ -584,8 +584,9 @@ that covers it.
        no ECO round, it has 16 over (arbiter request registers, 61.1 ps
        early), which the ECO's clock edits delay. The tree now holds the
        port subtrees 20 ps early and every port register within 32 ps, for
-       about 1,200 more hold buffers (runs, Run leaves). This is not yet
-       routed
+       about 1,200 more hold buffers (runs, Run leaves). Closed: run
+       ``trunk``, routed with no ECO round, has no port register over
+       (worst 26.6 ps at SS)
    * - C8
      - Two-user power was 58.2% of full load on the final netlist of run
        ``release``, and full load itself was understated (C1).
@@ -617,7 +618,10 @@ that covers it.
        at most 1.5 um, 2 leaves left over 10 um. Run ``closing``, sign-off
        ``clocks`` with no ECO round.
      - Open. Run ``closing`` moved 135 of 625 leaves and left 6 pins over
-       60 ps (68.2 ps at TT), against 64 in run ``balance``
+       60 ps (68.2 ps at TT), against 64 in run ``balance``. Run ``trunk``,
+       with no ECO round, left 33 (94.0 ps at TT, worst
+       ``g_bank[6].u_bank/capture_data[72]``), which the ECO's slew buffers
+       are for
    * - C10
      - 90 data pins over Liberty's 320 ps at SS in run ``balance`` after
        extraction, none at global route.
@@ -626,15 +630,17 @@ that covers it.
        loads and broke their hold (runs, Run leaves), so it was taken out.
        The ECO's ``repair_design`` on extracted wires covers the class.
      - The ECO stage of the next full run.
-     - Open. Run ``closing`` had 122 pins over (359.4 ps) with no ECO round
+     - Open. Run ``closing`` had 122 pins over (359.4 ps) and run
+       ``trunk`` 180 (382.1 ps), both with no ECO round
    * - C11
      - Hold from the scan inputs read up to 26 ps worse at sign-off than in
        the flow (-15.9 ps at FF in run ``balance``).
      - Low
      - The flow's SDC asks 25 ps more hold of the scan inputs.
      - Sign-off's ``slack`` check of run ``closing``.
-     - Open. The worst scan-input hold is -2.9 ps at FF on two pins in run
-       ``closing``, against -15.9 ps in run ``balance``
+     - The worst scan-input hold was -2.9 ps at FF on two pins in run
+       ``closing``, against -15.9 ps in run ``balance``. Closed: in run
+       ``trunk`` no scan input misses hold at any corner
    * - C12
      - The global-route hold repair ran without end in run ``leaves``: once
        only endpoints that it cannot repair were left (a scan input on a net
@@ -668,11 +674,14 @@ that covers it.
        (66.7 um against 114.6 um). With double width as well, the
        global-route stage ended with hold at +9.75 ps after 90 hold buffers,
        against -12.31 ps after 801 (runs, Trunk trial), but the wide wires
-       broke the rectangle-only rule in detailed routing (runs, Run trunk).
+       broke the rectangle-only rule in detailed routing, so the rule keeps
+       the drawn width (runs, Run trunk).
      - Run ``closing`` (runs, Run closing), the trunk trial at global route
-       and run ``trunk``.
-     - Open. The spacing rule is judged at global route and in the first
-       routing pass (runs, Run trunk), not yet at sign-off
+       and run ``trunk`` at sign-off.
+     - Closed. With the spacing rule, run ``trunk`` routed clean in 1 h 27
+       min (2 h 34 min in run ``closing``) and signed off with hold at +4.5
+       / -1.3 / -2.6 ps at SS / TT / FF on 0 / 1 / 2 endpoints (an input
+       port path and an SRAM address pin), with no ECO round
    * - C14
      - Mutant 4 of the whole-design draw survives every testbench run at
        ``b2bce76``. It holds bank 3's ``bist_load``, the enable of the BIST

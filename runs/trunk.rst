@@ -205,8 +205,9 @@ passed: ``clocks`` failed, ``slack`` and ``electrical`` stayed open, and
        (``u_ingest/item_data[399]`` to ``u_normalizer/row_exponent[1]``)
      - -22.8 ps, 29 endpoints
    * - Hold at SS / TT / FF
-     - +4.5 / -1.3 / -2.6 ps (0 / 1 / 2 endpoints, port ``rd_req_index[3]``
-       to ``u_arbiter/request_index[3]``)
+     - +4.5 / -1.3 / -2.6 ps (0 / 1 / 2 endpoints: port ``rd_req_index[3]``
+       to ``u_arbiter/request_index[3]`` at TT and FF, and
+       ``g_bank[4].u_bank/address_q[4]`` to its SRAM at FF, -1.9 ps)
      - +11.0 / -6.5 / -17.9 ps (0 / 4 / 731 endpoints)
    * - Data slew at SS / TT / FF
      - 180 / 43 / 46 pins over 320 ps, worst 382.1 ps (``place10826/A``)
@@ -229,8 +230,8 @@ passed: ``clocks`` failed, ``slack`` and ``electrical`` stayed open, and
      - 10.2% / 41.2%
 
 The trunk rule removed the hold misses of run ``closing``: of 731
-endpoints at FF, two are left, both on one input port path and within
-2.6 ps. The setup miss at extraction is about 19 ps worse than the
+endpoints at FF, two are left, an input port path and an SRAM address
+pin, within 2.6 ps. The setup miss at extraction is about 19 ps worse than the
 global-route stage read (-1.54 ps), so that gap (design review, the
 finding on global route against detailed route) remains. Slew and clock
 slew are larger than in run ``closing`` and are for the ECO's

@@ -10,67 +10,55 @@ project's own Tcl.
 
 ![Routed svm_slice with two rows of four macros in facing pairs, write side west and read side east](doc/routed.png)
 
-The picture is the final database of run `closing` (runs, Run closing). Its
+The picture is the final database of run `trunk` (runs, Run trunk). Its
 global-route congestion map is in `doc/congestion.png`.
 
 ## Status
 
 The design is **not signed off**.
 
-The last sign-off on record is run `closing`: `ECO_ROUNDS=0 make
-signoff-record` in a clean clone of `678ff99`, synthesis to detailed routing
-from an empty build folder, on the routed database with no ECO round (runs,
-Run closing). It ends `SIGNOFF OPEN` with 25 checks passed. The `slack`,
-`clocks` and `electrical` checks are open, and `make power-report` fails on
-the two-user ratio. The release bars (`signoff run --release`, run in the same
-clone after it) end `SIGNOFF FAIL` with 26 checks passed and `slack`,
-`clocks` and `electrical` failed, so no release is cut. The figures below
-come from run `closing`. The flow of the current commit differs from
-`678ff99` in comments, in the order of the SDC commands (the same
-constraints), in a bound on the ECO's hold pass and a retry of its route,
-which a run with no ECO round does not use, and in a routing rule of double
-spacing on the 51 nets of the clock trunk (runs, Trunk trial), which no run
-has yet taken to sign-off.
+The last sign-off on record is run `trunk`: `ECO_ROUNDS=0 JOBS=8 make
+signoff-record FLOW_CPUS=0-11 FLOW_THREADS=12` in a clean clone of
+`78d1742`, with the stages through global route kept from the same clone's
+build at `ee255ff`, whose flow inputs are the same, and no ECO round (runs,
+Run trunk). It ends `SIGNOFF FAIL` with 25 checks passed: `clocks` fails on
+clock-pin slew, `slack` and `electrical` are open, and `make power-report`
+fails on the two-user ratio. The release bars (`signoff run --release`)
+end `SIGNOFF FAIL` with 26 passed, so no release is cut. The figures below
+come from run `trunk`. Later commits change documents, the stage stamps
+and the ECO stage, which a run with no ECO round does not use.
 
 Closed:
 - RTL of every unit at full size, a testbench of twelve runs written from
   the specification, coverage and mutants in CI, and proofs that the four
   surviving faults cannot be seen at the ports (Proofs of the surviving
   faults).
-- Static drop, DRC, LVS, gate simulation, equivalence, crossings, the
-  power grid and placement (sign-off, run `closing`).
+- Static drop, DRC, LVS, gate simulation, equivalence, crossings, the power
+  grid, placement and the port registers' clock budget (sign-off, run
+  `trunk`).
 - The `ctrl_clk` mean latency is within 30 ps of the `clk` mean (`make
   check-latency`).
+- The clock trunk detour over the SRAM columns: with a double-spacing rule
+  on the 51 trunk nets the router takes them straight, detailed routing
+  takes 1 h 27 min instead of 2 h 34 min, and hold misses at FF fall from
+  731 endpoints to 2 (design review, C13).
 - Hand-off views are built by `make views` and checked, and memory BIST
   passes on the final netlist with planted faults reported as exactly their
-  banks (runs, Memory BIST on the final netlist (run closing)).
-- Each project check was seen to fail on a damaged input (runs, Project
-  checks on damaged inputs).
+  banks (runs, Memory BIST on the final netlist (run trunk)).
 
 Open:
-- Hold at FF misses by 17.9 ps on 731 endpoints, mostly the ingest
-  registers. The clock trunk wire that feeds the west write side is routed
-  about twice its straight length, so that branch arrives late (runs, Run
-  closing). With a routing rule of its own the trunk is routed straight, and
-  on run `closing`'s tree the global-route stage then ends with setup at
-  +0.24 ps and hold at +9.75 ps after 90 hold buffers, against -20.15 and
-  -12.31 ps after 801 (runs, Trunk trial). Run `trunk` built that rule with
-  double width, which M4 to M7 do not allow, and was stopped in detailed
-  routing on 153 `Rect Only` violations (runs, Run trunk). The rule now
-  doubles only the spacing. With it the global-route stage ends at -1.54 ps
-  setup and +10.01 ps hold after 395 hold buffers, and the first routing
-  pass has no such violation, but the build has not yet been routed to
-  sign-off.
-- Setup misses by 22.8 ps at SS on 29 endpoints, and 122 data pins exceed
-  320 ps of slew at SS.
-- Six register clock pins exceed 60 ps of slew at TT (68.2 ps), and one of
-  2,280 port registers is 0.2 ps over its 47.05 ps bound.
-- The ECO on the routed database has not completed a round in a run that
-  reached sign-off. Each round routes every net again. A route of only the
-  changed nets of run `closing`'s first round took 22 min a pass and
-  stopped in its third pass on a scan-enable pin without access point
-  (runs, ECO trial).
-- Two-user power is 41.2% of full load, against 40%. Three changes have
+- Setup misses by 20.3 ps at SS on 28 endpoints. The global-route stage
+  read -1.54 ps, so extraction still reads about 19 ps worse.
+- Hold misses by 1.3 ps at TT and 2.6 ps at FF on an input port path, and
+  by 1.9 ps at FF on one SRAM address pin.
+- 180 data pins exceed 320 ps of slew at SS (382.1 ps), and 33 register
+  clock pins exceed 60 ps at TT (94.0 ps).
+- These are for the ECO on the routed database, which has not completed a
+  round in a run that reached sign-off. A route of only the changed nets
+  stopped on pins without access points in earlier trials (runs, ECO
+  trial); each round now also routes the signal nets of the cells beside
+  each change.
+- Two-user power is 41.0% of full load, against 40%. Three changes have
   missed the bound, and the balance buffers ahead of the clock gates, which
   toggle in every workload, are its largest avoidable share (Power of
   svm_slice).
@@ -79,28 +67,28 @@ Open:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Reads in every 8-cycle window at the peak row rate | at least 7 | 7 | testbench `test=workload` in sign-off `bench`, `closing` |
-| Read latency without contention | at most 6 cycles | 6 | testbench `test=workload` in sign-off `bench`, `closing` |
+| Reads in every 8-cycle window at the peak row rate | at least 7 | 7 | testbench `test=workload` in sign-off `bench`, `trunk` |
+| Read latency without contention | at most 6 cycles | 6 | testbench `test=workload` in sign-off `bench`, `trunk` |
 | Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (the four survivors, 4, 90, 98 and 103, proved invisible at the ports) | `make function`, `make prove-survivors`, `b2bce76` |
 | Coverage, lines / branches | 90% / 90% | 100% / 99.46% | `make function`, `b2bce76` |
-| Synthesised cells | about 50,000 | 60,939 (sign-off `size`) | `closing` |
-| Die area | at most 44,082 um2 | 44,082 um2 (184.606 x 238.788 um) | `closing` |
-| `ctrl_clk` mean latency against `clk`, SS / FF | within 30 ps | 13.8 / 17.3 ps (`clk` later) | `make check-latency`, `closing` |
-| Setup WNS at SS | 0 | -22.8 ps (29 endpoints), no ECO round | sign-off `slack`, `closing` |
-| Hold WNS, SS / TT / FF | 0 | +11.0 / -6.5 / -17.9 ps (0 / 4 / 731 endpoints), no ECO round | sign-off `slack`, `closing` |
-| Hold buffers, tree / global route | none stated | 5,645 / 875 | `closing` |
-| Global-route overflow | 0 | 0 (M3 49.7%) | `closing` |
-| Router violations | 0 | 0 | sign-off `routing`, `closing` |
-| Idle / two-user standard-cell power of full load | at most 15% / 40% | 10.2% / 41.2% | `make power-report`, `closing` |
-| Full-load power at TT | none stated | 25.5 mW cells, 57.4 mW with 6.4 macros on (estimate) | `make power-report`, `closing` |
-| Static drop at full load | 2.4% per rail | VDD 1.48%, VSS 1.76% at 90.0 mW (estimate) | sign-off `ir`, `closing` |
-| Clock-pin slew at TT | at most 60 ps | 68.2 ps, 6 pins over, no ECO round | sign-off `clocks`, `closing` |
-| Port registers against the mean clock latency | 47.05 ps | 1 of 2,280 over (47.25 ps at SS), no ECO round | sign-off `clocks`, `closing` |
-| Data slew | Liberty's 320 ps | 359.4 ps, 122 pins over at SS, no ECO round | sign-off `electrical`, `closing` |
-| DRC / LVS | no class beyond a stock block's | pass / pass | sign-off `drc`, `lvs`, `closing` |
-| Gate simulation, BIST included | every run on both netlists | 24 of 24 | sign-off `gatesim`, `closing` |
-| Memory BIST on the final netlist | all eight macros, a planted fault found | all pass in 2,585 cycles from the START write, and planted faults are reported as their banks | `make bist-record`, `closing` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (25 passed) | `make signoff-record`, `closing` |
+| Synthesised cells | about 50,000 | 60,939 (sign-off `size`) | `trunk` |
+| Die area | at most 44,082 um2 | 44,082 um2 (184.606 x 238.788 um) | `trunk` |
+| `ctrl_clk` mean latency against `clk`, SS / FF | within 30 ps | 20.5 / 6.2 ps (`ctrl_clk` later) | `make check-latency`, `trunk` |
+| Setup WNS at SS | 0 | -20.3 ps (28 endpoints), no ECO round | sign-off `slack`, `trunk` |
+| Hold WNS, SS / TT / FF | 0 | +4.5 / -1.3 / -2.6 ps (0 / 1 / 2 endpoints), no ECO round | sign-off `slack`, `trunk` |
+| Hold buffers, tree / global route | none stated | 5,645 / 478 | `trunk` |
+| Global-route overflow | 0 | 0 (M3 49.9%) | `trunk` |
+| Router violations | 0 | 0 | sign-off `routing`, `trunk` |
+| Idle / two-user standard-cell power of full load | at most 15% / 40% | 9.9% / 41.0% | `make power-report`, `trunk` |
+| Full-load power at TT | none stated | 25.4 mW cells, 57.3 mW with 6.4 macros on (estimate) | `make power-report`, `trunk` |
+| Static drop at full load | 2.4% per rail | VDD 1.42%, VSS 1.72% at 89.8 mW (estimate) | sign-off `ir`, `trunk` |
+| Clock-pin slew at TT | at most 60 ps | 94.0 ps, 33 pins over, no ECO round | sign-off `clocks`, `trunk` |
+| Port registers against the mean clock latency | 47.05 ps | 0 of 2,280 over (worst 26.6 ps at SS) | sign-off `clocks`, `trunk` |
+| Data slew | Liberty's 320 ps | 382.1 ps, 180 pins over at SS, no ECO round | sign-off `electrical`, `trunk` |
+| DRC / LVS | no class beyond a stock block's | pass / pass | sign-off `drc`, `lvs`, `trunk` |
+| Gate simulation, BIST included | every run on both netlists | 24 of 24 | sign-off `gatesim`, `trunk` |
+| Memory BIST on the final netlist | all eight macros, a planted fault found | all pass in 2,585 cycles from the START write, and planted faults are reported as their banks | `make bist-record`, `trunk` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (25 passed; `clocks` failed, `slack` and `electrical` open) | `make signoff-record`, `trunk` |
 
 ## Tools
 
