@@ -518,7 +518,11 @@ that covers it.
        the worker's box. Each round now routes every net again, clock nets
        included, since kept wires also put those passes in the router's
        incremental mode (run ``balance``'s route of every net but the clock
-       nets ran at half run ``final``'s speed). This is not yet run
+       nets ran at half run ``final``'s speed). Two trials of a route of the
+       changed nets alone stopped the same way, on run ``closing``'s round 1
+       in its third pass and on run ``trunk``'s in its first, the second
+       with every signal net of the cells beside each change cleared too
+       (runs, ECO trial)
    * - C4
      - The ECO's clock edits moved a register onto its bank gate's output
        net, 90 um away, and its clock pin read 69.8 ps at TT.

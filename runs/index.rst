@@ -233,6 +233,15 @@ unless the record says otherwise.
      - not read
      - 2,597 after pass 1
      - 42,307
+   * - ECO trial, second (eco_incremental.rst)
+     - run ``trunk``'s round-1 repair, ECO of ``17ce95a``
+     - Route of the changed nets and their neighbours' nets, stopped in pass 0 (DRT-1231)
+     - +8.5 in the repair's view (-20.3 before)
+     - not read
+     - +5.3 in the repair's view (-1.9 before)
+     - not read
+     - 7,476 at half of pass 0
+     - 42,307
 
 Beside the flow runs, we ran each project check on a damaged copy of run
 ``balance``'s build (runs, Project checks on damaged inputs).
