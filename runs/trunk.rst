@@ -243,3 +243,67 @@ paths at sign-off. Memory BIST on the final netlist passed as in run
 ``closing`` (all eight banks in 2,585 cycles, planted faults reported as
 their banks; ``make bist-record``). The routed picture and the congestion
 map of this run are ``doc/routed.png`` and ``doc/congestion.png``.
+
+Global route against extraction
+-------------------------------
+
+We timed the same netlist at SS twice in the clone of run ``trunk``, with
+three threads: ``5_1_grt.odb`` with the flow's global-route estimates
+(``estimate_parasitics -global_routing`` after ``flow/parasitics.tcl``), and
+``6_final.odb`` with its extracted ``6_final.spef``. With no ECO round the
+two netlists are the same. The 400 worst endpoints of each view
+(one path an endpoint):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - In both lists
+     - Extracted minus estimated slack, mean / median
+     - Within 10 ps
+   * - 200 worst at global route
+     - 108
+     - -10.7 / -10.0 ps
+     - 54
+   * - 200 worst extracted
+     - 122
+     - -14.5 / -13.8 ps
+     - 33
+
+So the global-route view is about 10 ps optimistic on the paths that
+matter, against 4.9 ps in run ``final`` (design review, C2), and its
+spread is wide. 28 endpoints miss extracted, against 1 in the estimate.
+The worst path, ``u_ingest/item_data[399]`` to
+``u_normalizer/row_exponent[1]``, reads +20.2 ps estimated and -20.3 ps
+extracted. Its clock arrivals differ by less than 1 ps in skew (launch 60.2
+and 60.3 ps after capture), and its clock reconvergence credit is 3.8 ps
+smaller extracted. The data path is 35.6 ps slower, nearly all in three
+weak drivers whose loads extract larger than estimated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Load, estimated / extracted
+     - Output slew
+     - Delay, estimated / extracted
+   * - ``u_ingest/_2318_`` (INVx1)
+     - 16.7 / 18.2 fF
+     - 270.5 / 290.3 ps
+     - 117.4 / 129.4 ps
+   * - ``u_normalizer/_21654_`` (AND5x1)
+     - 10.6 / 12.9 fF
+     - 171.8 / 209.2 ps
+     - 145.2 / 157.5 ps
+   * - ``u_normalizer/_21665_`` (AND4x1)
+     - 7.1 / 8.0 fF
+     - 89.5 / 100.3 ps
+     - 74.4 / 81.5 ps
+
+The wire delay of the inverter's long net is 8.3 ps smaller extracted
+(34.6 against 42.9 ps), and the other wires add about 6 ps. The estimate
+thus takes too little capacitance on these nets, and the repair leaves
+x1 drivers with slews near 300 ps on paths with no margin. A per-layer
+capacitance fitted to this build's extraction, or a slew margin on the
+setup-critical nets at global route, would act on the cause; neither was
+tried, since either changes the stages before routing.
