@@ -303,7 +303,15 @@ weak drivers whose loads extract larger than estimated:
 The wire delay of the inverter's long net is 8.3 ps smaller extracted
 (34.6 against 42.9 ps), and the other wires add about 6 ps. The estimate
 thus takes too little capacitance on these nets, and the repair leaves
-x1 drivers with slews near 300 ps on paths with no margin. A per-layer
-capacitance fitted to this build's extraction, or a slew margin on the
-setup-critical nets at global route, would act on the cause; neither was
-tried, since either changes the stages before routing.
+x1 drivers with slews near 300 ps on paths with no margin.
+
+The per-layer capacitance is not low overall. Over the 72,265 signal nets
+with wires in both views, the extracted wire capacitance is 0.947 of the
+estimate in sum; nets estimated at 1 to 3, 3 to 6, 6 to 10, 10 to 20 and
+over 20 fF extract at 0.971, 0.979, 0.970, 0.989 and 0.981 of it, and nets
+under 1 fF at 0.708. The error on the worst paths is therefore the spread of
+single nets (9 to 22% on the three above), which weak drivers turn into
+delay, together with a repair that ended the stage at -1.54 ps against its
+15 ps margin. A scaled-up capacitance would not act on it; a slew margin on
+setup-critical nets, or a repair that reaches its margin, would. Neither
+was tried, since either changes the stages before routing.
