@@ -522,7 +522,9 @@ that covers it.
        changed nets alone stopped the same way, on run ``closing``'s round 1
        in its third pass and on run ``trunk``'s in its first, the second
        with every signal net of the cells beside each change cleared too
-       (runs, ECO trial)
+       (runs, ECO trial). Run ``trunk-eco``'s round then routed every net:
+       its repair reached +8.5 ps setup in its view, and the rerouted paths
+       read -25.5 ps at sign-off (runs, Run trunk-eco)
    * - C4
      - The ECO's clock edits moved a register onto its bank gate's output
        net, 90 um away, and its clock pin read 69.8 ps at TT.
@@ -624,8 +626,8 @@ that covers it.
      - Open. Run ``closing`` moved 135 of 625 leaves and left 6 pins over
        60 ps (68.2 ps at TT), against 64 in run ``balance``. Run ``trunk``,
        with no ECO round, left 33 (94.0 ps at TT, worst
-       ``g_bank[6].u_bank/capture_data[72]``), which the ECO's slew buffers
-       are for
+       ``g_bank[6].u_bank/capture_data[72]``). Closed: after one ECO round
+       with its slew buffers, run ``trunk-eco`` has none over (46.8 ps)
    * - C10
      - 90 data pins over Liberty's 320 ps at SS in run ``balance`` after
        extraction, none at global route.
@@ -635,7 +637,9 @@ that covers it.
        The ECO's ``repair_design`` on extracted wires covers the class.
      - The ECO stage of the next full run.
      - Open. Run ``closing`` had 122 pins over (359.4 ps) and run
-       ``trunk`` 180 (382.1 ps), both with no ECO round
+       ``trunk`` 180 (382.1 ps), both with no ECO round. After one ECO
+       round, run ``trunk-eco`` has 13, all scan-enable pins (331 ps), since
+       the repair leaves the scan-enable tree as routed
    * - C11
      - Hold from the scan inputs read up to 26 ps worse at sign-off than in
        the flow (-15.9 ps at FF in run ``balance``).

@@ -27,8 +27,9 @@ Figures
 Every column is measured with the full-load workload above, on the final
 netlist of its run:
 
-- Run ``trunk`` has the current RTL (``075dd45``) and the current flow
-  with its clock trunk rule, routed with no ECO round (runs, Run trunk).
+- Run ``trunk-eco`` has the current RTL (``075dd45``) and the current flow
+  with its clock trunk rule, after one ECO round (runs, Run trunk-eco).
+- Run ``trunk`` is the same layout before the ECO round (runs, Run trunk).
 - Run ``closing`` has the same RTL and the flow before the trunk rule,
   routed with no ECO round (runs, Run closing).
 - Run ``balance`` has the same RTL, routed with no ECO round (runs, Run
@@ -43,6 +44,7 @@ netlist of its run:
    :header-rows: 1
 
    * - Workload
+     - Run ``trunk-eco`` (mW)
      - Run ``trunk`` (mW)
      - Run ``closing`` (mW)
      - Run ``balance`` (mW)
@@ -52,6 +54,7 @@ netlist of its run:
      - Macros on per cycle
    * - Idle, standard cells
      - 2.52
+     - 2.52
      - 2.59
      - 2.61
      - 1.72
@@ -59,6 +62,7 @@ netlist of its run:
      - 1.68
      - 0
    * - Two users, standard cells
+     - 10.44
      - 10.41
      - 10.53
      - 10.47
@@ -67,6 +71,7 @@ netlist of its run:
      - 12.63
      - 2.31
    * - Full load, standard cells
+     - 25.41
      - 25.37
      - 25.55
      - 25.33
@@ -76,6 +81,7 @@ netlist of its run:
      - 6.38
    * - Full load with macros (estimate)
      - 57.3
+     - 57.3
      - 57.4
      - 57.2
      - 56.4
@@ -84,6 +90,7 @@ netlist of its run:
      -
    * - Idle / full load
      - 9.9% (at most 15%)
+     - 9.9%
      - 10.2%
      - 10.3%
      - 7.0%
@@ -91,7 +98,8 @@ netlist of its run:
      - 6.6%
      -
    * - Two users / full load
-     - 41.0% (at most 40%)
+     - 41.1% (at most 40%)
+     - 41.0%
      - 41.2%
      - 41.3%
      - 39.2%
@@ -148,13 +156,14 @@ their full-load power at two users, so gating masked user slices there
 would save little.
 
 Sign-off's ``power`` check reads the same full-load workload on the final
-layout: 89.8 mW for run ``trunk``, 90.0 mW for run ``closing``, 89.0 mW for
+layout: 89.8 mW for runs ``trunk-eco`` and ``trunk``, 90.0 mW for run ``closing``, 89.0 mW for
 run ``final``, 88.9 mW for run ``close`` and 89.7 mW for run ``release``
 (estimates, macros included). Its ``ir`` check holds the
 static drop at that power to 2.4% per rail (3% at 1.25 times full load). The
 first grid dropped 2.48% on VDD on run ``close``'s layout and 2.44% / 2.49% on
 run ``release``'s. With 2 um M9 straps every 3.125 um and 1.8 um M8 straps,
-run ``trunk`` drops 1.42% on VDD and 1.72% on VSS (sign-off ``ir``), run
+run ``trunk-eco`` drops 1.43% on VDD and 1.72% on VSS (sign-off ``ir``),
+run ``trunk`` 1.42% and 1.72%, run
 ``closing`` 1.48% and 1.76%, and run ``final`` 1.48% and 1.60%. Before the workload was corrected (design review, section
 Closure findings), it read about five of eight users, and the ``power`` check
 of run ``release`` gave 86.2 mW.

@@ -242,6 +242,15 @@ unless the record says otherwise.
      - not read
      - 7,476 at half of pass 0
      - 42,307
+   * - trunk-eco (trunk_eco.rst)
+     - ``99d0159`` (ECO of ``17ce95a``) on run ``trunk``'s routed database
+     - Sign-off after one ECO round with a route of every net: ``SIGNOFF FAIL``, 24 passed
+     - -25.5 (extracted, 48 endpoints); +8.5 in the repair's view
+     - -598.9
+     - +3.8 (SS), -0.9 (TT), -4.5 (FF), 1 endpoint each
+     - 0
+     - 0 from the router; 1 M3 corner spacing at sign-off
+     - 42,307
 
 Beside the flow runs, we ran each project check on a damaged copy of run
 ``balance``'s build (runs, Project checks on damaged inputs).

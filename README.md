@@ -10,23 +10,26 @@ project's own Tcl.
 
 ![Routed svm_slice with two rows of four macros in facing pairs, write side west and read side east](doc/routed.png)
 
-The picture is the final database of run `trunk` (runs, Run trunk). Its
-global-route congestion map is in `doc/congestion.png`.
+The picture is the final database of run `trunk-eco` (runs, Run trunk-eco).
+Its global-route congestion map, which run `trunk` shares, is in
+`doc/congestion.png`.
 
 ## Status
 
 The design is **not signed off**.
 
-The last sign-off on record is run `trunk`: `ECO_ROUNDS=0 JOBS=8 make
+The last sign-off on record is run `trunk-eco`: `ECO_ROUNDS=1 JOBS=8 make
 signoff-record FLOW_CPUS=0-11 FLOW_THREADS=12` in a clean clone of
-`78d1742`, with the stages through global route kept from the same clone's
-build at `ee255ff`, whose flow inputs are the same, and no ECO round (runs,
-Run trunk). It ends `SIGNOFF FAIL` with 25 checks passed: `clocks` fails on
-clock-pin slew, `slack` and `electrical` are open, and `make power-report`
-fails on the two-user ratio. The release bars (`signoff run --release`)
-end `SIGNOFF FAIL` with 26 passed, so no release is cut. The figures below
-come from run `trunk`. Later commits change documents, the stage stamps
-and the ECO stage, which a run with no ECO round does not use.
+`99d0159`, whose build folder was a copy of run `trunk`'s, so the stages
+through detailed routing were kept by their stamps and one ECO round with a
+route of every net was built (runs, Run trunk-eco). Run `trunk` is the same
+layout before the ECO: `ECO_ROUNDS=0` in a clean clone of `78d1742` (runs,
+Run trunk). Run `trunk-eco` ends `SIGNOFF FAIL` with 24 checks passed:
+`routing` and `clocks` fail (one M3 corner spacing marker, and a pending
+row that no longer fails), `slack` and `electrical` are open, and `make
+power-report` fails on the two-user ratio. The release bars (`signoff run
+--release`) fail too, so no release is cut. The figures below come from
+run `trunk-eco`. Later commits change documents only.
 
 Closed:
 - RTL of every unit at full size, a testbench of twelve runs written from
@@ -34,31 +37,31 @@ Closed:
   surviving faults cannot be seen at the ports (Proofs of the surviving
   faults).
 - Static drop, DRC, LVS, gate simulation, equivalence, crossings, the power
-  grid, placement and the port registers' clock budget (sign-off, run
-  `trunk`).
+  grid, placement, the port registers' clock budget and clock-pin slew
+  (sign-off, run `trunk-eco`).
 - The `ctrl_clk` mean latency is within 30 ps of the `clk` mean (`make
   check-latency`).
 - The clock trunk detour over the SRAM columns: with a double-spacing rule
   on the 51 trunk nets the router takes them straight, detailed routing
   takes 1 h 27 min instead of 2 h 34 min, and hold misses at FF fall from
-  731 endpoints to 2 (design review, C13).
+  731 endpoints to 2 before the ECO (design review, C13).
 - Hand-off views are built by `make views` and checked, and memory BIST
   passes on the final netlist with planted faults reported as exactly their
-  banks (runs, Memory BIST on the final netlist (run trunk)).
+  banks (runs, Memory BIST on the final netlist (run trunk-eco)).
 
 Open:
-- Setup misses by 20.3 ps at SS on 28 endpoints. The global-route stage
-  read -1.54 ps, so extraction still reads about 19 ps worse.
-- Hold misses by 1.3 ps at TT and 2.6 ps at FF on an input port path, and
-  by 1.9 ps at FF on one SRAM address pin.
-- 180 data pins exceed 320 ps of slew at SS (382.1 ps), and 33 register
-  clock pins exceed 60 ps at TT (94.0 ps).
-- These are for the ECO on the routed database, which has not completed a
-  round in a run that reached sign-off. A route of only the changed nets
-  stopped on pins without access points in earlier trials (runs, ECO
-  trial); each round now also routes the signal nets of the cells beside
-  each change.
-- Two-user power is 41.0% of full load, against 40%. Three changes have
+- Setup misses by 25.5 ps at SS on 48 endpoints. The ECO's repair reached
+  +8.5 ps in its view, but its route of every net moved the paths (-20.3 ps
+  before the round). A route of only the changed nets stops on pins without
+  access points (runs, ECO trial). Before routing, the global-route view is
+  about 10 ps optimistic on the worst paths (runs, Run trunk).
+- Hold misses by 0.9 ps at TT and 4.5 ps at FF on one input port path,
+  which the ECO's view under the flow's constraints reads at +3.2 ps.
+- 13 scan-enable pins read 331 ps of slew at SS, against 320 ps. The ECO
+  leaves the scan-enable tree as routed.
+- One M3 corner spacing marker at sign-off, which the router did not
+  report.
+- Two-user power is 41.1% of full load, against 40%. Three changes have
   missed the bound, and the balance buffers ahead of the clock gates, which
   toggle in every workload, are its largest avoidable share (Power of
   svm_slice).
@@ -67,28 +70,28 @@ Open:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Reads in every 8-cycle window at the peak row rate | at least 7 | 7 | testbench `test=workload` in sign-off `bench`, `trunk` |
-| Read latency without contention | at most 6 cycles | 6 | testbench `test=workload` in sign-off `bench`, `trunk` |
+| Reads in every 8-cycle window at the peak row rate | at least 7 | 7 | testbench `test=workload` in sign-off `bench`, `trunk-eco` |
+| Read latency without contention | at most 6 cycles | 6 | testbench `test=workload` in sign-off `bench`, `trunk-eco` |
 | Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (the four survivors, 4, 90, 98 and 103, proved invisible at the ports) | `make function`, `make prove-survivors`, `b2bce76` |
 | Coverage, lines / branches | 90% / 90% | 100% / 99.46% | `make function`, `b2bce76` |
-| Synthesised cells | about 50,000 | 60,939 (sign-off `size`) | `trunk` |
-| Die area | at most 44,082 um2 | 44,082 um2 (184.606 x 238.788 um) | `trunk` |
-| `ctrl_clk` mean latency against `clk`, SS / FF | within 30 ps | 20.5 / 6.2 ps (`ctrl_clk` later) | `make check-latency`, `trunk` |
-| Setup WNS at SS | 0 | -20.3 ps (28 endpoints), no ECO round | sign-off `slack`, `trunk` |
-| Hold WNS, SS / TT / FF | 0 | +4.5 / -1.3 / -2.6 ps (0 / 1 / 2 endpoints), no ECO round | sign-off `slack`, `trunk` |
-| Hold buffers, tree / global route | none stated | 5,645 / 478 | `trunk` |
-| Global-route overflow | 0 | 0 (M3 49.9%) | `trunk` |
-| Router violations | 0 | 0 | sign-off `routing`, `trunk` |
-| Idle / two-user standard-cell power of full load | at most 15% / 40% | 9.9% / 41.0% | `make power-report`, `trunk` |
-| Full-load power at TT | none stated | 25.4 mW cells, 57.3 mW with 6.4 macros on (estimate) | `make power-report`, `trunk` |
-| Static drop at full load | 2.4% per rail | VDD 1.42%, VSS 1.72% at 89.8 mW (estimate) | sign-off `ir`, `trunk` |
-| Clock-pin slew at TT | at most 60 ps | 94.0 ps, 33 pins over, no ECO round | sign-off `clocks`, `trunk` |
-| Port registers against the mean clock latency | 47.05 ps | 0 of 2,280 over (worst 26.6 ps at SS) | sign-off `clocks`, `trunk` |
-| Data slew | Liberty's 320 ps | 382.1 ps, 180 pins over at SS, no ECO round | sign-off `electrical`, `trunk` |
-| DRC / LVS | no class beyond a stock block's | pass / pass | sign-off `drc`, `lvs`, `trunk` |
-| Gate simulation, BIST included | every run on both netlists | 24 of 24 | sign-off `gatesim`, `trunk` |
-| Memory BIST on the final netlist | all eight macros, a planted fault found | all pass in 2,585 cycles from the START write, and planted faults are reported as their banks | `make bist-record`, `trunk` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (25 passed; `clocks` failed, `slack` and `electrical` open) | `make signoff-record`, `trunk` |
+| Synthesised cells | about 50,000 | 60,939 (sign-off `size`) | `trunk-eco` |
+| Die area | at most 44,082 um2 | 44,082 um2 (184.606 x 238.788 um) | `trunk-eco` |
+| `ctrl_clk` mean latency against `clk`, SS / FF | within 30 ps | 4.3 / 8.5 ps (`clk` later) | `make check-latency`, `trunk-eco` |
+| Setup WNS at SS | 0 | -25.5 ps (48 endpoints) after one ECO round; -20.3 ps (28) before it | sign-off `slack`, `trunk-eco`, `trunk` |
+| Hold WNS, SS / TT / FF | 0 | +3.8 / -0.9 / -4.5 ps (0 / 1 / 1 endpoints) | sign-off `slack`, `trunk-eco` |
+| Hold buffers, tree / global route / ECO | none stated | 5,645 / 478 / 2 | `trunk-eco` |
+| Global-route overflow | 0 | 0 (M3 49.9%) | `trunk-eco` |
+| Router violations | 0 | 0 from the router; 1 M3 corner spacing marker at sign-off | sign-off `routing`, `trunk-eco` |
+| Idle / two-user standard-cell power of full load | at most 15% / 40% | 9.9% / 41.1% | `make power-report`, `trunk-eco` |
+| Full-load power at TT | none stated | 25.4 mW cells, 57.3 mW with 6.4 macros on (estimate) | `make power-report`, `trunk-eco` |
+| Static drop at full load | 2.4% per rail | VDD 1.43%, VSS 1.72% at 89.8 mW (estimate) | sign-off `ir`, `trunk-eco` |
+| Clock-pin slew at TT | at most 60 ps | 46.8 ps, none over | sign-off `clocks`, `trunk-eco` |
+| Port registers against the mean clock latency | 47.05 ps | 0 of 2,280 over (worst 27.0 ps at SS) | sign-off `clocks`, `trunk-eco` |
+| Data slew | Liberty's 320 ps | 331 ps, 13 scan-enable pins over at SS | sign-off `electrical`, `trunk-eco` |
+| DRC / LVS | no class beyond a stock block's | pass / pass | sign-off `drc`, `lvs`, `trunk-eco` |
+| Gate simulation, BIST included | every run on both netlists | 24 of 24 | sign-off `gatesim`, `trunk-eco` |
+| Memory BIST on the final netlist | all eight macros, a planted fault found | all pass in 2,585 cycles from the START write, and planted faults are reported as their banks | `make bist-record`, `trunk-eco` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (24 passed; `routing` and `clocks` failed, `slack` and `electrical` open) | `make signoff-record`, `trunk-eco` |
 
 ## Tools
 
