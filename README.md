@@ -114,7 +114,9 @@ and `make prove-survivors` on cores 12 to 14, while the flow runs through
 detailed placement on cores 0 to 11 with the placed-design and floorplan
 checks and `signoff run --early`, and ends with `ci: N passed, N failed`.
 From a clean clone of `5b500d3` with no home folder and nothing else
-running, `.ci/run` passed its four steps in 15 min 56 s.
+running, `.ci/run` passed its four steps in 15 min 56 s, and from a clean
+clone of `1831476`, beside the fill, GDS and sign-off of run `trunk-eco`,
+in 19 min 32 s.
 
 `make signoff` rebuilds the layout with 12 threads (`make final`: synthesis
 to routing, the ECO stage, fill and GDS, `FLOW_CPUS=0-11 FLOW_THREADS=12`),
