@@ -80,7 +80,6 @@ stayed open, and ``make power-report`` failed on the two-user ratio.
      - 9.9% / 41.1% (25.41 mW full load at TT)
      - 9.9% / 41.0%
 
-The release bars (``build/signoff_release``) were run after it as well.
 Memory BIST on the final netlist passed as in run ``trunk`` (``make
 bist-record``). The worst path of each mode, corner and check is in runs,
 Run trunk-eco: worst paths at sign-off.
@@ -99,9 +98,16 @@ Readings
   review's C3 again, and a route of only the changed nets still stops on
   DRT-1231 (runs, ECO trial). A second round would move the paths again.
 - The hold miss on the input port path ``rd_req_index[3]`` to
-  ``u_arbiter/request_index[3]`` reads +3.2 ps at FF in the ECO's view
-  (``5_1_grt.sdc``, the flow's constraints) and -4.5 ps at sign-off (the
-  mode's SDC). The flow's and sign-off's views differ on this port path by
-  about 8 ps; the cause was not read.
+  ``u_arbiter/request_index[3]`` reads +3.2 ps at FF in the ECO's view and
+  -4.5 ps at sign-off. The port delays count from a reference register at
+  the mean clock arrival. The ECO reads ``5_1_grt.sdc``, written at global
+  route, where every ``clk`` port names
+  ``u_exponent_store/g_group[11].g_entry[5].value_q[2]`` (chosen on the
+  estimates, in one session for all corners). Sign-off chooses again on
+  the final database for each corner (``effective.sdc``): two write-queue
+  registers at SS and TT, and ``rd_rsp_data[480]`` at FF. The ECO thus
+  repairs port paths against a reference that sign-off no longer uses. It
+  should read the mode's constraints again on the extracted wires, one
+  corner at a time for the port budgets; this was not done.
 - The M3 corner spacing marker was found by sign-off's ``routing`` check
   and not by the router, which ended with 0 violations.

@@ -56,7 +56,9 @@ Open:
   access points (runs, ECO trial). Before routing, the global-route view is
   about 10 ps optimistic on the worst paths (runs, Run trunk).
 - Hold misses by 0.9 ps at TT and 4.5 ps at FF on one input port path,
-  which the ECO's view under the flow's constraints reads at +3.2 ps.
+  which the ECO's view reads at +3.2 ps: the ECO times the ports from the
+  reference register chosen at global route, and sign-off chooses again
+  for each corner (runs, Run trunk-eco).
 - 13 scan-enable pins read 331 ps of slew at SS, against 320 ps. The ECO
   leaves the scan-enable tree as routed.
 - One M3 corner spacing marker at sign-off, which the router did not
