@@ -27,7 +27,7 @@ ECO round
    eco: 261 cells new, moved or resized, 334 nets rewired, 0 wires removed for routing again
 
 Sixteen of the clock edits are slew buffers on bank capture and write-queue
-slice leaves. The route of every net took 1 h 25 min (passes of 35,438,
+slice leaves. The route of every net took about 1 h 27 min (passes of 35,438,
 6,834, 5,159, 246, 14, 2, 1, 1 and 0 violations), about as long as run
 ``trunk``'s first route. Extraction of the rerouted database
 (``5_2_eco_1_extract.log``) read setup -25.5 ps at SS and hold +14.3 / +9.7
