@@ -39,8 +39,14 @@ Sign-off
 --------
 
 Sign-off (``build/signoff/run.log``) ended ``SIGNOFF FAIL`` with 24 checks
-passed: ``routing`` and ``clocks`` failed, ``slack`` and ``electrical``
-stayed open, and ``make power-report`` failed on the two-user ratio.
+passed: ``routing`` and ``clocks`` failed (``clocks`` only on the pending
+row for clock-pin slew, which no longer fails), ``slack`` and
+``electrical`` stayed open, and ``make power-report`` failed on the
+two-user ratio. The release bars (``build/signoff_release``) ended
+``SIGNOFF FAIL`` with 25 passed and ``routing``, ``slack``, ``clocks`` and
+``electrical`` failed. ``make signoff-record`` ended with 9 steps passed and
+3 failed (``power-report``, ``signoff``, ``release``); the hand-off views
+and every other project check passed.
 
 .. list-table::
    :header-rows: 1
