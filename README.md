@@ -29,7 +29,7 @@ Run trunk). Run `trunk-eco` ends `SIGNOFF FAIL` with 24 checks passed:
 row that no longer fails), `slack` and `electrical` are open, and `make
 power-report` fails on the two-user ratio. The release bars (`signoff run
 --release`) fail too, so no release is cut. The figures below come from
-run `trunk-eco`. Later commits change documents only.
+run `trunk-eco`. Later commits change documents and the pending list only.
 
 Closed:
 - RTL of every unit at full size, a testbench of twelve runs written from
