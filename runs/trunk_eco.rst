@@ -116,4 +116,6 @@ Readings
   should read the mode's constraints again on the extracted wires, one
   corner at a time for the port budgets; this was not done.
 - The M3 corner spacing marker was found by sign-off's ``routing`` check
-  and not by the router, which ended with 0 violations.
+  and not by the router, which ended with 0 violations. It is listed as a
+  pending row; ``signoff run --only routing`` on this database with that
+  list then reads the check as open.
