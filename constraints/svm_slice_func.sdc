@@ -100,9 +100,11 @@ set_output_delay {*}$control -min 0 [get_ports scan_out[0]]
 # RESETS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {rst_n ctrl_rst_n}]
 
-# rst_n asserts asynchronously into the clear pins of its synchroniser and
-# through them to the ready and valid outputs. One clk period bounds that path,
-# and removal needs no check because the release is synchronised.
+# rst_n asserts asynchronously into the clear pins of its synchroniser. From
+# there it reaches only the ready and valid outputs and the D pin of the
+# synchroniser's third flop, the one flop that samples it. No other flop or
+# clock-gate enable sees it. One clk period bounds those paths, and removal
+# needs no check because the release is synchronised.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 941
 set_false_path -hold -from [get_ports rst_n]
 

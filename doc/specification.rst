@@ -360,19 +360,34 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``ctrl_rst_n`` the ``ctrl_clk``
 domain. Each asserts asynchronously and is released through its own
-``svm_reset_sync`` on its own clock, which has two outputs:
+``svm_reset_sync`` on its own clock, which has three outputs:
 
 - ``released`` is the second of two flops with an asynchronous clear. It falls
   with the port and rises at the second edge after the port rises. It only
   gates the ready and valid outputs of its domain.
-- ``reset`` (active high) comes from two more plain flops on the same clock.
+- ``sampled`` is ``released`` as seen by a plain flop at the last edge. This
+  flop is the only one that samples ``released``.
+- ``reset`` (active high) comes from that flop and one more on the same clock.
   It rises at the second edge after ``released`` falls and falls at the second
   edge after ``released`` rises. It is the synchronous reset of every other
   flop of the domain and the only reset signal sent to the other domain.
 
-The asynchronous output never reaches a flop's data input, in either domain.
-An assertion just before an edge could otherwise be seen by one flop of a
-handshake and missed by the next (design review, section Second reading, R1).
+The asynchronous output never reaches a flop's data input or a clock gate's
+enable, in either domain. An assertion just before an edge could otherwise be
+seen by one flop of a handshake and missed by the next (design review, section
+Second reading, R1). Each handshake is therefore taken inside from its ready
+or valid register alone, so every flop and clock gate of a transfer sees one
+value of it, and ``drained`` reads the ready registers too.
+
+Between the assertion and the edge at which ``reset`` clears the domain, a
+transfer can be taken inside that the port no longer showed. In the ``clk``
+domain it is dropped with everything else in flight. In the AXI slave a write
+that executes once ``sampled`` is low makes no request to the core, so it
+neither starts BIST nor clears an ``INCOMPLETE`` bit. A write that executes
+while ``sampled`` is still high had its handshakes at or before the edge at
+which the flop missed the assertion. The ready output's path to the master's
+capture is far longer than the synchroniser's own input path, so the master
+saw that handshake as well.
 
 Only the first two flops of each synchroniser have an asynchronous clear,
 because ASAP7 has no scan flop with one. Every other flop resets synchronously

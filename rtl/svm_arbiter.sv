@@ -7,6 +7,7 @@ module svm_arbiter (
 
   input  logic       rd_req_valid,
   output logic       rd_req_ready,
+  output logic       ready_state,       // ready register, without released
   input  logic       rd_req_column,
   input  logic [3:0] rd_req_index,
   input  logic [2:0] rd_req_quad,
@@ -30,8 +31,11 @@ module svm_arbiter (
   logic ready_q;
   logic accept;
 
+  // accept comes from the register alone, so every flop and clock gate of the
+  // handshake sees the same transfer when rst_n asserts just before an edge.
   assign rd_req_ready = ready_q & released;
-  assign accept       = rd_req_valid & rd_req_ready;
+  assign ready_state  = ready_q;
+  assign accept       = rd_req_valid & ready_q;
 
   // ISSUE
   // A read in the request register always issues, and the head row takes any

@@ -3,6 +3,7 @@ module svm_axi_regs (
   input  logic        ctrl_clk,
   input  logic        ctrl_reset,
   input  logic        ctrl_released,
+  input  logic        ctrl_sampled,
   input  logic        axi_awvalid,
   output logic        axi_awready,
   input  logic [7:0]  axi_awaddr,
@@ -66,11 +67,15 @@ module svm_axi_regs (
   assign axi_arready = ar_ready & ctrl_released;
   assign axi_rvalid = r_valid & ctrl_released;
 
-  assign aw_fire = axi_awvalid & axi_awready;
-  assign w_fire = axi_wvalid & axi_wready;
-  assign b_fire = axi_bvalid & axi_bready;
-  assign ar_fire = axi_arvalid & axi_arready;
-  assign r_fire = axi_rvalid & axi_rready;
+  // The internal transfer terms come from the registers alone, so every flop and
+  // clock gate of a handshake sees the same transfer when ctrl_rst_n asserts just
+  // before an edge. A transfer taken here that the port no longer showed is
+  // cleared by ctrl_reset, and its write is kept from the core below.
+  assign aw_fire = axi_awvalid & aw_ready;
+  assign w_fire = axi_wvalid & w_ready;
+  assign b_fire = b_valid & axi_bready;
+  assign ar_fire = axi_arvalid & ar_ready;
+  assign r_fire = r_valid & axi_rready;
 
   // WRITE ADDRESS AND DATA
   logic        write_address_full;
@@ -132,7 +137,10 @@ module svm_axi_regs (
   end
 
   // WRITE DECODE
+  // A write that executes after ctrl_rst_n was sampled low makes no request to
+  // the core, since its handshakes may have ended after the assertion.
   logic write_allowed;
+  logic write_core;
   logic write_scratch;
   logic write_start;
   logic write_slot_status;
@@ -149,9 +157,10 @@ module svm_axi_regs (
     end
   end
 
+  assign write_core = write_execute & write_allowed & ctrl_sampled;
   assign write_scratch = write_execute & write_allowed & (write_address == ADDRESS_SCRATCH);
-  assign write_start = write_execute & write_allowed & (write_address == ADDRESS_BIST_CONTROL) & write_data[0];
-  assign write_slot_status = write_execute & write_allowed & (write_address == ADDRESS_SLOT_STATUS);
+  assign write_start = write_core & (write_address == ADDRESS_BIST_CONTROL) & write_data[0];
+  assign write_slot_status = write_core & (write_address == ADDRESS_SLOT_STATUS);
 
   // WRITE RESPONSE
   always_ff @(posedge ctrl_clk) begin

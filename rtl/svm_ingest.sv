@@ -10,6 +10,7 @@ module svm_ingest #(
 
   input  logic          in_valid,
   output logic          in_ready,
+  output logic          ready_state,     // ready register, without released
   input  logic [3:0]    in_antenna,
   input  logic [2:0]    in_quad,
   input  logic [1151:0] in_data,
@@ -36,8 +37,11 @@ module svm_ingest #(
   logic ready_q;
   logic accept;
 
-  assign in_ready = ready_q & released;
-  assign accept   = in_valid & in_ready;
+  // accept comes from the register alone, so every flop and clock gate of the
+  // handshake sees the same transfer when rst_n asserts just before an edge.
+  assign in_ready    = ready_q & released;
+  assign ready_state = ready_q;
+  assign accept      = in_valid & ready_q;
 
   // STROBE
   // A strobe with no row accepted since the previous one, or since the masks

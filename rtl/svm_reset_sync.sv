@@ -3,6 +3,7 @@ module svm_reset_sync (
   input  logic clk,
   input  logic reset_n_in,
   output logic released,  // falls with the port, only for gating ready and valid outputs
+  output logic sampled,   // released as seen at the last edge
   output logic reset      // active high, synchronous, two cycles after released falls
 );
 
@@ -23,7 +24,9 @@ module svm_reset_sync (
   assign released = stage2_n;
 
   // Two more plain flops, so every flop of the domain and every reset sent to the
-  // other domain sees the assertion on a clock edge, never asynchronously.
+  // other domain sees the assertion on a clock edge, never asynchronously. The
+  // first is the only flop that samples released, and its output also tells the
+  // domain from the next edge on that its reset has asserted.
   logic delay1_n;
   logic delay2_n;
 
@@ -32,6 +35,7 @@ module svm_reset_sync (
     delay2_n <= delay1_n;
   end
 
+  assign sampled = delay1_n;
   assign reset = ~delay2_n;
 
 endmodule

@@ -56,12 +56,14 @@ module svm_slice #(
   logic released;
   logic reset;
   logic ctrl_released;
+  logic ctrl_sampled;
   logic ctrl_reset;
 
   svm_reset_sync u_reset_sync (
     .clk        (clk),
     .reset_n_in (rst_n),
     .released   (released),
+    .sampled    (),
     .reset      (reset)
   );
 
@@ -69,6 +71,7 @@ module svm_slice #(
     .clk        (ctrl_clk),
     .reset_n_in (ctrl_rst_n),
     .released   (ctrl_released),
+    .sampled    (ctrl_sampled),
     .reset      (ctrl_reset)
   );
 
@@ -86,6 +89,7 @@ module svm_slice #(
   logic [7:0]    ingest_zero;
   logic          ingest_ready;
   logic          ingest_empty;
+  logic          ingest_port_ready;
 
   svm_ingest #(
     .NORM_LANES  (NORM_LANES),
@@ -97,6 +101,7 @@ module svm_slice #(
     .released     (released),
     .in_valid     (in_valid),
     .in_ready     (in_ready),
+    .ready_state  (ingest_port_ready),
     .in_antenna   (in_antenna),
     .in_quad      (in_quad),
     .in_data      (in_data),
@@ -222,6 +227,7 @@ module svm_slice #(
   logic [2:0] request_quad;
   logic [7:0] request_mask;
   logic       read_issue;
+  logic       request_port_ready;
 
   svm_arbiter u_arbiter (
     .clk              (clk),
@@ -230,6 +236,7 @@ module svm_slice #(
     .released         (released),
     .rd_req_valid     (rd_req_valid),
     .rd_req_ready     (rd_req_ready),
+    .ready_state      (request_port_ready),
     .rd_req_column    (rd_req_column),
     .rd_req_index     (rd_req_index),
     .rd_req_quad      (rd_req_quad),
@@ -602,7 +609,7 @@ module svm_slice #(
   logic       bist_status_cleared;
   logic [7:0] bist_status_bank_fail;
 
-  assign drained = ~in_ready & ~rd_req_ready & ingest_empty & ~normal_busy & queue_empty
+  assign drained = ~ingest_port_ready & ~request_port_ready & ingest_empty & ~normal_busy & queue_empty
                  & ~request_valid & ~(|stage_valid) & ~(|bank_busy);
 
   svm_mbist u_mbist (
@@ -634,6 +641,7 @@ module svm_slice #(
     .ctrl_clk              (ctrl_clk),
     .ctrl_reset            (ctrl_reset),
     .ctrl_released         (ctrl_released),
+    .ctrl_sampled          (ctrl_sampled),
     .axi_awvalid           (axi_awvalid),
     .axi_awready           (axi_awready),
     .axi_awaddr            (axi_awaddr),
