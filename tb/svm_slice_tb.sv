@@ -329,6 +329,7 @@ module svm_slice_tb;
     logic [3:0] index;
     logic [2:0] quad;
     logic [7:0] mask;
+    logic measured;  // accepted in a measured window
   } request_t;
 
   request_t pending_requests [$];
@@ -566,6 +567,12 @@ module svm_slice_tb;
       accepted.push_back(upper);
     end
     candidates = accepted;
+
+    // A read of a quad that has not committed enables no macro, so it would understate the
+    // power measured over the window.
+    if (request.measured && find_version(int'(request.quad), candidates[0]) < 0)
+      fail($sformatf("read (column %0b index %0d quad %0d) accepted in cycle %0d in the measured window found the quad not committed",
+                     request.column, request.index, request.quad, request.cycle));
     total_responses++;
     if (rd_rsp_commit) total_flags++;
     response_cycle.push_back(request.cycle);
@@ -661,6 +668,7 @@ module svm_slice_tb;
   int start_write_cycle = -1;
   int start_ready_cycle = -1;
   bit measure_active = 1'b0;
+  bit measured_window = 1'b0;
   int measure_cycles = 0;
   logic [7:0] measure_window = '0;
   int min_reads = 8;
@@ -781,6 +789,7 @@ module svm_slice_tb;
       request.index = rd_req_index;
       request.quad = rd_req_quad;
       request.mask = rd_req_user_mask;
+      request.measured = measured_window;
       pending_requests.push_back(request);
     end
 
@@ -1776,9 +1785,11 @@ module svm_slice_tb;
     peak_slots_left = 24;
     row_mode = ROWS_PEAK;
     measure_active = 1'b1;
+    measured_window = 1'b1;
     from_ns = $realtime;
     while (row_mode != ROWS_OFF) @(negedge clk);
     measure_active = 1'b0;
+    measured_window = 1'b0;
     to_ns = $realtime;
     rows_expect_ready = 1'b0;
     wait_settled();
@@ -1818,8 +1829,10 @@ module svm_slice_tb;
     row_data_kind = DATA_TWO_USER;
     peak_slots_left = 18;
     row_mode = ROWS_PEAK;
+    measured_window = 1'b1;
     from_ns = $realtime;
     while (row_mode != ROWS_OFF) @(negedge clk);
+    measured_window = 1'b0;
     to_ns = $realtime;
     rows_expect_ready = 1'b0;
     wait_settled();
