@@ -1421,6 +1421,15 @@ module svm_slice_tb;
     wait_cycles(16);
   endtask
 
+  // Every quad written back to back and committed by one strobe, before a measured window opens.
+  task automatic fill_every_quad();
+    request_mode = REQUESTS_OFF;
+    for (int quad = 0; quad < 8; quad++) write_quad(quad, 16'hFFFF);
+    pulse_strobe_main();
+    wait_settled();
+    check_core_registers();
+  endtask
+
   // AXI MASTER
   // Inputs change at the clk falling edge in the first half of a ctrl_clk cycle.
   task automatic ctrl_step();
@@ -1776,6 +1785,7 @@ module svm_slice_tb;
     real to_ns;
     start_run();
     check_normaliser_rule();
+    fill_every_quad();
     request_mix = MIX_EVERY_USER;
     request_mode = REQUESTS_EVERY;
     wait_cycles(16);
@@ -1822,6 +1832,7 @@ module svm_slice_tb;
     real from_ns;
     real to_ns;
     start_run();
+    fill_every_quad();
     request_mix = MIX_TWO_USER;
     request_mode = REQUESTS_EVERY;
     wait_cycles(16);
@@ -2983,7 +2994,7 @@ module svm_slice_tb;
         fork test_idle(); join
       end
       "two_user": begin
-        watchdog_cycles = 3000;
+        watchdog_cycles = 3400;
         fork test_two_user(); join
       end
       "random": begin
