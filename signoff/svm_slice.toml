@@ -107,14 +107,18 @@ name = "*clk"
 driver = "BUFx4_ASAP7_75t_L"
 
 # POWER AND DROP
-# Full load enables about 6.4 banks a cycle in test=workload, and each
-# enabled macro adds the specified 5 mW. The feed points are every M9 strap
-# of a rail under each 20 um bump pad; flow/post_pdn.tcl writes them for the
-# built grid as power_sources.toml in the flow's reports, and they are copied
-# here from it (make check-sources compares the two).
+# test=workload commits every quad before its steady window opens, so full
+# load enables all eight macros in every cycle of the window. Each enabled
+# macro adds the specified 5 mW. The window leaves out the reset, the fill
+# and the drain. The feed points are every M9 strap of a rail under each
+# 20 um bump pad; flow/post_pdn.tcl writes them for the built grid as
+# power_sources.toml in the flow's reports, and they are copied here from it
+# (make check-sources compares the two).
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
 macro_mw.fakeram_256x128 = 5.0
 sources.VDD = [["M9", 25.115, 19.394], ["M9", 18.865, 19.394], ["M9", 12.615, 19.394], ["M9", 25.115, 119.394], ["M9", 18.865, 119.394], ["M9", 12.615, 119.394], ["M9", 25.115, 219.394], ["M9", 18.865, 219.394], ["M9", 12.615, 219.394], ["M9", 75.115, 69.394], ["M9", 68.865, 69.394], ["M9", 62.615, 69.394], ["M9", 75.115, 169.394], ["M9", 68.865, 169.394], ["M9", 62.615, 169.394], ["M9", 125.115, 19.394], ["M9", 118.865, 19.394], ["M9", 112.615, 19.394], ["M9", 125.115, 119.394], ["M9", 118.865, 119.394], ["M9", 112.615, 119.394], ["M9", 125.115, 219.394], ["M9", 118.865, 219.394], ["M9", 112.615, 219.394], ["M9", 175.115, 69.394], ["M9", 168.865, 69.394], ["M9", 162.615, 69.394], ["M9", 175.115, 169.394], ["M9", 168.865, 169.394], ["M9", 162.615, 169.394]]
 sources.VSS = [["M9", 21.990, 69.394], ["M9", 15.740, 69.394], ["M9", 9.490, 69.394], ["M9", 21.990, 169.394], ["M9", 15.740, 169.394], ["M9", 9.490, 169.394], ["M9", 71.990, 19.394], ["M9", 65.740, 19.394], ["M9", 59.490, 19.394], ["M9", 71.990, 119.394], ["M9", 65.740, 119.394], ["M9", 59.490, 119.394], ["M9", 71.990, 219.394], ["M9", 65.740, 219.394], ["M9", 59.490, 219.394], ["M9", 121.990, 69.394], ["M9", 115.740, 69.394], ["M9", 109.490, 69.394], ["M9", 121.990, 169.394], ["M9", 115.740, 169.394], ["M9", 109.490, 169.394], ["M9", 171.990, 19.394], ["M9", 165.740, 19.394], ["M9", 159.490, 19.394], ["M9", 171.990, 119.394], ["M9", 165.740, 119.394], ["M9", 159.490, 119.394], ["M9", 171.990, 219.394], ["M9", 165.740, 219.394], ["M9", 159.490, 219.394]]
