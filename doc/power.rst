@@ -13,7 +13,9 @@ Full load is a read every cycle with writes at the peak rate. The workload
 offers a request every cycle, rows and columns at random, every user read,
 while rows of eight random users arrive at one per eight cycles. The two-user
 workload offers row reads under the mask 0x03 every cycle, with rows at the
-peak rate whose other six users are zero. Idle runs both clocks with no
+peak rate whose other six users are zero. Both runs first write and commit
+all eight quads, and their steady windows open after that, so no read in a
+window finds a quad that has not committed. Idle runs both clocks with no
 traffic.
 
 The design has one supply pair, so all standard-cell and macro power is drawn
@@ -168,9 +170,9 @@ run ``trunk`` 1.42% and 1.72%, run
 Closure findings), it read about five of eight users, and the ``power`` check
 of run ``release`` gave 86.2 mW.
 
-The full-load workload reads 6.38 macros per cycle rather than eight,
-because forced write slots, strobes and reads of quads that have not yet
-committed leave some banks deselected.
+A read of all users and a row write each use all eight banks, and the
+full-load window issues one of them in each cycle, so all eight macros are
+enabled in every cycle of it.
 
 By unit
 -------

@@ -858,6 +858,11 @@ Power
        with the other six users zero
      - At most 40% of full load
 
+The full-load and two-user runs write and commit all eight quads before their
+measured windows open, because a read of a quad that has not committed enables
+no macro. Each cycle of the full-load window then issues a read of all users or
+a row write, and either one enables all eight macros.
+
 Both sides of each target are standard-cell power from the final netlist with
 the testbench's activity, measured by the project's own script. The power
 report also gives totals with the macros, marked as estimates because they
@@ -954,8 +959,9 @@ together:
    * - Run
      - Content
    * - ``test=workload``
-     - Rows at the peak rate with strobes, a request every cycle, row and
-       column reads. Prints ``FIGURE min_reads_per_8_cycles`` (fewest reads
+     - All quads committed first, then rows at the peak rate with strobes, a
+       request every cycle, row and column reads, each of which must find its
+       quad committed. Prints ``FIGURE min_reads_per_8_cycles`` (fewest reads
        in any 8-cycle window) and ``FIGURE read_latency_cycles``, and gives
        the full-load activity
    * - ``test=idle``
