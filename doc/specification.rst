@@ -229,7 +229,7 @@ Every row read, column read and row write uses all eight banks, so a write
 takes a whole bank cycle. The arbiter issues a read whenever one was accepted
 and a write in any issue cycle without one. To force a write slot it drops
 ``rd_req_ready`` for one cycle, and only when the oldest queued row has waited
-8 cycles and no forced slot was taken in the previous 8 cycles. A full queue
+8 cycles and no forced slot was taken in the previous 7 cycles. A full queue
 lowers ``in_ready`` and never forces a slot.
 
 The throughput follows from this rule:
