@@ -193,9 +193,12 @@ replaces the earlier one.
 
 ``in_ready`` is low while the core is in reset, while memory BIST runs or
 drains, and when the queue and the normaliser have no room for another row.
-With rows offered at most once every 8 cycles and a read request offered in
-every cycle, ``in_ready`` stays high and every row is written within 14 cycles
-of its acceptance (with ``NORM_LANES`` of 32, within 13).
+With ``NORM_LANES`` below 32 it is also low in the two cycles after each
+accepted row. A row is in the write path from its acceptance until it is
+written. While every row since the write path was last empty has come at least
+8 cycles after the one before, and with a read request offered in every cycle,
+every row is accepted in the cycle it is offered and is written within 14
+cycles of its acceptance (with ``NORM_LANES`` of 32, within 13).
 
 Slots and commits
 -----------------
@@ -217,8 +220,11 @@ Strobes commit in the order they arrive. A strobe with no row accepted since
 the previous strobe, the core reset or the end of the last memory BIST is
 dropped. It commits nothing, is not counted and is not reported by
 ``rd_rsp_commit``. Whatever the read traffic, the commit of a strobe follows it
-by at most 12 cycles while rows arrive at most once every 8 cycles, and by at
-most 33 cycles with rows in bursts. ``COMMIT_COUNT`` counts commits.
+by at most 12 cycles while every row since the write path was last empty has
+come at least 8 cycles after the one before, and by at most 33 cycles with rows
+in bursts. A commit follows a strobe sampled in cycle ``s`` by at most ``N``
+cycles when every request accepted in cycle ``s+N`` or later sees it.
+``COMMIT_COUNT`` counts commits.
 
 Reading
 -------

@@ -283,9 +283,12 @@ quad.
 The inversion engine learns that a commit has taken effect from
 ``rd_rsp_commit``. A flag is set at each commit and cleared by the next read
 that issues, which carries it to its response. The strobe commits when its
-marked row issues, so the strobe-to-commit bound is the row bound above. It
-is 12 cycles while rows arrive at most once every 8 cycles and 33 with rows in
-bursts. A marker with no row ahead of it commits within 4 cycles.
+marked row issues, and no request is accepted in the cycle before that issue.
+Counted at the ports, as the interface specification defines it (section Slots
+and commits), the strobe-to-commit bound is therefore one cycle less than the
+row bound above. It is at most 12 cycles while every row since the write path
+was last empty has come at least 8 cycles after the one before, and 33 with
+rows in bursts. A marker with no row ahead of it commits within 4 cycles.
 
 A strobe with no row accepted since the previous strobe, the reset or the end
 of a BIST is dropped. It would commit nothing, and dropping it means that each
