@@ -102,8 +102,11 @@ row is issued at most 12 cycles after it is accepted and a strobe commits at
 most 12 cycles after it is sampled. A bound of 11 fails. With rows in bursts,
 which the ``in_ready`` credit limits to four rows inside the write path, the
 bound is 33 cycles, and 32 fails. A strobe with nothing in flight commits
-exactly 4 cycles after it is sampled. These are the bounds that the interface
-specification states (section Slots and commits).
+within 4 cycles. These are the bounds that the interface specification states
+(section Slots and commits). In the models its lone marker takes a queue entry
+and commits exactly 4 cycles after the strobe. The RTL commits the marker as it
+reaches the empty queue, one cycle earlier, so at 32 lanes a request accepted 3
+cycles after the strobe already sees the commit.
 
 The worst case at the peak rate is a row accepted in cycle 0 with a request in
 every cycle. It reaches the queue at the end of cycle 3, ``rd_req_ready`` is
@@ -115,7 +118,8 @@ Decisions
 ---------
 
 The design specification and the interface specification leave the following
-open. The models fix them as below, and the RTL follows them.
+open. The models fix them as below, and the RTL follows them, except for a lone
+marker that finds the queue empty.
 
 - Two forced slots may be exactly 8 cycles apart. With a spacing of 9 the
   write service rate falls below the peak row rate, so the latency grows by one
@@ -123,17 +127,21 @@ open. The models fix them as below, and the RTL follows them.
 - A queue entry's wait counts the cycles since it was written into the queue.
   ``rd_req_ready`` is low in the head row's eighth cycle in the queue, unless a
   forced cycle lies in the seven cycles before, and the row issues in the next
-  cycle. Only a row at the head forces a slot.
+  cycle. A row that becomes the head in or after its eighth cycle in the queue
+  lowers ``rd_req_ready`` in its second cycle at the head, if a read still
+  blocks it and no forced cycle lies in the seven cycles before. Only a row at
+  the head forces a slot.
 - A read in the request register always issues. The head row issues in a cycle
-  with no read. A lone marker at the head issues in any cycle, beside a read,
-  and that read is ordered before its commit.
+  with no read. A lone marker commits in any cycle, beside a read, and that
+  read is ordered before its commit.
 - The commit happens at the marker row's issue, after the row's own mask bit is
   set. The new pointer, valid bits and cleared masks are seen by the issue in
   the next cycle.
 - A strobe with a row in the same cycle marks that row. Otherwise it travels
   through the normaliser as a lone marker and, at the queue, marks the tail
-  entry as it stands after the cycle's issue, or takes an entry of its own if
-  the queue is then empty.
+  entry as it stands after the cycle's issue, or, with the queue then empty,
+  commits at once. The models differ here. They give such a marker an entry of
+  its own, which commits as it issues in the next cycle.
 - A strobe with no row accepted since the previous strobe or reset is dropped.
   It would commit nothing, and dropping it means a lone marker never needs a
   queue entry that the credit did not reserve. Such a strobe is not counted in
