@@ -297,13 +297,16 @@ Ordering where requests meet
        strobes commit, accepted reads return their responses, and then the
        test takes the macros.
    * - Strobe during BIST
-     - While the macros are drained it commits as usual. While the March test
-       runs it is ignored.
-   * - AXI access to a core register while ``rst_n`` is asserted
-     - Completes with SLVERR and no effect.
-   * - AXI access completing as ``rst_n`` asserts
-     - May complete with OKAY and still be lost in the reset. The order is
-       free.
+     - While the macros are drained it commits as usual. Once every row and
+       read has drained, and before the March test runs, it may commit or be
+       ignored. While the March test runs it is ignored.
+   * - AXI access to a core register around ``rst_n``
+     - An access whose address handshake (for a write, the later of its
+       address and data handshakes) comes 4 or more ``clk`` cycles after
+       ``rst_n`` falls, and before it rises, completes with SLVERR and no
+       effect. One whose handshake comes earlier may complete with OKAY and
+       still be lost, and for up to 4 ``clk`` cycles after ``rst_n`` rises a
+       core register may still answer SLVERR.
    * - AXI write and read of the same register at once
      - The order is free. The read returns the old or the new value.
 
@@ -405,18 +408,23 @@ in the table or not a multiple of 4, when a write has a strobe other than
 (0x08 to 0x18) while the core is in reset. Unused bits read as 0.
 
 A write of 1 to ``START`` while ``BUSY`` is 0 starts the test. ``BUSY`` is set
-and ``DONE``, ``FAIL``, ``CLEARED`` and ``BANK_FAIL`` are cleared. A start
-while ``BUSY`` is 1 is ignored. The slice first lowers ``in_ready`` and
-``rd_req_ready`` and drains rows, strobes and reads. When the later of the
-START write's address and data handshakes is in cycle ``n`` (always a ``clk``
-cycle that ends on an aligned edge), both ready outputs are low from cycle
-``n+7`` until the test ends, and the start does not lower them before cycle
-``n+7``. The slice then runs March C-
-(up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0, with all-zero and
-all-one words) on all eight macros at once, which takes 2,560 cycles. At the
-end every quad's valid bit, mask and pointer is cleared, ``BUSY`` falls,
-``DONE`` and ``CLEARED`` are set, ``BANK_FAIL`` has a bit for each bank with
-a read mismatch and ``FAIL`` is their OR. The ready outputs then rise again.
+and ``DONE``, ``FAIL``, ``CLEARED`` and ``BANK_FAIL`` are cleared. A read whose
+address handshake comes after the ``START`` write's response sees ``BUSY`` set
+until the test ends. A start while ``BUSY`` is 1 is ignored. The slice first
+lowers ``in_ready`` and ``rd_req_ready`` and drains rows, strobes and reads.
+When the later of the START write's address and data handshakes is in cycle
+``n`` (always a ``clk`` cycle that ends on an aligned edge), both ready outputs
+are low from cycle ``n+7`` until the test ends, and the start does not lower
+them before cycle ``n+7``. The slice then runs March C- (up w0; up r0 w1; up r1
+w0; down r0 w1; down r1 w0; up r0, with all-zero and all-one words) on all
+eight macros at once, which takes 2,560 cycles. At the end every quad's valid
+bit, mask and pointer is cleared, ``BUSY`` falls, ``DONE`` and ``CLEARED`` are
+set, ``BANK_FAIL`` has a bit for each bank with a read mismatch and ``FAIL`` is
+their OR. The ready outputs then rise again. With nothing in flight at cycle
+``n`` and no row, read or strobe taken after it, they are high again from cycle
+``n+2582``. Rows and reads still to drain delay that by at most 3 cycles, and
+together with a strobe sampled during the drain by at most 7 (6 with
+``NORM_LANES`` of 32).
 
 Scan
 ----
