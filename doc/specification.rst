@@ -229,7 +229,7 @@ Every row read, column read and row write uses all eight banks, so a write
 takes a whole bank cycle. The arbiter issues a read whenever one was accepted
 and a write in any issue cycle without one. To force a write slot it drops
 ``rd_req_ready`` for one cycle, and only when the oldest queued row has waited
-8 cycles and no forced slot was taken in the previous 8 cycles. A full queue
+8 cycles and no forced slot was taken in the previous 7 cycles. A full queue
 lowers ``in_ready`` and never forces a slot.
 
 The throughput follows from this rule:
@@ -283,9 +283,12 @@ quad.
 The inversion engine learns that a commit has taken effect from
 ``rd_rsp_commit``. A flag is set at each commit and cleared by the next read
 that issues, which carries it to its response. The strobe commits when its
-marked row issues, so the strobe-to-commit bound is the row bound above. It
-is 12 cycles while rows arrive at most once every 8 cycles and 33 with rows in
-bursts. A marker with no row ahead of it commits within 4 cycles.
+marked row issues, and no request is accepted in the cycle before that issue.
+Counted at the ports, as the interface specification defines it (section Slots
+and commits), the strobe-to-commit bound is therefore one cycle less than the
+row bound above. It is at most 12 cycles while every row since the write path
+was last empty has come at least 8 cycles after the one before, and 33 with
+rows in bursts. A marker with no row ahead of it commits within 4 cycles.
 
 A strobe with no row accepted since the previous strobe, the reset or the end
 of a BIST is dropped. It would commit nothing, and dropping it means that each
