@@ -4,13 +4,19 @@ JOBS ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all test ci function prove-survivors picture picture-final picture-congestion model signoff signoff-record clean
+.PHONY: all test ci function check-reset-split prove-survivors picture picture-final picture-congestion model signoff signoff-record clean
 
 all: test
 
 # FUNCTION
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/ci/function
+
+# A reset that the clock gates and the flops of one handshake see at different
+# edges. The bench forces nets inside the RTL, so it stands apart from the
+# sign-off bench, which runs on netlists too.
+check-reset-split:
+	python3 scripts/check_reset_split.py --out build/checks/reset_split
 
 # Proofs that the faults which survive sign-off's mutants check cannot be seen
 # at the ports.

@@ -10,7 +10,9 @@ clean one passes and each damaged one fails: ``python3
 scripts/check_m7_tracks.py FILE`` and ``python3 scripts/check_views.py --lef
 FILE`` with any two non-empty view files, run by hand at commit ``53ceda6``.
 ``power-report`` fails on the two-user ratio of every run so far, and
-``prove-survivors`` was not run on a damaged input.
+``prove-survivors`` was not run on a damaged input. ``check-reset-split``
+fails on the RTL of ``0291bbf``, before every handshake was taken from its
+ready or valid register alone.
 
 .. list-table::
    :header-rows: 1
@@ -21,6 +23,13 @@ FILE`` with any two non-empty view files, run by hand at commit ``53ceda6``.
      - Four-state Icarus run of the RTL and of the synthesised and final
        netlists after both resets. No ready, valid or response output is
        unknown, and AXI accesses return the expected data.
+   * - ``make check-reset-split``
+     - Each reset alone, asserted 30 ps before an edge in each phase of an
+       AXI write and of a row and a read handshake, with the clock gates and
+       the flops of the handshake made to see it at different edges. Every
+       flop and gate of a transfer must see one value of it, and the effects
+       of a reset alone are those of the interface specification (section
+       Resets). It runs on the RTL alone, since it forces nets inside it.
    * - ``make check-scan``
      - The 16 chains of the placed database shifted through the final netlist
        at 100 MHz. Each returns its pattern after exactly its length.

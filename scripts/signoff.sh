@@ -44,6 +44,7 @@ step check-latency make check-latency
 step check-sources make check-sources
 step check-m7 make check-m7
 step check-xprop make check-xprop
+step check-reset-split make check-reset-split
 step check-scan make check-scan
 step power-report make power-report
 
