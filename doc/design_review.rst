@@ -252,13 +252,17 @@ Second reading
        before the request level, and the core takes a write to address 0.
      - Serious
      - The asynchronous synchroniser output (``released``) only gates ready
-       and valid outputs. Two more flops on the domain's own clock give the
-       synchronous reset (``reset``), which is also the only reset sent to the
-       other domain.
+       and valid outputs, and every handshake is taken inside from its ready
+       or valid register alone. Two more flops on the domain's own clock give
+       the synchronous reset (``reset``), which is also the only reset sent to
+       the other domain. A write that executes once the first of them has
+       seen the assertion makes no request to the core.
      - ``test=resets`` (reset in each phase of the 2:1 clock relation during
-       AXI accesses).
-     - Testbench passes ``test=resets`` (resets in each phase of the 2:1
-       relation)
+       AXI accesses), ``make check-reset-split`` (the clock gates and flops of
+       a handshake made to see the assertion at different edges).
+     - Testbench passes ``test=resets``. ``make check-reset-split`` passes,
+       and fails on the RTL from before the handshakes were taken from their
+       registers
    * - R2
      - A commit lags its strobe by up to tens of cycles, and the inversion
        engine cannot tell when it has taken effect, so it reads a matrix that

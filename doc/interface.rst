@@ -307,6 +307,10 @@ Ordering where requests meet
        effect. One whose handshake comes earlier may complete with OKAY and
        still be lost, and for up to 4 ``clk`` cycles after ``rst_n`` rises a
        core register may still answer SLVERR.
+   * - AXI write completing as ``ctrl_rst_n`` asserts
+     - A write whose address and data handshakes both came before the
+       assertion may still take effect, although its response is lost. One
+       whose last handshake comes at or after the assertion has no effect.
    * - AXI write and read of the same register at once
      - The order is free. The read returns the old or the new value.
 
