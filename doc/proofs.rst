@@ -10,7 +10,9 @@ Control 90 holds ``take`` at 1 in the normaliser's marker register, so the
 marker follows ``in_marker`` in cycles without a transfer. Sign-off set fault
 90 aside by its own rule in the second pass of run ``release``, and counted
 it as a survivor in the first pass and in ``make function`` at ``28a130c``,
-on the same RTL. At ``b2bce76`` the whole-design draw of ``make function``
+on the same RTL. ``make function`` at ``fcc9316`` draws the same fault as 91,
+because the reset change added a mutant ahead of it, and leaves the same
+four survivors. At ``b2bce76`` the whole-design draw of ``make function``
 left a fourth survivor, fault 4, which holds bank 3's BIST clock-gate enable
 at 1. ``make prove-survivors`` proves with SymbiYosys (smtbmc and z3) that
 none of the four can be seen at the ports of ``svm_slice``. It took 3

@@ -74,8 +74,8 @@ Open:
 |---|---|---|---|
 | Reads in every 8-cycle window at the peak row rate | at least 7 | 7 | testbench `test=workload` in sign-off `bench`, `trunk-eco` |
 | Read latency without contention | at most 6 cycles | 6 | testbench `test=workload` in sign-off `bench`, `trunk-eco` |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (the four survivors, 4, 90, 98 and 103, proved invisible at the ports) | `make function`, `make prove-survivors`, `b2bce76` |
-| Coverage, lines / branches | 90% / 90% | 100% / 99.46% | `make function`, `b2bce76` |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (the four survivors, 4, 91, 98 and 103, proved invisible at the ports) | `make function`, `make prove-survivors`, `fcc9316` |
+| Coverage, lines / branches | 90% / 90% | 100% / 99.46% | `make function`, `fcc9316` |
 | Synthesised cells | about 50,000 | 60,939 (sign-off `size`) | `trunk-eco` |
 | Die area | at most 44,082 um2 | 44,082 um2 (184.606 x 238.788 um) | `trunk-eco` |
 | `ctrl_clk` mean latency against `clk`, SS / FF | within 30 ps | 4.3 / 8.5 ps (`clk` later) | `make check-latency`, `trunk-eco` |
