@@ -251,6 +251,15 @@ unless the record says otherwise.
      - 0
      - 0 from the router; 1 M3 corner spacing at sign-off
      - 42,307
+   * - reset (reset.rst, paths_reset.rst, bist_reset.rst)
+     - ``e3117ce`` from an empty build folder, sign-off at ``087a29e``
+     - GDS of the routed database with no ECO round, and sign-off: ``SIGNOFF FAIL``, 24 passed
+     - -8.3 (sign-off, 3 endpoints); +14.7 at global route (repair's view)
+     - -14.1
+     - +13.0 (SS), +6.2 (TT), -9.7 (FF), sign-off
+     - 0
+     - 0
+     - 42,307
 
 Beside the flow runs, we ran each project check on a damaged copy of run
 ``balance``'s build (runs, Project checks on damaged inputs).
