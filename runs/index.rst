@@ -260,6 +260,15 @@ unless the record says otherwise.
      - 0
      - 0
      - 42,307
+   * - ECO trial on run reset (eco_reset.rst)
+     - ``087a29e``, one ECO round on run ``reset``'s routed database
+     - Route of the changed nets, three attempts, each stopped by DRT-1231 (pass 0, then pass 2 twice); stopped before the route of every net
+     - +10.0 in the repair's view (-8.3 before the round, -39.4 after the clock edits)
+     - not read
+     - +5.5 in the repair's view (-9.7 before)
+     - not read
+     - 2,076 at 90% of pass 2 of the third attempt
+     - 42,307
 
 Beside the flow runs, we ran each project check on a damaged copy of run
 ``balance``'s build (runs, Project checks on damaged inputs).
