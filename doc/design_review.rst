@@ -528,7 +528,11 @@ that covers it.
        with every signal net of the cells beside each change cleared too
        (runs, ECO trial). Run ``trunk-eco``'s round then routed every net:
        its repair reached +8.5 ps setup in its view, and the rerouted paths
-       read -25.5 ps at sign-off (runs, Run trunk-eco)
+       read -25.5 ps at sign-off (runs, Run trunk-eco). On run ``reset``'s
+       database, a route of the changed nets with the flow's retry, which
+       clears the nets of each stopping pin's cell, stopped on a different
+       pin in each of three attempts (runs, ECO trial on run reset), so run
+       ``reset`` carries no ECO round
    * - C4
      - The ECO's clock edits moved a register onto its bank gate's output
        net, 90 um away, and its clock pin read 69.8 ps at TT.
@@ -594,9 +598,10 @@ that covers it.
        no ECO round, it has 16 over (arbiter request registers, 61.1 ps
        early), which the ECO's clock edits delay. The tree now holds the
        port subtrees 20 ps early and every port register within 32 ps, for
-       about 1,200 more hold buffers (runs, Run leaves). Closed: run
-       ``trunk``, routed with no ECO round, has no port register over
-       (worst 26.6 ps at SS)
+       about 1,200 more hold buffers (runs, Run leaves). Run ``trunk``,
+       routed with no ECO round, has no port register over (worst 26.6 ps
+       at SS). Open again: run ``reset``, routed with no ECO round, has 2
+       over (47.8 ps at SS, ``stage_commit[6]``)
    * - C8
      - Two-user power was 58.2% of full load on the final netlist of run
        ``release``, and full load itself was understated (C1).
@@ -613,7 +618,9 @@ that covers it.
        ``balance``'s 10.47 mW at two users, 1.12 mW is the 281 balance
        buffers ahead of the gates, which toggle in every workload. Behind
        the gates they cost the gates' enables their timing (runs, Run
-       leaves), so they stay ahead
+       leaves), so they stay ahead. Closed: with every quad committed
+       before the windows open, run ``reset``'s final netlist reads 39.7%
+       and 7.8% (Power of svm_slice)
    * - C9
      - 64 register clock pins read 80.65 ps of slew at TT in run
        ``balance``. Eight leaf buffers of bank 6's capture subtree stood
@@ -630,8 +637,10 @@ that covers it.
      - Open. Run ``closing`` moved 135 of 625 leaves and left 6 pins over
        60 ps (68.2 ps at TT), against 64 in run ``balance``. Run ``trunk``,
        with no ECO round, left 33 (94.0 ps at TT, worst
-       ``g_bank[6].u_bank/capture_data[72]``). Closed: after one ECO round
-       with its slew buffers, run ``trunk-eco`` has none over (46.8 ps)
+       ``g_bank[6].u_bank/capture_data[72]``). After one ECO round with its
+       slew buffers, run ``trunk-eco`` has none over (46.8 ps). Run
+       ``reset``, with no ECO round, has 9 over (70.7 ps at TT, bank capture
+       registers), so the class stays open until an ECO round is routed
    * - C10
      - 90 data pins over Liberty's 320 ps at SS in run ``balance`` after
        extraction, none at global route.
@@ -643,7 +652,8 @@ that covers it.
      - Open. Run ``closing`` had 122 pins over (359.4 ps) and run
        ``trunk`` 180 (382.1 ps), both with no ECO round. After one ECO
        round, run ``trunk-eco`` has 13, all scan-enable pins (331 ps), since
-       the repair leaves the scan-enable tree as routed
+       the repair leaves the scan-enable tree as routed. Run ``reset``, with
+       no ECO round, has 113 (377.2 ps)
    * - C11
      - Hold from the scan inputs read up to 26 ps worse at sign-off than in
        the flow (-15.9 ps at FF in run ``balance``).
@@ -705,3 +715,21 @@ that covers it.
      - ``make prove-survivors``.
      - Closed. The proof passes by k-induction, and its bad task (no reset
        at the start) fails
+   * - C15
+     - ``test=workload`` and ``test=two_user`` opened their windows 16
+       cycles after reset, while every quad was still invalid. A read of a
+       quad that has not committed enables no macro and leaves the read
+       datapath gated, so full load enabled 6.38 macros a cycle instead of
+       eight, and both power ratios and the static drop were judged against
+       that lighter load.
+     - Serious
+     - Both runs write and commit all eight quads before their windows
+       open, and the bench fails a run in which a request in the window
+       reads a quad that has not committed (it failed on the earlier
+       runs).
+     - ``test=workload`` (8.00 macros a cycle, 7 reads in every 8 cycles,
+       latency 6), ``test=two_user``, the power report and sign-off's
+       ``power`` and ``ir`` of run ``reset``.
+     - Closed. On run ``reset``'s final netlist full load is 28.85 mW of
+       standard cells (68.85 mW with macros), idle 7.8% and two users 39.7%
+       of it, and the drop 1.59% / 1.90% at 93.7 mW (Power of svm_slice)
