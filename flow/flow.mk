@@ -72,7 +72,11 @@ final:
 # edits, setup and hold repair at SS, TT and FF, a detailed route and
 # extraction, each session on a saved database of its own. The rounds end
 # when one changes nothing, and the result replaces the routed database.
-ECO_ROUNDS ?= 4
+# The layout of record has no round, so the default is 0: the stage then
+# extracts the routed database once and passes it on unchanged. ECO_ROUNDS=1
+# or more runs the rounds; the last layout built with them is run trunk-eco,
+# at 99d0159.
+ECO_ROUNDS ?= 0
 
 # Each round routes every net again by default, clock nets too, along the
 # kept global routes. ECO_ROUTE_ALL=0 routes the changed nets alone among the
