@@ -253,7 +253,7 @@ unless the record says otherwise.
      - 42,307
    * - reset (reset.rst, paths_reset.rst, bist_reset.rst)
      - ``e3117ce`` from an empty build folder, sign-off at ``087a29e``
-     - GDS of the routed database with no ECO round, and sign-off: ``SIGNOFF FAIL``, 24 passed
+     - GDS of the routed database with no ECO round, and sign-off: ``SIGNOFF FAIL``, 24 passed; again at ``f80ffb9`` with the new pending list, ``SIGNOFF OPEN``, 25 passed
      - -8.3 (sign-off, 3 endpoints); +14.7 at global route (repair's view)
      - -14.1
      - +13.0 (SS), +6.2 (TT), -9.7 (FF), sign-off

@@ -115,6 +115,21 @@ other project check passed.
      - 1.59% / 1.90% (limit 2.4%)
      - 1.43% / 1.72%
 
+Sign-off again with the new pending list
+----------------------------------------
+
+The pending list was then brought to run ``reset`` (``f80ffb9``): the
+routing row and the two-user power row removed, the setup, hold and data
+slew rows given run ``reset``'s figures, and rows added for the clock-pin
+slew and the two port registers. ``ECO_ROUNDS=0 JOBS=8 make signoff-record
+FLOW_CPUS=0-11 FLOW_THREADS=12`` ran again at ``f80ffb9`` in the same clone,
+with every stage kept by its stamps. Every figure came out as before, and
+sign-off ended ``SIGNOFF OPEN`` with 25 checks passed and ``slack``,
+``clocks`` and ``electrical`` open. The release bars ended ``SIGNOFF FAIL``
+with 26 passed, since they allow no open item, and ``make signoff-record``
+passed 12 steps and failed 1 (``release``). ``runs/signoff.csv`` holds the
+figures of this sign-off.
+
 Memory BIST on the final netlist passed (runs, Memory BIST on the final
 netlist (run reset)); the worst path of each mode, corner and check is in
 runs, Run reset: worst paths at sign-off.
