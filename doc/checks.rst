@@ -9,7 +9,8 @@ own in ``tests/cases/`` (``m7_tracks_*.def``, ``views_lef_*.lef``), where the
 clean one passes and each damaged one fails: ``python3
 scripts/check_m7_tracks.py FILE`` and ``python3 scripts/check_views.py --lef
 FILE`` with any two non-empty view files, run by hand at commit ``53ceda6``.
-``power-report`` fails on the two-user ratio of every run so far, and
+``power-report`` failed on the two-user ratio of every run before run
+``reset`` (41.1% in run ``trunk-eco``) and passes on run ``reset`` (39.7%).
 ``prove-survivors`` was not run on a damaged input. ``check-reset-split``
 fails on the RTL of ``0291bbf``, before every handshake was taken from its
 ready or valid register alone.
