@@ -15,6 +15,22 @@ FILE`` with any two non-empty view files, run by hand at commit ``53ceda6``.
 fails on the RTL of ``0291bbf``, before every handshake was taken from its
 ready or valid register alone.
 
+What ``check-reset-split`` does not show:
+
+- On the current RTL no handshake load depends on ``released``, so every
+  forced split changes nothing and the check passes by construction. It
+  shows the failure of the earlier RTL and the absence of such loads now,
+  not a timing margin.
+- On the earlier RTL, ``rst_n`` alone failed only on the ingest and arbiter
+  registers that the bench reads inside the design, not at the ports.
+- The reset falls at one offset (30 ps before the edge), with one seed.
+- No case asserts ``ctrl_rst_n`` during an AXI read address or read data
+  handshake, only during the phases of a write and its response.
+- It runs on the RTL alone, not on a netlist.
+- Its guards for a watchdog, a BIST still busy, an AXI read timeout, a
+  write with no response and a handshake not offered at the reset's edge
+  were never seen to fail.
+
 .. list-table::
    :header-rows: 1
 
