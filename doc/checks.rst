@@ -28,7 +28,8 @@ What ``check-reset-split`` does not show:
   handshake, only during the phases of a write and its response.
 - It runs on the RTL alone, not on a netlist.
 - Its guards for a watchdog, a BIST still busy, an AXI read timeout, a
-  write with no response and a handshake not offered at the reset's edge
+  write with no response and the row and read handshakes not offered at
+  the reset's edge
   were never seen to fail.
 
 .. list-table::
