@@ -259,45 +259,24 @@ proc eco_is_register { inst } {
                  && [$inst findITerm CLK] != "NULL" }]
 }
 
-# Register clock pins that a port reaches through buffers only, forward from
-# an input and backward from an output.
+# Registers on port paths, as sign-off counts them: the endpoints of paths
+# from the data inputs and the startpoints of paths to the outputs, found by
+# the timer through any logic. The clocks, the resets and the scan enable are
+# left out.
 proc eco_port_clock_pins { block } {
-  set clock_pins {}
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if { $net == "NULL" || [$bterm getName] in {clk ctrl_clk scan_en} } {
-      continue
+  set inputs {}
+  foreach port [all_inputs] {
+    if { [get_full_name $port] ni {clk ctrl_clk scan_en rst_n ctrl_rst_n} } {
+      lappend inputs $port
     }
-    if { [$bterm getIoType] == "INPUT" } {
-      set nets [list $net]
-      while { [llength $nets] > 0 } {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-          set inst [$iterm getInst]
-          if { [$iterm isOutputSignal] } {
-            continue
-          }
-          if { [eco_is_register $inst] } {
-            lappend clock_pins [$inst findITerm CLK]
-          } elseif { [eco_is_buffer $inst] } {
-            lappend nets [[$inst findITerm Y] getNet]
-          }
-        }
-      }
-    } else {
-      while { $net != "NULL" } {
-        set driver [eco_driver $net]
-        set net "NULL"
-        if { $driver == "NULL" } {
-          break
-        }
-        set inst [$driver getInst]
-        if { [eco_is_register $inst] } {
-          lappend clock_pins [$inst findITerm CLK]
-        } elseif { [eco_is_buffer $inst] } {
-          set net [[$inst findITerm A] getNet]
-        }
-      }
+  }
+  set cells [concat [all_fanout -from $inputs -endpoints_only -only_cells -flat] \
+    [all_fanin -to [all_outputs] -startpoints_only -only_cells -flat]]
+  set clock_pins {}
+  foreach cell $cells {
+    set inst [$block findInst [get_full_name $cell]]
+    if { $inst != "NULL" && [eco_is_register $inst] } {
+      lappend clock_pins [$inst findITerm CLK]
     }
   }
   return [lsort -unique $clock_pins]

@@ -1,14 +1,25 @@
 # ROUTED DATABASE AND PARASITICS
 # The dont-use list is set again, since the ECO otherwise takes HB4xp67 delay
-# cells for hold.
+# cells for hold. The design is loaded without constraints, and the flow's
+# SDC is read once the extracted wires are, so that the port budgets count
+# from a register at the mean clock arrival of the routed tree, as sign-off
+# counts them. The SDC written at global route names a register chosen on
+# estimated wires, and OpenSTA cannot replace an input delay that has a
+# reference pin.
 proc eco_load { odb spef } {
-  load_design $odb 5_1_grt.sdc
+  load_design $odb 5_2_eco_unconstrained.sdc
   set_dont_use $::env(DONT_USE_CELLS)
   global_route -start_incremental
   estimate_parasitics -global_routing
   foreach scene [sta::scenes] {
     read_spef -corner $scene $::env(RESULTS_DIR)/$spef
   }
+  eco_constrain
+}
+
+proc eco_constrain {} {
+  set ::clock_tree_built 1
+  source $::env(SVM_FLOW_SDC)
   set_propagated_clock [all_clocks]
 }
 

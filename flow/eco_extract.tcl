@@ -3,7 +3,8 @@
 # same session, the detailed router reported broken nets that the ECO had not
 # touched.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_ODB) 5_1_grt.sdc
+source $::env(SVM_ROOT)/flow/eco_common.tcl
+load_design $::env(ECO_ODB) 5_2_eco_unconstrained.sdc
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -12,7 +13,7 @@ write_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 foreach scene [sta::scenes] {
   read_spef -corner $scene $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 }
-set_propagated_clock [all_clocks]
+eco_constrain
 
 foreach side {max min} {
   foreach scene [sta::scenes] {

@@ -72,17 +72,15 @@ final:
 # edits, setup and hold repair at SS, TT and FF, a detailed route and
 # extraction, each session on a saved database of its own. The rounds end
 # when one changes nothing, and the result replaces the routed database.
-# The layout of record has no round, so the default is 0: the stage then
-# extracts the routed database once and passes it on unchanged. ECO_ROUNDS=1
-# or more runs the rounds; the last layout built with them is run trunk-eco,
-# at 99d0159.
-ECO_ROUNDS ?= 0
+# ECO_ROUNDS=0 extracts the routed database once and passes it on unchanged.
+ECO_ROUNDS ?= 1
 
 # Each round routes every net again by default, clock nets too, along the
 # kept global routes. ECO_ROUTE_ALL=0 routes the changed nets alone among the
 # kept wires. When that stops on pins without access points (DRT-1231), the
 # nets of those pins' cells are routed too, up to ECO_ROUTE_ATTEMPTS times,
-# and then every net.
+# and then every net. The layout of record does not use it; it last ran at
+# 087a29e (runs, ECO trial on run reset).
 ECO_ROUTE_ALL ?= 1
 ECO_ROUTE_ATTEMPTS ?= 3
 ECO_RUN = $(ORFS) CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' run
@@ -94,13 +92,15 @@ eco: $(FLOW_RESULTS)/5_2_route_eco.odb
 $(FLOW_RESULTS)/5_2_route_eco.odb: $(FLOW_RESULTS)/5_2_route_pre_eco.odb $(ECO_SCRIPTS)
 	rm -f $@ $(FLOW_RESULTS)/5_2_eco_*
 	cp $(FLOW_RESULTS)/5_2_route_pre_eco.odb $(FLOW_RESULTS)/5_2_eco_0.odb
+	echo "# The ECO sessions load the design without constraints (flow/eco_common.tcl)." \
+		> $(FLOW_RESULTS)/5_2_eco_unconstrained.sdc
 	ECO_ODB=5_2_eco_0.odb ECO_SPEF=5_2_eco_0.spef $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
 		RUN_LOG_NAME_STEM=5_2_eco_0_extract
 	set -e; last=0; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 		export ECO_ROUND=$$round; \
 		$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_clocks.tcl RUN_LOG_NAME_STEM=5_2_eco_$${round}_clocks; \
-		$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_$${round}_repair; \
+		ECO_ROUTE_ALL=$(ECO_ROUTE_ALL) $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_$${round}_repair; \
 		test -f $(FLOW_RESULTS)/5_2_eco_$${round}_placed.odb || break; \
 		routed=0; \
 		if [ "$(ECO_ROUTE_ALL)" = 0 ]; then \
