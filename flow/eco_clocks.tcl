@@ -270,8 +270,8 @@ proc eco_port_clock_pins { block } {
       lappend inputs $port
     }
   }
-  set cells [concat [all_fanout -from $inputs -endpoints_only -only_cells -flat] \
-    [all_fanin -to [all_outputs] -startpoints_only -only_cells -flat]]
+  set cells [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]]
   set clock_pins {}
   foreach cell $cells {
     set inst [$block findInst [get_full_name $cell]]
