@@ -274,7 +274,7 @@ proc eco_port_clock_pins { block } {
     [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]]
   set clock_pins {}
   foreach cell $cells {
-    set inst [$block findInst [get_full_name $cell]]
+    set inst [sta::sta_to_db_inst $cell]
     if { $inst != "NULL" && [eco_is_register $inst] } {
       lappend clock_pins [$inst findITerm CLK]
     }
