@@ -2,7 +2,7 @@ Power of svm_slice
 ==================
 
 The specification limits idle standard-cell power to 15% of full load and
-two-user power to 40%. We measure all three workloads with
+two-user power to 40%. All three workloads are measured with
 ``make power-report``. The testbench's ``test=idle``, ``test=two_user`` and
 ``test=workload`` runs are simulated on the final netlist with Verilator, cut
 to their steady windows, and read by OpenSTA at TT with the extracted

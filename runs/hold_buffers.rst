@@ -2,10 +2,10 @@ Hold buffers at the clock tree
 ==============================
 
 Run ``held`` inserted 6,179 hold buffers at the clock-tree stage and 438 at
-global route, against about 57,000 logic cells. We traced the worst hold path
-through every buffer of its clock-tree database at FF and SS (placement
-estimates, M5 clock wires), and tried one change to the tree from its
-placement, with 3 threads.
+global route, against about 57,000 logic cells. This record traces the worst
+hold path through every buffer of its clock-tree database at FF and SS
+(placement estimates, M5 clock wires), and one change to the tree tried from
+its placement, with 3 threads.
 
 What the buffers pad
 --------------------

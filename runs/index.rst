@@ -270,5 +270,5 @@ unless the record says otherwise.
      - 2,076 at 90% of pass 2 of the third attempt
      - 42,307
 
-Beside the flow runs, we ran each project check on a damaged copy of run
+Beside the flow runs, each project check ran on a damaged copy of run
 ``balance``'s build (runs, Project checks on damaged inputs).

@@ -1,10 +1,10 @@
 Run leaves: clock leaves, port offset and scan inputs, stopped at global route
 ==============================================================================
 
-We read the sign-off of run ``balance`` (runs, Run balance) for the cause of
-each failing class, put the fixes that the reports justified into the flow,
-and started ``make signoff-record`` (12 threads, cores 0-11) in a clean clone
-of ``cb6ea82`` with an empty build folder. It never reached detailed
+The sign-off of run ``balance`` (runs, Run balance) was read for the cause
+of each failing class, the fixes that the reports justified went into the
+flow, and ``make signoff-record`` (12 threads, cores 0-11) started in a clean
+clone of ``cb6ea82`` with an empty build folder. It never reached detailed
 routing: its global-route hold repair stalled in both attempts, and this
 record is mostly about why. No sign-off was read, so the README, the pending
 list and ``runs/signoff.csv`` still quote run ``balance``.

@@ -1,0 +1,223 @@
+# THRESHOLD-VOLTAGE SWAPS ON THE ROUTED DATABASE
+# Sourced by flow/final_report.tcl before the final database is written.
+# Hold misses that the ECO round leaves are mended without new cells or
+# wires: the register that launches a missing path takes the next slower
+# threshold-voltage flavour of its cell (SL, then L, then R). The flavours
+# have the same LEF but for the implant layers of their obstructions, so
+# pins, wires and placement stay as routed. A swap stands only if the slow
+# corner's setup slack stays above hold_vt_setup (30 ps) at every pin of the
+# register, and the fast corner's hold slack of the mended endpoint rises.
+#
+# The wires are those of the last ECO extraction (5_2_eco_N.spef), which the
+# fill stage does not change. The constraints are those that the design was
+# loaded with.
+
+set hold_vt_margin 3.0
+set hold_vt_setup 30.0
+
+proc hold_vt_spef {} {
+  set best -1
+  set found ""
+  foreach path [glob -nocomplain $::env(RESULTS_DIR)/5_2_eco_*.spef] {
+    if { [regexp {5_2_eco_([0-9]+)\.spef$} $path -> round] && $round > $best } {
+      set best $round
+      set found $path
+    }
+  }
+  if { $found == "" } {
+    error "hold_vt: no extracted wires (5_2_eco_N.spef) in $::env(RESULTS_DIR)"
+  }
+  return $found
+}
+
+# Worst slack of a corner in ps, read from its worst path, since the timer's
+# running worst slack is not brought up to date after a swap.
+proc hold_vt_worst { side scene } {
+  set ends [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack]
+  if { [llength $ends] == 0 } {
+    return 1e9
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+# Worst slack at a register's pins on one side, in ps. Properties come in the
+# session's units.
+proc hold_vt_pin_slack { inst side } {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] == "NULL" || [[$iterm getNet] isSpecial] } {
+      continue
+    }
+    set slack [hold_vt_slack "[$inst getName]/[[$iterm getMTerm] getName]" $side]
+    set worst [expr { min($worst, $slack) }]
+  }
+  return $worst
+}
+
+proc hold_vt_slack { pin_name side } {
+  set slack [get_property [get_pins $pin_name] [expr { $side == "max" ? "slack_max" : "slack_min" }]]
+  if { ![string is double -strict $slack] } {
+    return 1e9
+  }
+  return $slack
+}
+
+proc hold_vt_slower { master_name } {
+  foreach {from to} {_SL _L _L _R} {
+    if { [regexp "^(.*)_ASAP7_75t${from}\$" $master_name -> base] } {
+      return ${base}_ASAP7_75t${to}
+    }
+  }
+  return ""
+}
+
+set hold_vt_spef_file [hold_vt_spef]
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $hold_vt_spef_file
+}
+set_propagated_clock [all_clocks]
+
+set hold_vt_scenes [sta::scenes]
+if { [lsearch $hold_vt_scenes slow] < 0 || [lsearch $hold_vt_scenes fast] < 0 } {
+  error "hold_vt: the slow and fast corners must both be loaded (found $hold_vt_scenes)"
+}
+puts [format "hold_vt: before, setup %.1f ps at slow, hold %.1f ps at fast, from %s" \
+  [hold_vt_worst max slow] [hold_vt_worst min fast] [file tail $hold_vt_spef_file]]
+
+set hold_vt_db [ord::get_db]
+set hold_vt_swapped 0
+set hold_vt_tried {}
+for { set pass 0 } { $pass < 5 } { incr pass } {
+  set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $hold_vt_margin -scenes fast]
+  if { [llength $ends] == 0 } {
+    break
+  }
+  # The path ends are read out before any swap, since a path end does not
+  # survive a change of the netlist.
+  set found {}
+  foreach end $ends {
+    set start [get_cells -of_objects [get_property $end startpoint]]
+    lappend found [list [get_full_name $start] [get_full_name [get_property $end endpoint]]]
+  }
+  set changed 0
+  foreach pair $found {
+    lassign $pair start endpoint
+    set inst [sta::sta_to_db_inst [get_cells $start]]
+    if { $inst == "NULL" || [lsearch -exact $hold_vt_tried [$inst getName]] >= 0 } {
+      continue
+    }
+    lappend hold_vt_tried [$inst getName]
+    set old [$inst getMaster]
+    set new_name [hold_vt_slower [$old getName]]
+    set new [expr { $new_name == "" ? "NULL" : [$hold_vt_db findMaster $new_name] }]
+    if { $new == "NULL" || ![$old isSequential] } {
+      puts "hold_vt: $endpoint, launched by [$inst getName] ([$old getName]), has no slower flavour"
+      continue
+    }
+    set hold_before [hold_vt_slack $endpoint min]
+    $inst swapMaster $new
+    set setup_after [hold_vt_pin_slack $inst max]
+    set hold_after [hold_vt_slack $endpoint min]
+    if { $setup_after < $hold_vt_setup || $hold_after <= $hold_before } {
+      $inst swapMaster $old
+      puts [format "hold_vt: %s kept as %s (setup would be %.1f ps, hold %.1f ps from %.1f ps)" \
+        [$inst getName] [$old getName] $setup_after $hold_after $hold_before]
+      continue
+    }
+    incr hold_vt_swapped
+    incr changed
+    puts [format "hold_vt: %s %s to %s, hold at %s %.1f to %.1f ps, setup at its pins %.1f ps" \
+      [$inst getName] [$old getName] $new_name $endpoint $hold_before $hold_after $setup_after]
+  }
+  if { $changed == 0 } {
+    break
+  }
+}
+puts [format "hold_vt: %d registers swapped; after, setup %.1f ps at slow, hold %.1f ps at fast" \
+  $hold_vt_swapped [hold_vt_worst max slow] [hold_vt_worst min fast]]
+
+# CLOCK-PIN SLEW
+# A clock buffer that drives a register or clock gate with more than
+# clock_vt_limit (50 ps) of slew at the slow corner takes the next faster flavour
+# of its cell (R, then L, then SL), whose drive is stronger on the same
+# layout. Sign-off holds clock pins to 60 ps at TT, where the routed tree
+# reads higher than at SS. The swap stands only if setup and hold stay at
+# least as good as they were.
+set clock_vt_limit 50.0
+
+proc clock_vt_faster { master_name } {
+  foreach {from to} {_R _L _L _SL} {
+    if { [regexp "^(.*)_ASAP7_75t${from}\$" $master_name -> base] } {
+      return ${base}_ASAP7_75t${to}
+    }
+  }
+  return ""
+}
+
+proc clock_vt_pin_slew { pin_name } {
+  set slew [get_property [get_pins $pin_name] slew_max]
+  if { ![string is double -strict $slew] } {
+    error "clock_vt: no slew read at $pin_name ($slew)"
+  }
+  return $slew
+}
+
+set clock_vt_drivers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isSequential] && ![string match ICG* [$master getName]] } {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  if { $clock == "NULL" || [$clock getNet] == "NULL" } {
+    continue
+  }
+  set slew [clock_vt_pin_slew "[$inst getName]/CLK"]
+  if { $slew > $clock_vt_limit } {
+    foreach iterm [[$clock getNet] getITerms] {
+      if { [$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+        dict set clock_vt_drivers [[$iterm getInst] getName] [list [$iterm getInst] [$clock getNet]]
+      }
+    }
+  }
+}
+set setup_before [hold_vt_worst max slow]
+set hold_before [hold_vt_worst min fast]
+dict for {name entry} $clock_vt_drivers {
+  lassign $entry inst net
+  set old [$inst getMaster]
+  set new_name [clock_vt_faster [$old getName]]
+  set new [expr { $new_name == "" ? "NULL" : [$hold_vt_db findMaster $new_name] }]
+  if { $new == "NULL" } {
+    puts "clock_vt: $name ([$old getName]) has no faster flavour"
+    continue
+  }
+  set worst_before 0.0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set worst_before [expr { max($worst_before, [clock_vt_pin_slew "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]) }]
+    }
+  }
+  $inst swapMaster $new
+  set worst_after 0.0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set worst_after [expr { max($worst_after, [clock_vt_pin_slew "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]) }]
+    }
+  }
+  set setup_after [hold_vt_worst max slow]
+  set hold_after [hold_vt_worst min fast]
+  if { $worst_after >= $worst_before || $setup_after < min($setup_before, 0.0) || $hold_after < min($hold_before, 0.0) } {
+    $inst swapMaster $old
+    puts [format "clock_vt: %s kept as %s (slew %.1f to %.1f ps, setup %.1f ps, hold %.1f ps)" \
+      $name [$old getName] $worst_before $worst_after $setup_after $hold_after]
+    continue
+  }
+  set setup_before $setup_after
+  set hold_before $hold_after
+  puts [format "clock_vt: %s %s to %s, slew at its loads %.1f to %.1f ps at slow" \
+    $name [$old getName] $new_name $worst_before $worst_after]
+}
+puts [format "clock_vt: %d buffers over %.0f ps; after, setup %.1f ps at slow, hold %.1f ps at fast" \
+  [dict size $clock_vt_drivers] $clock_vt_limit [hold_vt_worst max slow] [hold_vt_worst min fast]]
