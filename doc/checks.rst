@@ -10,7 +10,8 @@ clean one passes and each damaged one fails: ``python3
 scripts/check_m7_tracks.py FILE`` and ``python3 scripts/check_views.py --lef
 FILE`` with any two non-empty view files, run by hand at commit ``53ceda6``.
 ``power-report`` failed on the two-user ratio of every run before run
-``reset`` (41.1% in run ``trunk-eco``) and passes on run ``reset`` (39.7%).
+``reset`` (41.1% in run ``trunk-eco``) and passes on runs ``reset`` and
+``reset-eco`` (39.7%).
 ``prove-survivors`` was not run on a damaged input. ``check-reset-split``
 fails on the RTL of ``0291bbf``, before every handshake was taken from its
 ready or valid register alone.

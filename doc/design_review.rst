@@ -510,29 +510,16 @@ that covers it.
        constant in both modes). A route that still fails falls back to
        routing every net.
      - The ECO stage of run ``close``.
-     - Open. In run ``final`` the route of the changed nets stopped on a
-       scan input pin of an unchanged flop whose nets all kept their wires
-       (DRT-1231), once an optimisation pass had ripped them up. In run
-       ``balance``, with the scan nets of flops beside changed cells routed
-       again too, it stopped the same way on a flop 2 um from any change.
-       Every stopping pin is a scan enable or scan input pin of an
-       ``SDFHx1``. In the router's source (FlexDR), a net that keeps its
-       wires enters a worker of the first three passes through those wires,
-       and the router stops when none of its pin's access points lies in
-       the worker's box. Each round now routes every net again, clock nets
-       included, since kept wires also put those passes in the router's
-       incremental mode (run ``balance``'s route of every net but the clock
-       nets ran at half run ``final``'s speed). Two trials of a route of the
-       changed nets alone stopped the same way, on run ``closing``'s round 1
-       in its third pass and on run ``trunk``'s in its first, the second
-       with every signal net of the cells beside each change cleared too
-       (runs, ECO trial). Run ``trunk-eco``'s round then routed every net:
-       its repair reached +8.5 ps setup in its view, and the rerouted paths
-       read -25.5 ps at sign-off (runs, Run trunk-eco). On run ``reset``'s
-       database, a route of the changed nets with the flow's retry, which
-       clears the nets of each stopping pin's cell, stopped on a different
-       pin in each of three attempts (runs, ECO trial on run reset), so run
-       ``reset`` carries no ECO round
+     - Closed for setup and hold. Run ``reset-eco``'s round routes every
+       net again with margins of 20 ps setup and 10 ps hold, taken from the
+       moves of run ``trunk-eco``'s route (34 ps setup, 8 ps hold at FF).
+       The route moved setup by 14.7 ps and hold at FF by 11.6 ps from the
+       repair's view; one hold endpoint left at -1.6 ps was mended by a
+       slower flavour of its launching register on the routed database
+       (``flow/hold_vt.tcl``). Sign-off reads +8.3 ps setup at SS and +23.0
+       / +14.5 / +4.6 ps hold at SS / TT / FF (runs, Run reset-eco). A route
+       of only the changed nets still stops on pins without access points
+       (DRT-1231) and is not used (runs, ECO trial on run reset)
    * - C4
      - The ECO's clock edits moved a register onto its bank gate's output
        net, 90 um away, and its clock pin read 69.8 ps at TT.
@@ -592,16 +579,13 @@ that covers it.
        registers share a leaf (1,156 ingest registers 35 to 58 ps early in
        run ``final``), the delay buffers go ahead of the leaf's buffer.
      - Sign-off's ``clocks`` check of the next full run.
-     - Open. In run ``final`` the ingest registers are within the rule,
-       and 2 late bank write-data registers are not (97.1 ps at SS). Run
-       ``balance``'s tree leaves none over at the tree stage. Routed, with
-       no ECO round, it has 16 over (arbiter request registers, 61.1 ps
-       early), which the ECO's clock edits delay. The tree now holds the
-       port subtrees 20 ps early and every port register within 32 ps, for
-       about 1,200 more hold buffers (runs, Run leaves). Run ``trunk``,
-       routed with no ECO round, has no port register over (worst 26.6 ps
-       at SS). Open again: run ``reset``, routed with no ECO round, has 2
-       over (47.8 ps at SS, ``stage_commit[6]``)
+     - Closed. The ECO took its port registers from buffer-only paths and
+       missed two registers that reach their outputs through logic
+       (``stage_commit[6]``, ``stage_valid[6]``, 47.8 and 47.1 ps late at SS
+       in run ``reset``). It now takes the timer's endpoints of input paths
+       and startpoints of output paths, as sign-off counts port registers,
+       and reads the port budgets on the extracted tree. Run ``reset-eco``
+       has no port register over at any corner (worst 45.0 ps at SS)
    * - C8
      - Two-user power was 58.2% of full load on the final netlist of run
        ``release``, and full load itself was understated (C1).
@@ -634,13 +618,11 @@ that covers it.
      - Run alone on run ``balance``'s tree: 136 leaves moved, other cells
        at most 1.5 um, 2 leaves left over 10 um. Run ``closing``, sign-off
        ``clocks`` with no ECO round.
-     - Open. Run ``closing`` moved 135 of 625 leaves and left 6 pins over
-       60 ps (68.2 ps at TT), against 64 in run ``balance``. Run ``trunk``,
-       with no ECO round, left 33 (94.0 ps at TT, worst
-       ``g_bank[6].u_bank/capture_data[72]``). After one ECO round with its
-       slew buffers, run ``trunk-eco`` has none over (46.8 ps). Run
-       ``reset``, with no ECO round, has 9 over (70.7 ps at TT, bank capture
-       registers), so the class stays open until an ECO round is routed
+     - Open. Run ``reset-eco``, after the ECO's slew buffers and faster
+       flavours of six clock buffers, has 2 pins over (65.3 ps at TT,
+       ``u_normalizer/g_two_passes.second_held[2]`` and ``[3]``), both on
+       the leaf of the ECO's slew buffer ``clock_eco_1_0`` (15 pins), which
+       needs a second or stronger buffer and a route of the changed nets
    * - C10
      - 90 data pins over Liberty's 320 ps at SS in run ``balance`` after
        extraction, none at global route.
@@ -649,11 +631,9 @@ that covers it.
        loads and broke their hold (runs, Run leaves), so it was taken out.
        The ECO's ``repair_design`` on extracted wires covers the class.
      - The ECO stage of the next full run.
-     - Open. Run ``closing`` had 122 pins over (359.4 ps) and run
-       ``trunk`` 180 (382.1 ps), both with no ECO round. After one ECO
-       round, run ``trunk-eco`` has 13, all scan-enable pins (331 ps), since
-       the repair leaves the scan-enable tree as routed. Run ``reset``, with
-       no ECO round, has 113 (377.2 ps)
+     - Closed. With every net routed again, the ECO repairs the scan-enable
+       tree too, at a 15% slew margin; run ``reset-eco`` has no data pin
+       over 320 ps at any corner (worst 313.8 ps at SS)
    * - C11
      - Hold from the scan inputs read up to 26 ps worse at sign-off than in
        the flow (-15.9 ps at FF in run ``balance``).

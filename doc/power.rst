@@ -30,7 +30,7 @@ which its ``ce_in`` is high. Every figure that includes it is an estimate.
 Figures
 -------
 
-``make power-report`` on the final netlist of run ``reset`` (runs, Run reset), at
+``make power-report`` on the final netlist of run ``reset-eco`` (runs, Run reset-eco), at
 TT with extracted parasitics:
 
 .. list-table::
@@ -45,24 +45,24 @@ TT with extracted parasitics:
      - Of full load (standard cells)
    * - Idle
      - 42 to 1924
-     - 2.25
-     - 84.7%
+     - 2.26
+     - 84.6%
      - 0.00
-     - 2.25
+     - 2.26
      - 7.8% (at most 15%)
    * - Two users
      - 492 to 2661
-     - 11.46
-     - 35.4%
+     - 11.49
+     - 35.3%
      - 2.75
-     - 25.19
+     - 25.22
      - 39.7% (at most 40%)
    * - Full load
      - 492 to 3361
-     - 28.85
+     - 28.94
      - 29.2%
      - 8.00
-     - 68.85
+     - 68.94
      - 100%
 
 Both ratios are within their limits. The largest share that toggles in every
@@ -73,21 +73,21 @@ than its enable, and the repair after the tree then missed a bank's data-gate
 enable by 1.09 ns (runs, Run leaves).
 
 Sign-off's ``power`` check reads the same full-load window on the final
-layout: 93.7 mW at TT (estimate). 64.8 mW of it is the check's macro figure:
+layout: 93.8 mW at TT (estimate). 64.8 mW of it is the check's macro figure:
 the configuration's 5 mW is added to each of the eight macros whatever its
 duty, and the rest comes from the check's own view of the macro. The power
 report counts 40.0 mW from the duty of ``ce_in``; the check's share beyond the
 40 mW was not traced further. Its ``ir`` check
 holds the static drop at that power to 2.4% per rail (3% at 1.25 times full
 load). With 2 um M9 straps every 3.125 um and 1.8 um M8 straps, the final
-layout drops 1.59% on VDD and 1.90% on VSS (sign-off ``ir``), within
+layout drops 1.61% on VDD and 1.90% on VSS (sign-off ``ir``), within
 2.4% at a power above the report's full load, so the grid stays as it is.
 
 By unit
 -------
 
 Standard-cell power by unit, from ``report_power -instances`` on every
-instance in the same session as the totals (TT, mW, run ``reset``). Clock-tree
+instance in the same session as the totals (TT, mW, run ``reset-eco``). Clock-tree
 buffers on a unit's gated clock have flat names and count in the clock-tree
 row. The clock pins of flops are part of each flop's internal power.
 
@@ -99,54 +99,54 @@ row. The clock pins of flops are part of each flop's internal power.
      - Two users
      - Full load
    * - Banks (registers beside the macros)
-     - 0.511
-     - 1.751
-     - 4.184
+     - 0.513
+     - 1.755
+     - 4.191
    * - East rotation
      - 0.054
-     - 1.360
-     - 3.475
+     - 1.362
+     - 3.488
    * - Carry registers
-     - 0.041
+     - 0.042
      - 0.575
-     - 2.083
+     - 2.081
    * - Normaliser
-     - 0.151
-     - 0.750
-     - 2.048
+     - 0.153
+     - 0.753
+     - 2.060
    * - Output registers
-     - 0.023
-     - 0.510
-     - 1.966
+     - 0.015
+     - 0.502
+     - 1.956
    * - Write queue
-     - 0.316
-     - 0.898
-     - 1.254
+     - 0.320
+     - 0.901
+     - 1.253
    * - Channel rotation
      - 0.017
      - 0.238
-     - 0.895
+     - 0.894
    * - Exponent store
      - 0.026
-     - 0.307
-     - 0.633
+     - 0.306
+     - 0.635
    * - Write rotation
      - 0.031
-     - 0.289
-     - 0.521
+     - 0.285
+     - 0.508
    * - Ingest
-     - 0.024
-     - 0.301
-     - 0.500
+     - 0.023
+     - 0.300
+     - 0.494
    * - Clock tree
-     - 0.852
-     - 2.960
-     - 7.289
+     - 0.859
+     - 2.970
+     - 7.309
    * - Hold and repair buffers
-     - 0.005
-     - 0.649
-     - 2.007
+     - 0.006
+     - 0.679
+     - 2.088
    * - Other units and top-level logic
-     - 0.202
-     - 0.874
-     - 1.997
+     - 0.199
+     - 0.866
+     - 1.980

@@ -269,6 +269,15 @@ unless the record says otherwise.
      - not read
      - 2,076 at 90% of pass 2 of the third attempt
      - 42,307
+   * - reset-eco (reset_eco.rst, paths_reset_eco.rst, bist_reset_eco.rst)
+     - run ``reset``'s routed database, ECO stage at ``c93e7d5``, final stage at ``77d25bf``, sign-off at ``43f7b66``
+     - One ECO round with a route of every net, threshold-voltage swaps in the final stage, sign-off: ``SIGNOFF FAIL``, 27 passed, ``clocks`` failed on 2 clock pins at 65.3 ps (TT)
+     - +8.3 (sign-off); +20.2 in the repair's view, +5.5 extracted before the swaps
+     - 0
+     - +23.0 (SS), +14.5 (TT), +4.6 (FF), sign-off
+     - 0
+     - 0
+     - 42,307
 
 Beside the flow runs, each project check ran on a damaged copy of run
 ``balance``'s build (runs, Project checks on damaged inputs).

@@ -10,34 +10,34 @@ project's own Tcl.
 
 ![Routed svm_slice with two rows of four macros in facing pairs, write side west and read side east](doc/routed.png)
 
-The picture is the final database of run `reset` (runs, Run reset), and
-`doc/congestion.png` its global-route congestion map.
+The picture is the final database of run `reset-eco` (runs, Run
+reset-eco), and `doc/congestion.png` the global-route congestion map of the
+run `reset` database that it starts from.
 
 ## Status
 
-The design is **not signed off**.
+The design is **not signed off**: sign-off fails on clock-pin slew alone,
+with 2 of 13,541 register clock pins over 60 ps at TT (worst 65.3 ps).
 
-The figures below come from run `reset`: `ECO_ROUNDS=0 make final
-FLOW_CPUS=0-11 FLOW_THREADS=12` in a clean clone of `e3117ce` from an empty
-build folder, then `ECO_ROUNDS=0 JOBS=8 make signoff-record FLOW_CPUS=0-11
-FLOW_THREADS=12` in the same clone at `087a29e` and again at `f80ffb9`, whose
-flow inputs are those of `e3117ce` (runs, Run reset). The layout has no ECO
-round. The sign-off at `f80ffb9`, with the current pending list, ends
-`SIGNOFF OPEN` with 25 checks passed and `slack`, `clocks` and
-`electrical` open; each open item is listed below and in
-`signoff/pending`. The release bars (`signoff run --release`) allow no open
-item and end `SIGNOFF FAIL` with 26 passed, so no release is cut. `make
-power-report`, `make check-reset-split` and every other project check
-pass. Later commits change documents, run records and the default of
-`ECO_ROUNDS` (to the 0 that run `reset` used); none changes the RTL, the
-constraints or a stage of the flow.
+The figures below come from run `reset-eco` (runs, Run reset-eco): `make
+final FLOW_CPUS=0-11 FLOW_THREADS=12` in a clean clone whose build folder
+held run `reset`'s stages, so synthesis to detailed routing are those of
+`e3117ce` (runs, Run reset), kept by their stamps; the ECO stage ran at
+`c93e7d5` and the final stage at `77d25bf`, then `JOBS=8 make
+signoff-record FLOW_CPUS=0-11 FLOW_THREADS=12` at `43f7b66` with an empty
+pending list. Sign-off ends `SIGNOFF FAIL` with 27 checks passed and
+`clocks` failed; `signoff/pending` is empty. The release bars (`signoff run --release`) end `SIGNOFF FAIL` with 28 passed and `clocks` failed, so no release is cut. `make power-report`, `make check-reset-split` and every other project check pass. Later commits
+change documents and run records only.
 
-The ECO rounds (`flow/eco_clocks.tcl`, `flow/eco_repair.tcl`,
-`flow/eco_route.tcl`) are not part of this layout, and the build and CI do
-not run them: `ECO_ROUNDS` defaults to 0. They stay in the tree and run
-with `ECO_ROUNDS=1` or more; the last layout built with them is run
-`trunk-eco` at `99d0159` (runs, Run trunk-eco), and the last trial of them
-ran at `087a29e` (runs, ECO trial on run reset).
+The layout has one ECO round on the routed database (`flow/eco_clocks.tcl`,
+`flow/eco_repair.tcl`, `flow/eco_route.tcl`: clock edits, repair at SS, TT
+and FF, and a route of every net), and the final stage swaps threshold
+voltage flavours on the routed database (`flow/hold_vt.tcl`: slower
+launching registers for the hold misses left, faster clock buffers for
+slow clock pins). The ECO's route of only the changed nets
+(`ECO_ROUTE_ALL=0`, with its retries on pins without access points) is not
+part of this layout and the build and CI do not run it; it stays in the
+tree and last ran at `087a29e` (runs, ECO trial on run reset).
 
 Closed:
 - RTL of every unit at full size, a testbench of twelve runs written from
@@ -48,61 +48,56 @@ Closed:
   ready and valid registers, so an asynchronous reset cannot split a
   transfer; `make check-reset-split` delays the reset to one group of loads
   and fails on the earlier RTL (design specification, Resets).
+- Setup (+8.3 ps at SS) and hold (+23.0 / +14.5 / +4.6 ps at SS / TT / FF)
+  in both modes, data slew (no pin over 320 ps at any corner), and port
+  registers within 47.05 ps of the mean latency at every corner (worst
+  45.0 ps at SS) (sign-off, run `reset-eco`).
 - Power: idle is 7.8% and two-user 39.7% of full-load standard-cell
   power, with every quad committed before the windows open, so all eight
   macros are enabled in every full-load cycle (Power of svm_slice).
-- Static drop (VDD 1.59%, VSS 1.90%), DRC, LVS, routing rules, gate
+- Static drop (VDD 1.61%, VSS 1.90%), DRC, LVS, routing rules, gate
   simulation, equivalence, crossings, the power grid and placement
-  (sign-off, run `reset`).
+  (sign-off, run `reset-eco`).
 - The `ctrl_clk` mean latency is within 30 ps of the `clk` mean (`make
   check-latency`).
 - Hand-off views are built by `make views` and checked, and memory BIST
   passes on the final netlist with planted faults reported as exactly their
-  banks (runs, Memory BIST on the final netlist (run reset)).
+  banks (runs, Memory BIST on the final netlist (run reset-eco)).
 
-Open (each has a row in `signoff/pending`):
-- Setup misses by 8.3 ps at SS on 3 endpoints, the normaliser's output
-  registers.
-- Hold misses by 9.7 ps at FF on 7 endpoints, from bank address registers
-  to their macros' address pins.
-- Data slew: 113 pins over Liberty's 320 ps at SS (worst 377.2 ps) and 12
-  at FF (324.5 ps), on ordinary signal nets.
-- Clock-pin slew: 9 bank capture registers at up to 70.7 ps at TT, against
-  60 ps.
-- Port registers: 2 of 2,281 lie 47.8 ps from the mean `clk` latency at SS,
-  against 47.05 ps.
-- One ECO round on run `reset`'s database repaired setup to +10.0 ps and
-  hold to +5.5 ps in its view, but the route of only the changed nets
-  stopped on pins without access points (DRT-1231) in each of three
-  attempts, and a route of every net moved the paths by 34 ps in run
-  `trunk-eco` (runs, ECO trial on run reset; design review, C3).
+Open:
+- Clock-pin slew: `u_normalizer/g_two_passes.second_held[2]` and `[3]` are
+  over 60 ps at TT (worst 65.3 ps). Both are loads of the ECO's slew buffer
+  `clock_eco_1_0`, which drives 15 pins; its fastest flavour is already in
+  place. The leaf needs a second or stronger buffer, which moves cells and
+  needs a route of the changed nets; that has not been run. There is no
+  pending row: sign-off fails on it.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Reads in every 8-cycle window at the peak row rate | at least 7 | 7 | testbench `test=workload` in sign-off `bench`, `reset` |
-| Read latency without contention | at most 6 cycles | 6 | testbench `test=workload` in sign-off `bench`, `reset` |
+| Reads in every 8-cycle window at the peak row rate | at least 7 | 7 | testbench `test=workload` in sign-off `bench`, `reset-eco` |
+| Read latency without contention | at most 6 cycles | 6 | testbench `test=workload` in sign-off `bench`, `reset-eco` |
 | Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (the four survivors, 4, 91, 98 and 103, proved invisible at the ports) | `make function`, `make prove-survivors`, `fcc9316` |
 | Coverage, lines / branches | 90% / 90% | 100% / 99.46% | `make function`, `fcc9316` |
-| Synthesised cells | about 50,000 | 60,761 (sign-off `size`) | `reset` |
-| Die area | at most 44,082 um2 | 44,082 um2 (184.606 x 238.788 um) | `reset` |
-| `ctrl_clk` mean latency against `clk`, SS / FF | within 30 ps | 19.4 / 5.4 ps (`ctrl_clk` later) | `make check-latency`, `reset` |
-| Setup WNS at SS | 0 | -8.3 ps (3 endpoints) | sign-off `slack`, `reset` |
-| Hold WNS, SS / TT / FF | 0 | +13.0 / +6.2 / -9.7 ps (0 / 0 / 7 endpoints) | sign-off `slack`, `reset` |
-| Hold buffers, tree / global route | none stated | 4,538 / 209 | `reset` |
+| Synthesised cells | about 50,000 | 60,761 (sign-off `size`) | `reset-eco` |
+| Die area | at most 44,082 um2 | 44,082 um2 (184.606 x 238.788 um) | `reset-eco` |
+| `ctrl_clk` mean latency against `clk`, SS / FF | within 30 ps | 4.0 / 7.9 ps (`ctrl_clk` earlier) | `make check-latency`, `reset-eco` |
+| Setup WNS at SS | 0 | +8.3 ps | sign-off `slack`, `reset-eco` |
+| Hold WNS, SS / TT / FF | 0 | +23.0 / +14.5 / +4.6 ps | sign-off `slack`, `reset-eco` |
+| Hold buffers, tree / global route / ECO | none stated | 4,538 / 209 / 73 | `reset`, `reset-eco` |
 | Global-route overflow | 0 | 0 (M3 46.0%) | `reset` |
-| Router violations | 0 | 0, and none at sign-off | sign-off `routing`, `reset` |
-| Idle / two-user standard-cell power of full load | at most 15% / 40% | 7.8% / 39.7% | `make power-report`, `reset` |
-| Full-load power at TT | none stated | 28.9 mW cells, 68.9 mW with 8.00 macros on (estimate) | `make power-report`, `reset` |
-| Static drop at full load | 2.4% per rail | VDD 1.59%, VSS 1.90% at 93.7 mW (estimate) | sign-off `ir`, `reset` |
-| Clock-pin slew at TT | at most 60 ps | 70.7 ps, 9 of 13,541 pins over | sign-off `clocks`, `reset` |
-| Port registers against the mean clock latency | 47.05 ps | 2 of 2,281 over (worst 47.8 ps at SS) | sign-off `clocks`, `reset` |
-| Data slew | Liberty's 320 ps | 377.2 ps, 113 pins over at SS; 12 at FF | sign-off `electrical`, `reset` |
-| DRC / LVS | no class beyond a stock block's | pass / pass | sign-off `drc`, `lvs`, `reset` |
-| Gate simulation, BIST included | every run on both netlists | 24 of 24 | sign-off `gatesim`, `reset` |
-| Memory BIST on the final netlist | all eight macros, a planted fault found | all pass in 2,585 cycles from the START write, and planted faults are reported as their banks | `make bist-record`, `reset` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (25 passed; `slack`, `clocks` and `electrical` open); release bars SIGNOFF FAIL | `make signoff-record` at `f80ffb9`, `reset` |
+| Router violations | 0 | 0, and none at sign-off | sign-off `routing`, `reset-eco` |
+| Idle / two-user standard-cell power of full load | at most 15% / 40% | 7.8% / 39.7% | `make power-report`, `reset-eco` |
+| Full-load power at TT | none stated | 28.9 mW cells, 68.9 mW with 8.00 macros on (estimate) | `make power-report`, `reset-eco` |
+| Static drop at full load | 2.4% per rail | VDD 1.61%, VSS 1.90% at 93.8 mW (estimate) | sign-off `ir`, `reset-eco` |
+| Clock-pin slew at TT | at most 60 ps | 65.3 ps, 2 of 13,541 pins over | sign-off `clocks`, `reset-eco` |
+| Port registers against the mean clock latency | 47.05 ps | 0 of 2,281 over (worst 45.0 ps at SS) | sign-off `clocks`, `reset-eco` |
+| Data slew | Liberty's 320 ps | none over (worst 313.8 ps at SS, 300.5 ps at FF) | sign-off `electrical`, `reset-eco` |
+| DRC / LVS | no class beyond a stock block's | pass / pass | sign-off `drc`, `lvs`, `reset-eco` |
+| Gate simulation, BIST included | every run on both netlists | 24 of 24 | sign-off `gatesim`, `reset-eco` |
+| Memory BIST on the final netlist | all eight macros, a planted fault found | all pass in 2,585 cycles from the START write, and planted faults are reported as their banks | `make bist-record`, `reset-eco` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (27 passed; `clocks` failed on clock-pin slew) | `make signoff-record` at `43f7b66`, `reset-eco` |
 
 ## Tools
 
@@ -137,8 +132,8 @@ ends with `signoff: N passed, N failed`. `make signoff-record` also renews
 mode, corner and check of the last sign-off as `runs/paths_name.rst`. Stages
 whose inputs are unchanged are kept from an earlier build
 (`scripts/flow_stamps.py`); `ECO_ROUNDS` sets the number of ECO rounds
-(default 0, as in run `reset`) and `ECO_ROUTE_ALL=0` routes only the nets
-that a round changed.
+(default 1, as in run `reset-eco`) and `ECO_ROUTE_ALL=0` routes only the
+nets that a round changed.
 
 | Folder | Contents |
 |---|---|
