@@ -23,11 +23,13 @@ The figures below come from run `reset-eco` (runs, Run reset-eco): `make
 final FLOW_CPUS=0-11 FLOW_THREADS=12` in a clean clone whose build folder
 held run `reset`'s stages, so synthesis to detailed routing are those of
 `e3117ce` (runs, Run reset), kept by their stamps; the ECO stage ran at
-`c93e7d5` and the final stage at `77d25bf`, then `JOBS=8 make
-signoff-record FLOW_CPUS=0-11 FLOW_THREADS=12` at `43f7b66` with an empty
-pending list. Sign-off ends `SIGNOFF FAIL` with 27 checks passed and
-`clocks` failed; `signoff/pending` is empty. The release bars (`signoff run --release`) end `SIGNOFF FAIL` with 28 passed and `clocks` failed, so no release is cut. `make power-report`, `make check-reset-split` and every other project check pass. Later commits
-change documents and run records only.
+`c93e7d5` and the final stage at `77d25bf`, then `JOBS=8 make signoff-record
+FLOW_CPUS=0-11 FLOW_THREADS=12` at `43f7b66` with an empty pending list.
+Sign-off ends `SIGNOFF FAIL` with 27 checks passed and `clocks` failed;
+`signoff/pending` is empty. The release bars (`signoff run --release`) end
+`SIGNOFF FAIL` with 28 passed and `clocks` failed, so no release is cut.
+`make power-report`, `make check-reset-split` and every other project check
+pass. Later commits change documents and run records only.
 
 The layout has one ECO round on the routed database (`flow/eco_clocks.tcl`,
 `flow/eco_repair.tcl`, `flow/eco_route.tcl`: clock edits, repair at SS, TT
