@@ -121,8 +121,8 @@ It runs `signoff run signoff/svm_slice.toml --only lock,design,bench,coverage,mu
 `make check-reset-split` and `make prove-survivors` on cores 12 to 14, while the flow runs through
 detailed placement on cores 0 to 11 with the placed-design and floorplan
 checks and `signoff run --early`, and ends with `ci: N passed, N failed`.
-From a clean clone of `de40bce` with an empty home folder and nothing else
-running, `.ci/run` passed its five steps in 22 min 56 s.
+From a clean clone of `076fab2` with an empty home folder and nothing else
+running, `.ci/run` passed its five steps in 17 min 26 s.
 
 `make signoff` rebuilds the layout with 12 threads (`make final`: synthesis
 to routing, the ECO stage, fill and GDS, `FLOW_CPUS=0-11 FLOW_THREADS=12`),
