@@ -426,10 +426,105 @@ foreach early $early_pins {
 }
 
 # CLOCK PIN SLEW
-# Registers and clock gates over 52 ps of slew at SS get a buffer of their
-# own, one for each net, because sign-off holds clock pins to 60 ps at TT.
-# This follows the moves above, so that a net that gained a pin is read with
-# it. The macros keep their clock as the tree stage joined it.
+# Sign-off holds register clock pins to 60 ps at TT, about 67 ps at SS. The
+# register and clock gate pins of a net that read over 52 ps at SS on the
+# extracted wires are shared among new buffers, as many as their slew needs.
+# Each group of pins gets a buffer at its centre. Once the buffers are
+# legalised, the slew that each gives its loads is read at SS on wires
+# estimated from the placement (Steiner trees at M5's clock wire values),
+# and a group whose loads read over 45 ps is split in two across its longer
+# side and read again. The margin from 45 to 67 ps is for the router's
+# detours and lower layers: a buffer that drove 15 pins at their mean
+# position read 77.8 ps at SS once routed. This follows the moves above, so
+# that a net that gained a pin is read with it, and the session times on
+# estimated wires from here on, which nothing after it reads. The macros
+# keep their clock as the tree stage joined it.
+set slew_threshold 52.0
+set slew_target 45.0
+set slew_passes 6
+
+proc eco_group_buffer { net iterms } {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set count [llength $iterms]
+  return [eco_buffer BUFx8_ASAP7_75t_L $net $iterms [expr { $x / $count }] [expr { $y / $count }]]
+}
+
+# Two halves of a group, split at the median across its longer side.
+proc eco_split_group { iterms } {
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lsort -integer [lmap point $points { lindex $point 1 }]]
+  set ys [lsort -integer [lmap point $points { lindex $point 2 }]]
+  set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2 }]
+  set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 0 }]
+  set half [expr { [llength $sorted] / 2 }]
+  return [list [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]]
+}
+
+# Worst slew at the loads of a buffer, in ps at SS.
+proc eco_load_slew { buffer } {
+  set worst 0.0
+  foreach iterm [eco_loads [[$buffer findITerm Y] getNet]] {
+    set slew [get_property [eco_pin $iterm] slew_max]
+    if { ![string is double -strict $slew] } {
+      error "eco: no slew read at [[$iterm getInst] getName]/[[$iterm getMTerm] getName] ($slew)"
+    }
+    set worst [expr { max($worst, $slew) }]
+  }
+  return $worst
+}
+
+proc eco_slew_buffers { slow_pins target passes } {
+  global eco_block cells_before
+  set groups {}
+  dict for {net_name iterms} $slow_pins {
+    lappend groups [list [$eco_block findNet $net_name] $iterms]
+  }
+  set buffers {}
+  for { set pass 1 } { [llength $groups] > 0 } { incr pass } {
+    foreach group $groups {
+      lassign $group net iterms
+      lappend buffers [eco_group_buffer $net $iterms]
+    }
+    set groups {}
+    eco_legalise $eco_block $cells_before
+    estimate_parasitics -placement
+    set kept {}
+    foreach buffer $buffers {
+      set slew [eco_load_slew $buffer]
+      set loads [eco_loads [[$buffer findITerm Y] getNet]]
+      if { $slew <= $target || [llength $loads] < 2 || $pass >= $passes } {
+        lappend kept $buffer
+        continue
+      }
+      set net [[$buffer findITerm A] getNet]
+      puts [format "eco: slew pass %d, %d pins of %s read %.1f ps at SS behind one buffer, split" \
+        $pass [llength $loads] [$net getName] $slew]
+      eco_remove_buffer $buffer
+      foreach half [eco_split_group $loads] {
+        lappend groups [list $net $half]
+      }
+    }
+    set buffers $kept
+  }
+  foreach buffer $buffers {
+    set slew [eco_load_slew $buffer]
+    puts [format "eco: %s drives %d pins of %s for slew, %.1f ps at SS on estimated wires%s" \
+      [$buffer getName] [llength [eco_loads [[$buffer findITerm Y] getNet]]] \
+      [[[$buffer findITerm A] getNet] getName] $slew [expr { $slew > $target ? ", over the target" : "" }]]
+  }
+  return [llength $buffers]
+}
+
 set clock_sinks [all_registers -clock_pins]
 foreach inst [$eco_block getInsts] {
   if { [string match "ICG*" [[$inst getMaster] getName]] } {
@@ -439,24 +534,12 @@ foreach inst [$eco_block getInsts] {
 set slow_pins [dict create]
 foreach pin [lsort -unique $clock_sinks] {
   set iterm [sta::sta_to_db_pin $pin]
-  if { [get_property $pin slew_max] > 52.0 && ![[[$iterm getInst] getMaster] isBlock] } {
+  if { [get_property $pin slew_max] > $slew_threshold && ![[[$iterm getInst] getMaster] isBlock] } {
     dict lappend slow_pins [[$iterm getNet] getName] $iterm
   }
 }
-dict for {net_name iterms} $slow_pins {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
-  }
-  set count [llength $iterms]
-  set buffer [eco_buffer BUFx8_ASAP7_75t_L [$eco_block findNet $net_name] $iterms \
-    [expr { $x / $count }] [expr { $y / $count }]]
-  puts "eco: [$buffer getName] drives $count pins of $net_name for slew"
-  incr clock_edits
-}
+puts "eco: [llength [concat {*}[dict values $slow_pins]]] clock pins on [dict size $slow_pins] nets over $slew_threshold ps at SS"
+incr clock_edits [eco_slew_buffers $slow_pins $slew_target $slew_passes]
 
 # LEGALISATION AND GLOBAL ROUTES
 global_connect

@@ -21,6 +21,35 @@ foreach side {max min} {
       [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]]
   }
 }
+# Register and clock gate pins on the extracted tree, at SS, the slew that
+# the clock step reads (sign-off holds them to 60 ps at TT).
+set clock_sinks [all_registers -clock_pins]
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match "ICG*" [[$inst getMaster] getName]] } {
+    lappend clock_sinks [get_pins "[$inst getName]/CLK"]
+  }
+}
+set worst_slew 0.0
+set worst_pin ""
+set slow_count 0
+foreach pin [lsort -unique $clock_sinks] {
+  if { [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if { ![string is double -strict $slew] } {
+    error "eco: no slew read at [get_full_name $pin] ($slew)"
+  }
+  if { $slew > 52.0 } {
+    incr slow_count
+  }
+  if { $slew > $worst_slew } {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts [format "eco: %s clock pins, worst slew %.1f ps at SS (%s), %d over 52 ps" \
+  $::env(ECO_ODB) $worst_slew $worst_pin $slow_count]
 report_tns
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
