@@ -4,8 +4,9 @@
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# HOLD AND CLOCK-PIN SLEW LEFT BY THE ECO
-# Registers that launch the remaining hold misses take a slower flavour of
-# their cell, and clock buffers with slow loads a faster one, before the
-# final database is written (flow/hold_vt.tcl).
+# HOLD, CLOCK-PIN SLEW AND DATA SLEW LEFT BY THE ECO
+# Registers at the remaining hold misses take another flavour of their cell
+# where no load's slew goes over the limit, and clock buffers with slow loads
+# and drivers of slow data pins a faster one, before the final database is
+# written (flow/hold_vt.tcl).
 source $::env(SVM_ROOT)/flow/hold_vt.tcl

@@ -38,10 +38,10 @@ STAGES = [
      ["5_1_*", "route.guide"]),
     ("route", ["flow/eco.tcl"],
      ["5_2_route_pre_eco.odb"]),
-    ("eco", ["flow/flow.mk", "flow/eco_extract.tcl", "flow/eco_common.tcl", "flow/eco_clocks.tcl",
+    ("eco", ["flow/flow.mk", "flow/eco_extract.tcl", "flow/data_slew.tcl", "flow/eco_common.tcl", "flow/eco_clocks.tcl",
              "flow/eco_repair.tcl", "flow/eco_route.tcl"],
      ["5_2_eco_*", "5_2_route_eco.*", "5_2_route.odb"]),
-    ("finish", ["flow/final_report.tcl", "flow/hold_vt.tcl"],
+    ("finish", ["flow/final_report.tcl", "flow/hold_vt.tcl", "flow/data_slew.tcl"],
      ["5_3_*", "5_route.*", "6_1_fill.*", "6_final.sdc", "logs/6_*", "6_final.odb", "6_final.def",
       "6_final.v", "6_final.spef", "6_1_merged.gds", "6_final.gds"]),
 ]
