@@ -526,9 +526,12 @@ that covers it.
      - Medium
      - A register pin moves only onto a buffer's net within 40 um. Otherwise
        a buffer beside it takes the clock from higher up the branch.
-       Registers and clock gates over 52 ps at SS get a buffer of their own
-       after the moves (a bank's data gate saw 122 ps at the global route of
-       run ``final``, which also cost it 88 ps of gating setup time).
+       After the moves, the register and clock gate pins of a net over 52 ps
+       at SS are shared among new buffers: each group's buffer is
+       legalised, its loads' slew is read on placement estimates, and a
+       group over 45 ps is split again (a bank's data gate saw 122 ps at the
+       global route of run ``final``, which also cost it 88 ps of gating
+       setup time).
      - Sign-off's ``clocks`` check of the next full run.
      - No clock pin over 60 ps at TT in run ``final`` after one ECO round
    * - C5
