@@ -4,13 +4,18 @@ JOBS ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all test ci function check-reset-split prove-survivors picture picture-final picture-congestion model signoff signoff-record clean
+.PHONY: all test ci function check-tcl-scope check-reset-split prove-survivors picture picture-final picture-congestion model signoff signoff-record clean
 
 all: test
 
 # FUNCTION
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/ci/function
+
+# Variables of the flow's hook scripts that would depend on the frame that
+# the flow sources them in.
+check-tcl-scope:
+	python3 scripts/check_tcl_scope.py
 
 # A reset that the clock gates and the flops of one handshake see at different
 # edges. The bench forces nets inside the RTL, so it stands apart from the

@@ -8,7 +8,11 @@
 # under it (310.4 ps), on the wires of the last ECO extraction. On run
 # reset-eco, the final stage read the same worst setup slack on those wires
 # as sign-off did (+8.3 ps at SS).
-set data_slew_limit [expr { 320.0 * 0.97 }]
+#
+# The limit and the worst pin are globals (::data_slew_limit,
+# ::data_slew_worst), since the final stage sources this file from inside a
+# procedure.
+set ::data_slew_limit [expr { 320.0 * 0.97 }]
 
 # Input pins of the block's cells and macros whose slew at the loaded corners
 # is over threshold (ps), as a list of {pin slew}, worst first. The worst pin

@@ -53,9 +53,9 @@ puts [format "eco: %s clock pins, worst slew %.1f ps at SS (%s), %d over 52 ps" 
 # Input pins at SS against the data limit of the final stage's swaps
 # (flow/data_slew.tcl).
 source $::env(SVM_ROOT)/flow/data_slew.tcl
-set data_slew_over [data_slew_pins $data_slew_limit]
+set data_slew_over [data_slew_pins $::data_slew_limit]
 puts [format "eco: %s data pins, worst slew %.1f ps at SS (%s), %d over %.1f ps" \
-  $::env(ECO_ODB) [lindex $data_slew_worst 1] [lindex $data_slew_worst 0] [llength $data_slew_over] $data_slew_limit]
+  $::env(ECO_ODB) [lindex $::data_slew_worst 1] [lindex $::data_slew_worst 0] [llength $data_slew_over] $::data_slew_limit]
 report_tns
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end

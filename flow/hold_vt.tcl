@@ -18,11 +18,16 @@
 # The wires are those of the last ECO extraction (5_2_eco_N.spef), which the
 # fill stage does not change. The constraints are those that the design was
 # loaded with.
+#
+# The flow sources this file from inside a procedure, so a variable set at
+# its top level is local to that procedure's frame. Every variable that a
+# procedure here or in flow/data_slew.tcl reads or sets is named as a global
+# (::name) wherever it appears (make check-tcl-scope).
 
 source $::env(SVM_ROOT)/flow/data_slew.tcl
 
-set hold_vt_margin 3.0
-set hold_vt_setup 30.0
+set ::hold_vt_margin 3.0
+set ::hold_vt_setup 30.0
 
 proc hold_vt_spef {} {
   set best -1
@@ -133,17 +138,17 @@ set hold_vt_scenes [sta::scenes]
 if { [lsearch $hold_vt_scenes slow] < 0 || [lsearch $hold_vt_scenes fast] < 0 } {
   error "hold_vt: the slow and fast corners must both be loaded (found $hold_vt_scenes)"
 }
-set data_slew_over [data_slew_pins $data_slew_limit]
+set data_slew_over [data_slew_pins $::data_slew_limit]
 puts [format "hold_vt: before, setup %.1f ps at slow, hold %.1f ps at fast, worst data slew %.1f ps (%s), %d pins over %.1f ps, from %s" \
-  [hold_vt_worst max slow] [hold_vt_worst min fast] [lindex $data_slew_worst 1] [lindex $data_slew_worst 0] \
-  [llength $data_slew_over] $data_slew_limit [file tail $hold_vt_spef_file]]
+  [hold_vt_worst max slow] [hold_vt_worst min fast] [lindex $::data_slew_worst 1] [lindex $::data_slew_worst 0] \
+  [llength $data_slew_over] $::data_slew_limit [file tail $hold_vt_spef_file]]
 
-set hold_vt_db [ord::get_db]
+set ::hold_vt_db [ord::get_db]
 set hold_vt_swapped 0
 set hold_vt_tried {}
 for { set pass 0 } { $pass < 5 } { incr pass } {
   set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
-    -slack_max $hold_vt_margin -scenes fast]
+    -slack_max $::hold_vt_margin -scenes fast]
   if { [llength $ends] == 0 } {
     break
   }
@@ -254,7 +259,7 @@ dict for {name entry} $clock_vt_drivers {
   lassign $entry inst net
   set old [$inst getMaster]
   set new_name [clock_vt_faster [$old getName]]
-  set new [expr { $new_name == "" ? "NULL" : [$hold_vt_db findMaster $new_name] }]
+  set new [expr { $new_name == "" ? "NULL" : [$::hold_vt_db findMaster $new_name] }]
   if { $new == "NULL" } {
     puts "clock_vt: $name ([$old getName]) has no faster flavour"
     continue
@@ -296,7 +301,7 @@ puts [format "clock_vt: %d buffers over %.0f ps; after, setup %.1f ps at slow, h
 # stays above hold_vt_margin or where it was. The swaps above never raise a
 # load over the limit, so what this finds comes from the route.
 set data_vt_drivers [dict create]
-foreach entry [data_slew_pins $data_slew_limit] {
+foreach entry [data_slew_pins $::data_slew_limit] {
   lassign $entry name slew
   set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
   set driver ""
@@ -314,12 +319,12 @@ foreach entry [data_slew_pins $data_slew_limit] {
 dict for {name inst} $data_vt_drivers {
   for { set step 0 } { $step < 2 } { incr step } {
     set slew_before [data_slew_loads $inst]
-    if { $slew_before <= $data_slew_limit } {
+    if { $slew_before <= $::data_slew_limit } {
       break
     }
     set old [$inst getMaster]
     set new_name [clock_vt_faster [$old getName]]
-    set new [expr { $new_name == "" ? "NULL" : [$hold_vt_db findMaster $new_name] }]
+    set new [expr { $new_name == "" ? "NULL" : [$::hold_vt_db findMaster $new_name] }]
     if { $new == "NULL" } {
       puts [format "data_vt: %s (%s) has no faster flavour, slew at its loads %.1f ps" $name [$old getName] $slew_before]
       break
@@ -332,8 +337,8 @@ dict for {name inst} $data_vt_drivers {
     set hold_after [hold_vt_pin_slack $inst min]
     set figures [format "slew at its loads %.1f to %.1f ps, setup at its pins %.1f to %.1f ps, hold %.1f to %.1f ps" \
       $slew_before $slew_after $setup_before $setup_after $hold_before $hold_after]
-    if { $slew_after >= $slew_before || $setup_after < min($setup_before, $hold_vt_setup)
-         || $hold_after < min($hold_before, $hold_vt_margin) } {
+    if { $slew_after >= $slew_before || $setup_after < min($setup_before, $::hold_vt_setup)
+         || $hold_after < min($hold_before, $::hold_vt_margin) } {
       $inst swapMaster $old
       puts "data_vt: $name kept as [$old getName] (as $new_name: $figures)"
       break
@@ -341,7 +346,7 @@ dict for {name inst} $data_vt_drivers {
     puts "data_vt: $name [$old getName] to $new_name, $figures"
   }
 }
-set data_slew_over [data_slew_pins $data_slew_limit]
+set data_slew_over [data_slew_pins $::data_slew_limit]
 set data_slew_liberty 0
 foreach entry $data_slew_over {
   if { [lindex $entry 1] > 320.0 } {
@@ -349,5 +354,5 @@ foreach entry $data_slew_over {
   }
 }
 puts [format "data_vt: %d drivers over %.1f ps; after, worst data slew %.1f ps (%s), %d pins over %.1f ps, %d over 320 ps; setup %.1f ps at slow, hold %.1f ps at fast" \
-  [dict size $data_vt_drivers] $data_slew_limit [lindex $data_slew_worst 1] [lindex $data_slew_worst 0] \
-  [llength $data_slew_over] $data_slew_limit $data_slew_liberty [hold_vt_worst max slow] [hold_vt_worst min fast]]
+  [dict size $data_vt_drivers] $::data_slew_limit [lindex $::data_slew_worst 1] [lindex $::data_slew_worst 0] \
+  [llength $data_slew_over] $::data_slew_limit $data_slew_liberty [hold_vt_worst max slow] [hold_vt_worst min fast]]

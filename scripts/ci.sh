@@ -38,6 +38,7 @@ background_result() {
   [ "$(cat "build/ci/$name.status" 2>/dev/null)" = 0 ]
 }
 
+step tcl-scope make check-tcl-scope
 step flow-ci make flow-ci FLOW_CPUS=0-11 FLOW_THREADS=12
 step early make early FLOW_CPUS=0-11 FLOW_THREADS=12
 step function background_result function
