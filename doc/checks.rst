@@ -12,6 +12,12 @@ FILE`` with any two non-empty view files, run by hand at commit ``53ceda6``.
 ``power-report`` failed on the two-user ratio of every run before run
 ``reset`` (41.1% in run ``trunk-eco``) and passes on runs ``reset`` and
 ``reset-eco`` (39.7%).
+``check-tcl-scope`` reads the flow's scripts, not the layout; it fails on
+the flow scripts of ``ed4ec93`` (five variables of the final stage) and on
+``tests/cases/tcl_scope_frame_local``, and passes on
+``tests/cases/tcl_scope_global``, run by hand at commit ``3065f40``. Sourced
+through OpenROAD-flow-scripts' own ``source_step_tcl`` in ``tclsh``, the
+first case's hook stops on ``can't read "::limit"`` and the second runs.
 ``prove-survivors`` was not run on a damaged input. ``check-reset-split``
 fails on the RTL of ``0291bbf``, before every handshake was taken from its
 ready or valid register alone.
@@ -76,6 +82,15 @@ What ``check-reset-split`` does not show:
      - The memory BIST record of the final netlist from sign-off's gate
        simulation. Every bank passes without a fault, and exactly the planted
        banks fail with one.
+   * - ``make check-tcl-scope``
+     - The hook scripts that ``flow/config.mk`` names, with the flow scripts
+       that they source. OpenROAD-flow-scripts sources them inside a
+       procedure, so no variable may be set or read without ``::`` at a
+       script's top level and named as a global (``::name``, ``global``,
+       ``upvar #0``) anywhere in its group. It reads the text with patterns
+       and runs in CI; it does not run the scripts, and it does not see a
+       variable named by a computed name, through ``upvar`` to another
+       level or in a namespace.
    * - ``make prove-survivors``
      - Proofs that the surviving faults of sign-off's ``mutants`` check cannot
        be seen at the ports (Proofs of the surviving faults).
