@@ -10,8 +10,8 @@ clean one passes and each damaged one fails: ``python3
 scripts/check_m7_tracks.py FILE`` and ``python3 scripts/check_views.py --lef
 FILE`` with any two non-empty view files, run by hand at commit ``53ceda6``.
 ``power-report`` failed on the two-user ratio of every run before run
-``reset`` (41.1% in run ``trunk-eco``) and passes on runs ``reset`` and
-``reset-eco`` (39.7%).
+``reset`` (41.1% in run ``trunk-eco``) and passes on runs ``reset``,
+``reset-eco`` and ``slew-eco`` (39.7%).
 ``check-tcl-scope`` reads the flow's scripts, not the layout; it fails on
 the flow scripts of ``ed4ec93`` (five variables of the final stage) and on
 ``tests/cases/tcl_scope_frame_local``, and passes on

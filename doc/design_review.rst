@@ -510,16 +510,17 @@ that covers it.
        constant in both modes). A route that still fails falls back to
        routing every net.
      - The ECO stage of run ``close``.
-     - Closed for setup and hold. Run ``reset-eco``'s round routes every
-       net again with margins of 20 ps setup and 10 ps hold, taken from the
-       moves of run ``trunk-eco``'s route (34 ps setup, 8 ps hold at FF).
-       The route moved setup by 14.7 ps and hold at FF by 11.6 ps from the
-       repair's view; one hold endpoint left at -1.6 ps was mended by a
-       slower flavour of its launching register on the routed database
-       (``flow/hold_vt.tcl``). Sign-off reads +8.3 ps setup at SS and +23.0
-       / +14.5 / +4.6 ps hold at SS / TT / FF (runs, Run reset-eco). A route
-       of only the changed nets still stops on pins without access points
-       (DRT-1231) and is not used (runs, ECO trial on run reset)
+     - Closed for setup and hold. The round routes every net again with
+       margins of 20 ps setup and 10 ps hold, taken from the moves of run
+       ``trunk-eco``'s route (34 ps setup, 8 ps hold at FF). In run
+       ``slew-eco`` the route moved setup by 1.6 ps and hold at FF by 11.6
+       ps from the repair's view; the hold endpoints left (-1.6 ps at FF)
+       were mended by slower flavours of their launching registers on the
+       routed database (``flow/hold_vt.tcl``). Sign-off reads +18.6 ps setup
+       at SS and +17.6 / +11.2 / +3.9 ps hold at SS / TT / FF (runs, Run
+       slew-eco). A route of only the changed nets still stops on pins
+       without access points (DRT-1231) and is not used (runs, ECO trial on
+       run reset)
    * - C4
      - The ECO's clock edits moved a register onto its bank gate's output
        net, 90 um away, and its clock pin read 69.8 ps at TT.
@@ -532,8 +533,9 @@ that covers it.
        group over 45 ps is split again (a bank's data gate saw 122 ps at the
        global route of run ``final``, which also cost it 88 ps of gating
        setup time).
-     - Sign-off's ``clocks`` check of the next full run.
-     - No clock pin over 60 ps at TT in run ``final`` after one ECO round
+     - Sign-off's ``clocks`` check of run ``slew-eco``.
+     - Closed. No register clock pin over 60 ps at TT in run ``slew-eco``
+       (worst 45.5 ps of 13,541)
    * - C5
      - The ``ctrl_clk`` root delay was set on placement estimates, and on the
        final layout its mean latency was 57.2 ps ahead of the ``clk`` mean at
@@ -587,8 +589,8 @@ that covers it.
        (``stage_commit[6]``, ``stage_valid[6]``, 47.8 and 47.1 ps late at SS
        in run ``reset``). It now takes the timer's endpoints of input paths
        and startpoints of output paths, as sign-off counts port registers,
-       and reads the port budgets on the extracted tree. Run ``reset-eco``
-       has no port register over at any corner (worst 45.0 ps at SS)
+       and reads the port budgets on the extracted tree. Run ``slew-eco``
+       has no port register over at any corner (worst 45.6 ps at SS)
    * - C8
      - Two-user power was 58.2% of full load on the final netlist of run
        ``release``, and full load itself was understated (C1).
@@ -621,11 +623,10 @@ that covers it.
      - Run alone on run ``balance``'s tree: 136 leaves moved, other cells
        at most 1.5 um, 2 leaves left over 10 um. Run ``closing``, sign-off
        ``clocks`` with no ECO round.
-     - Open. Run ``reset-eco``, after the ECO's slew buffers and faster
-       flavours of six clock buffers, has 2 pins over (65.3 ps at TT,
-       ``u_normalizer/g_two_passes.second_held[2]`` and ``[3]``), both on
-       the leaf of the ECO's slew buffer ``clock_eco_1_0`` (15 pins), which
-       needs a second or stronger buffer and a route of the changed nets
+     - Closed. In run ``slew-eco`` the ECO shares each slow leaf's clock
+       pins among buffers of their own (C4) and the final stage gives eight
+       leaf buffers a faster flavour; no register clock pin is over 60 ps at
+       TT (worst 45.5 ps)
    * - C10
      - 90 data pins over Liberty's 320 ps at SS in run ``balance`` after
        extraction, none at global route.
@@ -635,8 +636,9 @@ that covers it.
        The ECO's ``repair_design`` on extracted wires covers the class.
      - The ECO stage of the next full run.
      - Closed. With every net routed again, the ECO repairs the scan-enable
-       tree too, at a 15% slew margin; run ``reset-eco`` has no data pin
-       over 320 ps at any corner (worst 313.8 ps at SS)
+       tree too, at a 15% slew margin, and the final stage keeps data pins
+       under 310.4 ps (C16); run ``slew-eco`` has no data pin over 320 ps at
+       any corner (worst 308.3 ps at SS)
    * - C11
      - Hold from the scan inputs read up to 26 ps worse at sign-off than in
        the flow (-15.9 ps at FF in run ``balance``).
@@ -716,3 +718,34 @@ that covers it.
      - Closed. On run ``reset``'s final netlist full load is 28.85 mW of
        standard cells (68.85 mW with macros), idle 7.8% and two users 39.7%
        of it, and the drop 1.59% / 1.90% at 93.7 mW (Power of svm_slice)
+   * - C16
+     - A full run of ``bccab6a`` failed ``electrical`` at SS in both modes: 3
+       pins of one write-queue scan hop over Liberty's 320 ps, worst
+       ``slice_q[28]/SI`` at 332.6 ps. The final stage slowed launching
+       registers for hold (L to R) without reading the slew at their loads;
+       an R scan flop drives about 23% slower than an L one at SS.
+     - Serious
+     - A hold swap stands only if no load of the register reads more than
+       310.4 ps (3% under Liberty's limit), and a last step gives the
+       driver of a pin still over 310.4 ps a faster flavour, if setup and
+       hold at its pins hold (``flow/hold_vt.tcl``, ``flow/data_slew.tcl``).
+     - The final stage and sign-off of run ``slew-eco``.
+     - Closed. The route left that pin at 332.8 ps; its launching register
+       took the SL flavour and it reads 290.6 ps. Sign-off reads no data pin
+       over 320 ps at any corner. A driver that already has its fastest
+       flavour has no remedy in this step (runs, Run slew-eco)
+   * - C17
+     - At ``ed4ec93`` the final stage stopped at once (``can't read
+       "data_slew_worst"``) and wrote no final database. The flow sources
+       ``PRE_FINAL_REPORT_TCL`` inside a procedure, so the variables that
+       the hook's files set at their top level were frame locals, while
+       their procedures read them as globals.
+     - Serious
+     - Every variable that a procedure of the hook's files reads or sets is
+       named as a global. ``make check-tcl-scope`` (in CI) reads every hook
+       script that ``flow/config.mk`` names, with the files that it
+       sources, and fails on a variable named both ways.
+     - ``make check-tcl-scope`` on the flow scripts of ``ed4ec93`` and
+       ``tests/cases/tcl_scope_*``; the final stage of run ``slew-eco``.
+     - Closed. The check fails on ``ed4ec93`` (five variables) and passes
+       now; the final stage of run ``slew-eco`` ran to its end

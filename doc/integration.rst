@@ -46,7 +46,7 @@ these 30 ps to the setup and hold uncertainty of every path between the two
 clocks, in both directions (58 ps setup, 38 ps hold, against 28 ps and 8 ps
 for the other paths). Inside the block the ``ctrl_clk`` tree is balanced to
 the mean ``clk`` latency within 30 ps, and the Liberty views give both
-latencies. On the final database of run ``reset-eco`` the mean ``clk``
+latencies. On the final database of run ``slew-eco`` the mean ``clk``
 latency is 414.8 ps at SS and 245.4 ps at FF, and the ``ctrl_clk`` mean
 4.0 ps earlier at SS and 7.9 ps earlier at FF (``make check-latency``).
 
@@ -114,7 +114,7 @@ The block's static drop limit (2.4% per rail at full load, from 3% at 1.25
 times full load) is budgeted with every M9 strap under a pad as a feed point,
 and the whole limit is used at the block level. One feed point per bump
 instead of the pad would roughly double the drop. On the final database of
-run ``reset-eco`` the block drops 1.61% on VDD and 1.90% on VSS at 93.8 mW,
+run ``slew-eco`` the block drops 1.61% on VDD and 1.90% on VSS at 93.8 mW,
 sign-off's full-load figure with its own macro power, above the 68.9 mW of
 the power report with 5 mW for each enabled macro. That leaves at least
 0.50% per rail of the limit for the pad and its cuts.

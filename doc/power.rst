@@ -30,7 +30,7 @@ which its ``ce_in`` is high. Every figure that includes it is an estimate.
 Figures
 -------
 
-``make power-report`` on the final netlist of run ``reset-eco`` (runs, Run reset-eco), at
+``make power-report`` on the final netlist of run ``slew-eco`` (runs, Run slew-eco), at
 TT with extracted parasitics:
 
 .. list-table::
@@ -45,24 +45,24 @@ TT with extracted parasitics:
      - Of full load (standard cells)
    * - Idle
      - 42 to 1924
-     - 2.26
-     - 84.6%
+     - 2.27
+     - 84.7%
      - 0.00
-     - 2.26
+     - 2.27
      - 7.8% (at most 15%)
    * - Two users
      - 492 to 2661
-     - 11.49
-     - 35.3%
+     - 11.50
+     - 35.4%
      - 2.75
-     - 25.22
+     - 25.23
      - 39.7% (at most 40%)
    * - Full load
      - 492 to 3361
-     - 28.94
+     - 28.95
      - 29.2%
      - 8.00
-     - 68.94
+     - 68.95
      - 100%
 
 Both ratios are within their limits. The largest share that toggles in every
@@ -87,7 +87,7 @@ By unit
 -------
 
 Standard-cell power by unit, from ``report_power -instances`` on every
-instance in the same session as the totals (TT, mW, run ``reset-eco``). Clock-tree
+instance in the same session as the totals (TT, mW, run ``slew-eco``). Clock-tree
 buffers on a unit's gated clock have flat names and count in the clock-tree
 row. The clock pins of flops are part of each flop's internal power.
 
@@ -101,52 +101,52 @@ row. The clock pins of flops are part of each flop's internal power.
    * - Banks (registers beside the macros)
      - 0.513
      - 1.755
-     - 4.191
+     - 4.190
    * - East rotation
      - 0.054
-     - 1.362
+     - 1.365
      - 3.488
    * - Carry registers
-     - 0.042
+     - 0.041
      - 0.575
      - 2.081
    * - Normaliser
-     - 0.153
-     - 0.753
-     - 2.060
+     - 0.152
+     - 0.752
+     - 2.057
    * - Output registers
      - 0.015
      - 0.502
-     - 1.956
+     - 1.955
    * - Write queue
      - 0.320
-     - 0.901
-     - 1.253
+     - 0.900
+     - 1.252
    * - Channel rotation
      - 0.017
-     - 0.238
-     - 0.894
+     - 0.239
+     - 0.897
    * - Exponent store
      - 0.026
-     - 0.306
-     - 0.635
+     - 0.307
+     - 0.637
    * - Write rotation
      - 0.031
      - 0.285
-     - 0.508
+     - 0.509
    * - Ingest
      - 0.023
      - 0.300
      - 0.494
    * - Clock tree
-     - 0.859
-     - 2.970
-     - 7.309
+     - 0.868
+     - 2.979
+     - 7.319
    * - Hold and repair buffers
      - 0.006
      - 0.679
      - 2.088
    * - Other units and top-level logic
-     - 0.199
-     - 0.866
-     - 1.980
+     - 0.200
+     - 0.869
+     - 1.984

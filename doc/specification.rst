@@ -780,7 +780,7 @@ limit stands at this level.
 
 Full load is a read every cycle with writes at the peak rate, with 5 mW for
 each enabled macro. The macros draw 40 mW and the cells were planned at
-about 20 mW, about 60 mW in all; the final netlist of run ``reset-eco`` reads
+about 20 mW, about 60 mW in all; the final netlist of run ``slew-eco`` reads
 28.9 mW of cells and 68.9 mW in all (Power of svm_slice). A macro row with its channels (101 x 84 um, four macros) draws
 about 2.4 W/mm2, which is 3.4 mA per 1,000 um2 for each rail at 0.70 V. One
 bump of a rail over a macro row then supplies 5,000 um2 x 3.4 mA / 1,000 um2

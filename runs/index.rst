@@ -278,6 +278,15 @@ unless the record says otherwise.
      - 0
      - 0
      - 42,307
+   * - slew-eco (slew_eco.rst, paths_slew_eco.rst, bist_slew_eco.rst)
+     - synthesis to detailed routing at ``ed4ec93`` from an empty build; ECO stage, final stage and sign-off at ``3065f40``
+     - One ECO round with a route of every net, slew-checked threshold-voltage swaps in the final stage, sign-off: ``SIGNOFF PASS``, 28 passed
+     - +18.6 (sign-off); +20.2 in the repair's view, +18.6 extracted before the swaps
+     - 0
+     - +17.6 (SS), +11.2 (TT), +3.9 (FF), sign-off
+     - 0
+     - 0
+     - 42,307
 
 Beside the flow runs, each project check ran on a damaged copy of run
 ``balance``'s build (runs, Project checks on damaged inputs).
