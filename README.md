@@ -10,36 +10,39 @@ project's own Tcl.
 
 ![Routed svm_slice with two rows of four macros in facing pairs, write side west and read side east](doc/routed.png)
 
-The picture is the final database of run `reset-eco` (runs, Run
-reset-eco), and `doc/congestion.png` the global-route congestion map of the
-run `reset` database that it starts from.
+The picture is the final database of run `slew-eco` (runs, Run
+slew-eco), and `doc/congestion.png` the global-route congestion map of the
+run `reset` database, whose global route run `slew-eco` repeats.
 
 ## Status
 
-The design is **not signed off**: sign-off fails on clock-pin slew alone,
-with 2 of 13,541 register clock pins over 60 ps at TT (worst 65.3 ps).
+The design is **signed off**: `signoff run signoff/svm_slice.toml` ends
+`SIGNOFF PASS` with 28 checks passed and an empty `signoff/pending`.
+The release bars (`signoff run --release`) end `SIGNOFF PASS` with 29
+passed, and `make signoff-record` passed all of its 13 steps.
 
-The figures below come from run `reset-eco` (runs, Run reset-eco): `make
-final FLOW_CPUS=0-11 FLOW_THREADS=12` in a clean clone whose build folder
-held run `reset`'s stages, so synthesis to detailed routing are those of
-`e3117ce` (runs, Run reset), kept by their stamps; the ECO stage ran at
-`c93e7d5` and the final stage at `77d25bf`, then `JOBS=8 make signoff-record
-FLOW_CPUS=0-11 FLOW_THREADS=12` at `43f7b66` with an empty pending list.
-Sign-off ends `SIGNOFF FAIL` with 27 checks passed and `clocks` failed;
-`signoff/pending` is empty. The release bars (`signoff run --release`) end
-`SIGNOFF FAIL` with 28 passed and `clocks` failed, so no release is cut.
-`make power-report`, `make check-reset-split` and every other project check
-pass. Later commits change documents and run records only.
+The figures below come from run `slew-eco` (runs, Run slew-eco).
+Synthesis to detailed routing ran at `ed4ec93` from an empty build folder
+(`make route FLOW_CPUS=0-11 FLOW_THREADS=12`); the global route and the
+extraction before the ECO equal run `reset`'s. Then `JOBS=8 make
+signoff-record FLOW_CPUS=0-11 FLOW_THREADS=12` ran at `3065f40` on that
+build folder: the stamps kept synthesis to detailed routing, and the ECO
+stage, the final stage, the project's checks, sign-off and the release
+bars ran at `3065f40`. Every project check, `make power-report` and the
+BIST record pass. Later commits change documents, run records and the
+project's own check inputs only.
 
 The layout has one ECO round on the routed database (`flow/eco_clocks.tcl`,
-`flow/eco_repair.tcl`, `flow/eco_route.tcl`: clock edits, repair at SS, TT
-and FF, and a route of every net), and the final stage swaps threshold
-voltage flavours on the routed database (`flow/hold_vt.tcl`: slower
-launching registers for the hold misses left, faster clock buffers for
-slow clock pins). The ECO's route of only the changed nets
-(`ECO_ROUTE_ALL=0`, with its retries on pins without access points) is not
-part of this layout and the build and CI do not run it; it stays in the
-tree and last ran at `087a29e` (runs, ECO trial on run reset).
+`flow/eco_repair.tcl`, `flow/eco_route.tcl`: clock edits, among them
+buffers of their own for a leaf's slow clock pins, repair at SS, TT and
+FF, and a route of every net), and the final stage swaps threshold-voltage
+flavours on the routed database (`flow/hold_vt.tcl`: slower registers for
+the hold misses left where no load's slew goes over 310.4 ps, faster clock
+buffers for slow clock pins, and faster drivers for data pins over 310.4
+ps). The ECO's route of only the changed nets (`ECO_ROUTE_ALL=0`, with its
+retries on pins without access points) is not part of this layout and the
+build and CI do not run it; it stays in the tree and last ran at `087a29e`
+(runs, ECO trial on run reset).
 
 Closed:
 - RTL of every unit at full size, a testbench of twelve runs written from
@@ -50,56 +53,64 @@ Closed:
   ready and valid registers, so an asynchronous reset cannot split a
   transfer; `make check-reset-split` delays the reset to one group of loads
   and fails on the earlier RTL (design specification, Resets).
-- Setup (+8.3 ps at SS) and hold (+23.0 / +14.5 / +4.6 ps at SS / TT / FF)
-  in both modes, data slew (no pin over 320 ps at any corner), and port
-  registers within 47.05 ps of the mean latency at every corner (worst
-  45.0 ps at SS) (sign-off, run `reset-eco`).
+- Setup (+18.6 ps at SS) and hold (+17.6 / +11.2 / +3.9 ps at SS / TT /
+  FF) in both modes (sign-off, run `slew-eco`).
+- Data slew: no pin over Liberty's 320 ps at any corner in either mode
+  (worst 308.3 ps at SS). The final stage tests each hold swap against the
+  slew at the swapped register's loads, and gives the driver of a pin
+  still over 310.4 ps a faster flavour (sign-off, run `slew-eco`).
+- Clock-pin slew: no register clock pin over 60 ps at TT (worst 45.5 ps of
+  13,541), and port registers within 47.05 ps of the mean latency at every
+  corner (worst 45.6 ps at SS) (sign-off, run `slew-eco`).
+- The final stage's scripts name every variable that their procedures
+  share as a global, since the flow sources them inside a procedure; `make
+  check-tcl-scope` fails on any that is not (Project checks).
 - Power: idle is 7.8% and two-user 39.7% of full-load standard-cell
   power, with every quad committed before the windows open, so all eight
   macros are enabled in every full-load cycle (Power of svm_slice).
 - Static drop (VDD 1.61%, VSS 1.90%), DRC, LVS, routing rules, gate
   simulation, equivalence, crossings, the power grid and placement
-  (sign-off, run `reset-eco`).
+  (sign-off, run `slew-eco`).
 - The `ctrl_clk` mean latency is within 30 ps of the `clk` mean (`make
   check-latency`).
 - Hand-off views are built by `make views` and checked, and memory BIST
   passes on the final netlist with planted faults reported as exactly their
-  banks (runs, Memory BIST on the final netlist (run reset-eco)).
+  banks (runs, Memory BIST on the final netlist (run slew-eco)).
 
 Open:
-- Clock-pin slew: `u_normalizer/g_two_passes.second_held[2]` and `[3]` are
-  over 60 ps at TT (worst 65.3 ps). Both are loads of the ECO's slew buffer
-  `clock_eco_1_0`, which drives 15 pins; its fastest flavour is already in
-  place. The leaf needs a second or stronger buffer, which moves cells and
-  needs a route of the changed nets; that has not been run. There is no
-  pending row: sign-off fails on it.
+- No sign-off item is open. Weaknesses found and not mended are listed in
+  runs, Run slew-eco (Readings): the ECO clock step takes slow clock pins
+  in an order that follows memory addresses, so two runs of one head do
+  not give the same layout; the final stage's timing reads after a swap
+  were not shown to be fresh; and the data-slew step has no remedy for a
+  driver that already has its fastest flavour.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Reads in every 8-cycle window at the peak row rate | at least 7 | 7 | testbench `test=workload` in sign-off `bench`, `reset-eco` |
-| Read latency without contention | at most 6 cycles | 6 | testbench `test=workload` in sign-off `bench`, `reset-eco` |
+| Reads in every 8-cycle window at the peak row rate | at least 7 | 7 | testbench `test=workload` in sign-off `bench`, `slew-eco` |
+| Read latency without contention | at most 6 cycles | 6 | testbench `test=workload` in sign-off `bench`, `slew-eco` |
 | Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (the four survivors, 4, 91, 98 and 103, proved invisible at the ports) | `make function`, `make prove-survivors`, `fcc9316` |
 | Coverage, lines / branches | 90% / 90% | 100% / 99.46% | `make function`, `fcc9316` |
-| Synthesised cells | about 50,000 | 60,761 (sign-off `size`) | `reset-eco` |
-| Die area | at most 44,082 um2 | 44,082 um2 (184.606 x 238.788 um) | `reset-eco` |
-| `ctrl_clk` mean latency against `clk`, SS / FF | within 30 ps | 4.0 / 7.9 ps (`ctrl_clk` earlier) | `make check-latency`, `reset-eco` |
-| Setup WNS at SS | 0 | +8.3 ps | sign-off `slack`, `reset-eco` |
-| Hold WNS, SS / TT / FF | 0 | +23.0 / +14.5 / +4.6 ps | sign-off `slack`, `reset-eco` |
-| Hold buffers, tree / global route / ECO | none stated | 4,538 / 209 / 73 | `reset`, `reset-eco` |
-| Global-route overflow | 0 | 0 (M3 46.0%) | `reset` |
-| Router violations | 0 | 0, and none at sign-off | sign-off `routing`, `reset-eco` |
-| Idle / two-user standard-cell power of full load | at most 15% / 40% | 7.8% / 39.7% | `make power-report`, `reset-eco` |
-| Full-load power at TT | none stated | 28.9 mW cells, 68.9 mW with 8.00 macros on (estimate) | `make power-report`, `reset-eco` |
-| Static drop at full load | 2.4% per rail | VDD 1.61%, VSS 1.90% at 93.8 mW (estimate) | sign-off `ir`, `reset-eco` |
-| Clock-pin slew at TT | at most 60 ps | 65.3 ps, 2 of 13,541 pins over | sign-off `clocks`, `reset-eco` |
-| Port registers against the mean clock latency | 47.05 ps | 0 of 2,281 over (worst 45.0 ps at SS) | sign-off `clocks`, `reset-eco` |
-| Data slew | Liberty's 320 ps | none over (worst 313.8 ps at SS, 300.5 ps at FF) | sign-off `electrical`, `reset-eco` |
-| DRC / LVS | no class beyond a stock block's | pass / pass | sign-off `drc`, `lvs`, `reset-eco` |
-| Gate simulation, BIST included | every run on both netlists | 24 of 24 | sign-off `gatesim`, `reset-eco` |
-| Memory BIST on the final netlist | all eight macros, a planted fault found | all pass in 2,585 cycles from the START write, and planted faults are reported as their banks | `make bist-record`, `reset-eco` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (27 passed; `clocks` failed on clock-pin slew) | `make signoff-record` at `43f7b66`, `reset-eco` |
+| Synthesised cells | about 50,000 | 60,761 (sign-off `size`) | `slew-eco` |
+| Die area | at most 44,082 um2 | 44,082 um2 (184.606 x 238.788 um) | `slew-eco` |
+| `ctrl_clk` mean latency against `clk`, SS / FF | within 30 ps | 4.0 / 7.9 ps (`ctrl_clk` earlier) | `make check-latency`, `slew-eco` |
+| Setup WNS at SS | 0 | +18.6 ps | sign-off `slack`, `slew-eco` |
+| Hold WNS, SS / TT / FF | 0 | +17.6 / +11.2 / +3.9 ps | sign-off `slack`, `slew-eco` |
+| Hold buffers, tree / global route / ECO | none stated | 4,538 / 209 / 73 | `slew-eco` |
+| Global-route overflow | 0 | 0 (M3 46.0%) | `slew-eco` |
+| Router violations | 0 | 0, and none at sign-off | sign-off `routing`, `slew-eco` |
+| Idle / two-user standard-cell power of full load | at most 15% / 40% | 7.8% / 39.7% | `make power-report`, `slew-eco` |
+| Full-load power at TT | none stated | 28.95 mW cells, 68.95 mW with 8.00 macros on (estimate) | `make power-report`, `slew-eco` |
+| Static drop at full load | 2.4% per rail | VDD 1.61%, VSS 1.90% at 93.8 mW (estimate) | sign-off `ir`, `slew-eco` |
+| Clock-pin slew at TT | at most 60 ps | 45.5 ps, 0 of 13,541 pins over | sign-off `clocks`, `slew-eco` |
+| Port registers against the mean clock latency | 47.05 ps | 0 of 2,281 over (worst 45.6 ps at SS) | sign-off `clocks`, `slew-eco` |
+| Data slew | Liberty's 320 ps | none over (worst 308.3 ps at SS, 271.3 ps at TT, 285.6 ps at FF) | sign-off `electrical`, `slew-eco` |
+| DRC / LVS | no class beyond a stock block's | pass / pass | sign-off `drc`, `lvs`, `slew-eco` |
+| Gate simulation, BIST included | every run on both netlists | 24 of 24 | sign-off `gatesim`, `slew-eco` |
+| Memory BIST on the final netlist | all eight macros, a planted fault found | all pass in 2,585 cycles from the START write, and planted faults are reported as their banks | `make bist-record`, `slew-eco` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 passed, empty pending list) | `make signoff-record` at `3065f40`, `slew-eco` |
 
 ## Tools
 
@@ -118,11 +129,12 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs `signoff run signoff/svm_slice.toml --only lock,design,bench,coverage,mutants`,
-`make check-reset-split` and `make prove-survivors` on cores 12 to 14, while the flow runs through
-detailed placement on cores 0 to 11 with the placed-design and floorplan
-checks and `signoff run --early`, and ends with `ci: N passed, N failed`.
-From a clean clone of `076fab2` with an empty home folder and nothing else
-running, `.ci/run` passed its five steps in 17 min 26 s.
+`make check-reset-split` and `make prove-survivors` on cores 12 to 14, while
+`make check-tcl-scope` and then the flow through detailed placement run on
+cores 0 to 11 with the placed-design and floorplan checks and `signoff run
+--early`, and ends with `ci: N passed, N failed`.
+From a clean clone of `ca7efd2` with an empty home folder and nothing else
+running, `.ci/run` passed its six steps in 20 min 50 s.
 
 `make signoff` rebuilds the layout with 12 threads (`make final`: synthesis
 to routing, the ECO stage, fill and GDS, `FLOW_CPUS=0-11 FLOW_THREADS=12`),
@@ -134,7 +146,7 @@ ends with `signoff: N passed, N failed`. `make signoff-record` also renews
 mode, corner and check of the last sign-off as `runs/paths_name.rst`. Stages
 whose inputs are unchanged are kept from an earlier build
 (`scripts/flow_stamps.py`); `ECO_ROUNDS` sets the number of ECO rounds
-(default 1, as in run `reset-eco`) and `ECO_ROUTE_ALL=0` routes only the
+(default 1, as in run `slew-eco`) and `ECO_ROUTE_ALL=0` routes only the
 nets that a round changed.
 
 | Folder | Contents |
